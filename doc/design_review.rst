@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Review findings and the checks that cover them
+.. ----------------------------------------------------------------------------
+
+======================
+Design Review Findings
+======================
+
+1 Findings
+==========
+
+The plan was reviewed twice before design work, by reviewers who had only the
+requirements and the plan. Each finding below was worked through on the plan,
+fixed in the specification, and given a test or run. Severity is high where
+the fault loses or corrupts packets or stops traffic, and medium where it
+breaks a figure or a software-visible value.
+
+1.1 First review
+----------------
+
+The first review produced the eight findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With six FIFO entries and grants on registered counts, every seventh
+       grant is refused, so release runs at 0.857 per cycle.
+     - high
+     - Eight entries per output FIFO, granted while occupancy plus tokens in
+       flight plus one is at most eight (specification section 6.2).
+     - ``workload`` figure ``verdicts_per_kcycle``; ``backpressure`` run
+       with a ready that falls in the worst cycle.
+   * - DR-2
+     - Two queues with equal ``queue[2:0]`` read one bank while writes
+       target it, so a second held write is lost and a duplicate of a held
+       write passes the check.
+     - high
+     - Replaced by write priority at the banks (second review, item 1). A
+       write never waits, so no holding register exists, and the duplicate
+       check covers every verdict whose bit is not yet set.
+     - ``bank_conflict`` run, two queues in lock step with writes to one
+       bank, every record leaving once; ``duplicates`` run.
+   * - DR-3
+     - A byte counter read across the carry out of bit 31 is torn, 4 GiB
+       too high.
+     - medium
+     - A low-half read snapshots the high half for the next high-half read
+       of the same counter (interface section 3.3).
+     - ``counters`` run, reading across the carry while the counter
+       updates.
+   * - DR-4
+     - A core reset clears the acknowledge toggle and completes a pending
+       APB access with cleared data and no error.
+     - high
+     - Both bridge halves are reset by ``presetn`` alone; the core half
+       answers with an error flag during core reset and sweep.
+     - ``core_reset`` and ``apb_reset`` runs, each with an access in the
+       first cycle after the reset.
+   * - DR-5
+     - Clock gates hold their registers through a synchronous reset, so old
+       records leave after it.
+     - high
+     - Every gate's enable includes the synchronised reset.
+     - ``core_reset`` run, in mid-traffic, no record from before the reset
+       leaving; four-state simulation after reset.
+   * - DR-6
+     - A head write leaves stale valid bits that later leave under tags one
+       window higher.
+     - medium
+     - Head writes only on a disabled queue; the flush releases stored
+       records to buffer free in tag order, clears the row, then loads the
+       head (specification section 7).
+     - ``flush`` run, with a lost tag, disable, head write and traffic
+       after re-enable, every buffer returned once.
+   * - DR-7
+     - The outline sized before the scan swap reaches 54.2%, not 52%.
+     - medium
+     - The floorplan sizes the core from the netlist after the swap, taps
+       counted.
+     - Utilisation printed by the floorplan stage and held by the
+       floorplan check in CI.
+   * - DR-8
+     - A 60 ps skew puts the west skid registers 53 ps from the mean
+       arrival, past the port-register bar.
+     - medium
+     - Plan 50 ps of skew with port registers within 30 ps of the mean.
+     - Clock tree report of port register arrivals; sign-off clocks check.
+
+1.2 Second review
+-----------------
+
+The second review produced the four findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - 32 queues in the order 0 to 31 with queue ``q`` at tag ``r - q
+       (mod 8)`` in round ``r`` put every read and write of a round on one
+       bank. With reads first, throughput falls to about 0.53.
+     - high
+     - Writes win: the release arbiter leaves out queues whose head bank is
+       being written (specification section 4.2).
+     - ``workload`` run, aligned phase, figure ``verdicts_per_kcycle``.
+   * - R2-2
+     - Verdicts discarded for a disabled queue or ahead of the window never
+       return their buffers, so the pool shrinks with each recovery.
+     - high
+     - Their handles return to buffer free through a 4-entry queue that
+       takes release slots and credit; duplicates return nothing
+       (specification section 5).
+     - ``window`` and ``flush`` runs.
+   * - R2-3
+     - A duplicate two cycles behind its original reads the row before the
+       original's bit is set and after it left the pipeline compare, and is
+       stored as a false record.
+     - high
+     - The row and the in-flight compare refer to one cycle (specification
+       section 5.2).
+     - ``duplicates`` run at every spacing from 0 to 10 cycles and after
+       release.
+   * - R2-4
+     - A one-cycle ``presetn`` pulse after an odd number of accesses
+       releases the core half before the APB half resets, and the core
+       performs an access that nobody made.
+     - high
+     - The core half's reset is the APB half's, stretched by one ``pclk``
+       cycle and synchronised to ``clk``, so it is released last
+       (specification section 8.3).
+     - ``apb_reset`` run with one-cycle pulses after odd access counts.

@@ -1,0 +1,266 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, words, registers and ordering rules
+.. ----------------------------------------------------------------------------
+
+==========================
+Verdict Engine Interface
+==========================
+
+1 Ports
+=======
+
+Every port name carries its interface's prefix. All ports except ``pclk``,
+``presetn`` and the APB ports are timed to ``clk``.
+
+1.1 Port list
+-------------
+
+The ports of ``verdict_engine`` are listed below.
+
+==================== ===== ====== ======= ==========================================
+Port                 Dir   Width  Edge    Function
+==================== ===== ====== ======= ==========================================
+``clk``              in    1      north   core clock
+``rst_n``            in    1      north   core reset, active low, asynchronous
+``cmpN_valid``       in    1      west    completion port N (N = 0 to 3) has a verdict
+``cmpN_data``        in    96     west    verdict word
+``cmpN_ready``       out   1      west    port N accepts
+``free_valid``       out   1      east    buffer free word available
+``free_data``        out   32     east    buffer handle
+``free_ready``       in    1      east    buffer manager accepts
+``host_valid``       out   1      east    host receive descriptor available
+``host_data``        out   96     east    descriptor word
+``host_ready``       in    1      east    DMA engine accepts
+``tx_valid``         out   1      east    egress transmit descriptor available
+``tx_data``          out   96     east    descriptor word
+``tx_ready``         in    1      east    egress accepts
+``cpu_valid``        out   1      east    CPU redirect descriptor available
+``cpu_data``         out   96     east    descriptor word
+``cpu_ready``        in    1      east    CPU redirect queue accepts
+``pclk``             in    1      south   APB clock
+``presetn``          in    1      south   APB reset, active low, asynchronous
+``apb_psel``         in    1      south   APB select
+``apb_penable``      in    1      south   APB enable
+``apb_pwrite``       in    1      south   APB direction, 1 for a write
+``apb_paddr``        in    16     south   byte address
+``apb_pwdata``       in    32     south   write data
+``apb_prdata``       out   32     south   read data
+``apb_pready``       out   1      south   access complete
+``apb_pslverr``      out   1      south   access failed
+``scan_en``          in    1      south   scan shift enable
+``test_mode``        in    1      south   test mode, 0 in functional use
+``scan_in``          in    32     south   scan chain inputs
+``scan_out``         out   32     south   scan chain outputs
+==================== ===== ====== ======= ==========================================
+
+1.2 Timing budgets
+------------------
+
+The budgets below apply in ``func`` and count from the mean clock arrival at
+the block's registers.
+
+==================================== ================ ================
+Interface                            Input delay      Output delay
+==================================== ================ ================
+Completion ports (``cmp*``)          400 ps           400 ps
+Dispatch outputs (``free_*``,        500 ps           500 ps
+``host_*``, ``tx_*``, ``cpu_*``)
+APB (``apb_*``, to ``pclk``)         5 ns             5 ns
+Scan (``scan_*``, ``shift`` only)    5 ns             5 ns
+==================================== ================ ================
+
+Each returning ``ready`` is held to its interface's figure, so that every
+``ready`` is a register output or feeds a register directly.
+
+1.3 Handshakes
+--------------
+
+A word transfers on a rising ``clk`` edge at which ``valid`` and ``ready`` are
+both high. The block holds an output's ``valid`` and data from the cycle it
+raises ``valid`` until the transfer. An input may change ``valid`` and data in
+any cycle, and only the word present at a transfer counts.
+
+``cmpN_ready`` comes from a two-entry skid buffer and is high whenever the
+buffer has a free entry. It is low from the start of a core reset until the
+initialisation sweep ends, as is every output ``valid``.
+
+The APB port follows APB3. ``apb_pready`` stays low while an access waits for
+the core, and ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is
+high. The interface has no byte strobes, and ``apb_paddr[1:0]`` is ignored.
+
+2 Words
+=======
+
+2.1 Verdict word
+----------------
+
+The completion ports carry the verdict word below. Bits 95 to 81 are
+ignored.
+
+========= =====================================================================
+Bits      Field
+========= =====================================================================
+4:0       receive queue
+20:5      sequence tag
+23:21     return code (0 ABORTED, 1 DROP, 2 PASS, 3 TX, 4 REDIRECT; 5 to 7 as
+          ABORTED)
+24        map select (0 device map, 1 CPU map)
+32:25     map key
+64:33     buffer handle
+80:65     length in bytes
+========= =====================================================================
+
+2.2 Descriptor word
+-------------------
+
+Host receive, egress transmit and CPU redirect carry the 96-bit descriptor
+below. Buffer free carries the 32-bit buffer handle alone.
+
+========= =====================================================================
+Bits      Field
+========= =====================================================================
+31:0      buffer handle
+47:32     length in bytes
+52:48     receive queue
+68:53     sequence tag
+71:69     return code as received
+87:72     target, map entry bits 15:0 for a redirect, otherwise 0
+88        1 when a map entry chose the output
+95:89     0
+========= =====================================================================
+
+2.3 Map entry
+-------------
+
+A map entry is stored as written. Bit 31 marks the entry valid and bits 15:0
+are its target. The other bits are kept and read back, and do not affect
+dispatch.
+
+3 Registers
+===========
+
+3.1 Register map
+----------------
+
+All registers are 32 bits wide at word addresses. The map is listed below.
+
+=================== ================= ====== ============== =================================
+Address             Name              Access Reset          Content
+=================== ================= ====== ============== =================================
+0x0000              ``ID``            RO     0x5645_0001    block identifier
+0x0004              ``CONFIG``        RO     see content    7:0 ``WINDOW_DEPTH``, 15:8 queues
+                                                            (32)
+0x0008              ``STATUS``        RO     0              0 ``READY``, 1 ``FLUSH_BUSY``
+0x0010              ``QUEUE_ENABLE``  RW     0xFFFF_FFFF    bit q enables queue q
+0x0014              ``HEAD_WRITE``    WO     none           15:0 new head, 20:16 queue;
+                                                            reads as 0
+0x0100 + 4q         ``HEAD[q]``       RO     0              15:0 head tag of queue q
+0x0200 + 4q         ``DISCARDS[q]``   RO     0              discarded verdicts of queue q
+0x1000 + 4i         ``DEVICE_MAP[i]`` RW     0 (sweep)      device map entry i, 0 to 255
+0x2000 + 4i         ``CPU_MAP[i]``    RW     0 (sweep)      CPU map entry i, 0 to 255
+0x4000 + 8n         ``PACKETS[n]``    RO     0 (sweep)      packet counter n, bits 31:0
+0x4004 + 8n         ``PACKETS[n]``    RO     0 (sweep)      packet counter n, bits 63:32
+0x5000 + 8n         ``BYTES[n]``      RO     0 (sweep)      byte counter n, bits 31:0
+0x5004 + 8n         ``BYTES[n]``      RO     0 (sweep)      byte counter n, bits 63:32
+=================== ================= ====== ============== =================================
+
+The counter index is ``n = {queue[4:0], class[1:0]}``, with class 0 drop,
+1 pass, 2 transmit and 3 redirect. ``READY`` is 1 when the core is out of
+reset and the initialisation sweep has ended. The discard counters and the
+statistics counters wrap.
+
+3.2 Errors
+----------
+
+An access completes with ``PSLVERR`` and changes nothing in these cases.
+
+* The core is in reset or in its initialisation sweep.
+* The address is not in the map (a read returns 0).
+* A write to a read-only register.
+* A ``HEAD_WRITE`` for an enabled queue, or while a flush is running.
+
+3.3 Counter reads
+-----------------
+
+A read of a counter's low half returns bits 31:0 and keeps bits 63:32 of the
+same read in a snapshot register, together with the counter's address. A
+read of the high half of that counter returns the snapshot, and a read of the
+high half of any other counter returns its current high half. Software
+therefore reads a 64-bit counter low half first, and the two halves then
+belong to one value even when the counter carries across bit 32 between the
+reads.
+
+4 Ordering where requests meet
+==============================
+
+The outcome of every case in which two requests meet on one address or
+resource is given below.
+
+4.1 Verdicts
+------------
+
+* Order among verdicts is the intake's grant order. Verdicts that arrive on
+  different ports in the same cycle are granted round-robin, so their order
+  is free, and rules that compare them use the order granted.
+* A duplicate of a stored record, or of a verdict granted up to two places
+  earlier, is discarded and counted, and its buffer is not returned. The
+  stored record leaves once.
+* A verdict whose tag equals the tag being released in the same cycle is
+  behind the head once it is checked, so it is a duplicate.
+* A verdict for tag ``h + W``, arriving while tag ``h`` is the head, is ahead
+  of the window when it is checked before that release and accepted when it
+  is checked after. Its buffer leaves exactly once in either case.
+* Verdicts of one queue leave in tag order. Across queues the order of
+  release is free.
+
+4.2 Software against traffic
+----------------------------
+
+* A map write and the lookup of the same entry are ordered by release slot.
+  A record released before the map write's slot reads the old entry, and one
+  released after reads the new entry.
+* A counter read and an update of the same counter are ordered by release
+  slot in the same way.
+* ``QUEUE_ENABLE`` takes effect at the check stage of the first verdict
+  checked after the write completes. Verdicts checked earlier are stored or
+  discarded by the old value.
+* A ``HEAD_WRITE`` flushes the records stored when the flush starts, in tag
+  order to buffer free, counted as drop, then loads the head. Verdicts for
+  the disabled queue are discarded with their buffers returned, before,
+  during and after the flush.
+
+4.3 Resets
+----------
+
+* ``rst_n`` alone: all records, output words and counters in the block are
+  lost. ``cmpN_ready`` and every output ``valid`` are low from the first
+  cycle of the reset until the sweep ends, 256 cycles after it. APB accesses
+  complete with ``PSLVERR`` in that time, including one that starts in the
+  first cycle after ``rst_n`` rises. The first access after the sweep
+  completes normally. Maps and counters read 0, the heads 0, and every queue
+  is enabled.
+* ``presetn`` alone: the APB side and the bridge are reset, and verdict
+  traffic continues without loss. An access in progress is abandoned without
+  a response. A write that reached the core before ``presetn`` fell may have
+  been performed. An access that starts in the first ``pclk`` cycle after
+  ``presetn`` rises completes normally, after extra wait states while the
+  core half of the bridge leaves its reset.
+* A ``presetn`` pulse of any width, including one ``pclk`` cycle, after any
+  number of accesses, causes no access in the core.
+
+5 Figures
+=========
+
+The testbench prints two figures that the specification bounds.
+
+========================= ============================================ =======
+Figure                    Definition                                   Limit
+========================= ============================================ =======
+``verdicts_per_kcycle``   1000 times the lower of verdicts accepted    >= 900
+                          and verdicts leaving, over the cycles of a
+                          window of sustained traffic on all four
+                          ports with every output ready
+``latency_cycles``        cycles from the edge at which a port accepts <= 12
+                          its queue's next tag, with no other traffic,
+                          to the edge at which its output transfers
+========================= ============================================ =======

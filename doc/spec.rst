@@ -1,0 +1,516 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Verdict engine specification
+.. ----------------------------------------------------------------------------
+
+=============================
+Verdict Engine Specification
+=============================
+
+1 Design
+========
+
+The verdict engine takes XDP verdicts from four execution-cluster completion
+ports, restores the tag order of each receive queue, looks up redirect
+targets, and dispatches every packet buffer to one of four outputs while it
+counts packets and bytes. The chip carries one instance for each 400G port.
+
+The block is implemented flat as ``verdict_engine`` in ASAP7 at 1.0 GHz, with
+about 50,000 standard cells and twelve SRAM macros. A partition boundary would
+split the 12-cycle latency path, the 350 ps insertion budget and the 2.5% IR
+budget, so the block is placed, routed and signed off as one level.
+
+The window depth ``WINDOW_DEPTH`` sizes most of the area. It is 64 by plan and
+may be set from 32 to 64. At 32 the record banks become eight 128x64 macros
+and each queue holds half as many packets in flight.
+
+The ports, word formats and registers are specified in the interface
+specification (``doc/interface.rst``). This document gives the function, the
+pipeline and the implementation plan.
+
+1.1 Main figures
+----------------
+
+The main figures are listed below.
+
+=================================== ==================================
+Figure                              Value
+=================================== ==================================
+Core clock                          1.0 GHz (``clk``)
+APB clock                           100 MHz (``pclk``), asynchronous
+Receive queues                      32
+Window per queue                    ``WINDOW_DEPTH`` tags (64 by plan)
+Sustained throughput                at least 0.9 verdicts per cycle
+Minimum-frame rate at 400G          595 Mpps (0.595 per cycle)
+Next-tag latency                    10 cycles planned, 12 at most
+Outputs                             4, each an 8-entry FIFO
+Macros                              12
+=================================== ==================================
+
+2 Function
+==========
+
+2.1 Completion intake
+---------------------
+
+Each completion port has a two-entry skid buffer, so ``cmpN_ready`` is a
+register output that is high while the buffer has a free entry. A
+round-robin arbiter takes one verdict per cycle from the four buffers. The
+order in which the arbiter grants verdicts is the order in which the rules of
+sections 2.2 and 5 apply to them.
+
+2.2 Reorder tracker
+-------------------
+
+Each of the 32 queues has a 16-bit head tag, which is the tag of the next
+packet it releases, and a window of ``WINDOW_DEPTH`` slots. A verdict with
+tag ``t`` for a queue with head ``h`` has the distance
+``d = (t - h) mod 65536``. It is in the window when ``d < WINDOW_DEPTH``.
+
+An accepted verdict writes a 64-bit record (return code, map select, map key,
+buffer handle and length, four spare bits at zero) into the record banks and
+sets the valid bit of its slot. The slot is ``t mod WINDOW_DEPTH``. The 2,048
+valid bits are flops.
+
+A queue whose head slot is valid releases its record, clears the bit and
+increments its head. One release is granted per cycle across all queues, by a
+round-robin arbiter, so every queue is released strictly in tag order.
+
+2.3 Map lookup
+--------------
+
+A device map and a CPU map of 256 entries of 32 bits each are loaded over APB.
+Bit 31 of an entry is its valid bit and bits 15:0 are its target. A released
+record whose return code is REDIRECT reads the map that its map select names,
+at its key.
+
+2.4 Action dispatch
+-------------------
+
+Every released record leaves on exactly one output. The return code decides
+which, as the table shows.
+
+========================== ================= ===================
+Return code                Output            Statistics class
+========================== ================= ===================
+0 ABORTED, 1 DROP, 5 to 7  buffer free       drop
+2 PASS                     host receive      pass
+3 TX                       egress transmit   transmit
+4 REDIRECT, device entry   egress transmit   redirect
+4 REDIRECT, CPU entry      CPU redirect      redirect
+4 REDIRECT, invalid entry  buffer free       drop
+========================== ================= ===================
+
+Each output is an 8-entry FIFO whose head drives the port. When any output
+cannot take more entries, every release stops, because release is granted
+against all four FIFOs at once (section 6).
+
+2.5 Statistics
+--------------
+
+Each queue has four classes (drop, pass, transmit, redirect), so the packet
+counters and the byte counters are 128 entries of 64 bits each, at index
+``{queue, class}``. Each release adds one packet and its length in bytes.
+Counters wrap. Verdicts that the intake discards are counted in the discard
+counter of their queue and not in these counters.
+
+2.6 APB register block
+----------------------
+
+The register block is an APB3 slave on ``pclk``. Every register is held in the
+core clock domain, so each access crosses a request and acknowledge bridge.
+Map accesses and counter reads also take one release slot each (section 6).
+
+3 Pipeline and latency
+======================
+
+The verdict path is registered at every stage. The table counts cycles from
+the edge at which a port accepts a verdict, for a verdict that is its queue's
+next tag with no other traffic. Such a verdict leaves at cycle 10, which
+leaves 2 cycles of the 12-cycle bound for later fixes.
+
+===== ========== ==========================================================
+Cycle Stage      Work
+===== ========== ==========================================================
+0     accept     skid buffer captures the port word
+1     arbitrate  round-robin grant, head tag and valid row selected,
+                 duplicate compare against stages 2 and 3
+2     check      window compare, discard decision, bank write registered
+3     write      bank write edge, valid bit set
+4     ready      head-ready bit of the queue registered
+5     release    slot grant, head increment, valid clear, bank read
+                 address registered
+6     read       bank read edge, data 218 ps later
+7     record     8:1 bank mux, record registered
+8     lookup     map read edge, key from the record register
+9     decide     map entry in, action and output chosen, FIFO written
+10    output     output FIFO head valid at the port
+===== ========== ==========================================================
+
+Each queue keeps a registered ready bit for its head slot and one for the
+slot after it, so one queue can release on consecutive cycles.
+
+4 Record banks
+==============
+
+4.1 Addressing
+--------------
+
+A record is addressed by queue and tag. The bank is
+``(tag[2:0] + queue[2:0]) mod 8``, so consecutive tags of one queue and the
+same slot of neighbouring queues fall in different banks. The row is
+``{queue, tag[5:3]}`` at a depth of 64 and ``{queue, tag[4:3]}`` at 32.
+
+4.2 Write priority
+------------------
+
+Each bank is a single-port macro. The input register of a bank is loaded in a
+cycle either by the write of the verdict in the check stage or by a release
+read, never both. The release arbiter leaves out every queue whose head slot
+lies in the bank of the verdict now in the check stage, whether or not that
+verdict will be accepted, so writes always win.
+
+Read priority was rejected. When 32 queues carry equal traffic in the order 0
+to 31 and queue ``q`` holds tag ``r - q (mod 8)`` in round ``r``, every verdict
+of a round maps to bank ``r``. Each is its queue's head and is read three
+cycles after its write, so with reads first one bank serves 32 writes and 32
+reads a round, about 0.53 verdicts per cycle. With writes first, the reads of
+round ``r`` fall behind to the cycles in which round ``r + 1`` writes bank
+``r + 1``, and both run at one per cycle.
+
+Because a read never meets a write, no write waits in a holding register, and
+the check stage never stalls for a bank. A valid bit is set at the write edge
+of its record.
+
+5 Window, duplicates and discards
+=================================
+
+5.1 Classification
+------------------
+
+The check stage classifies each verdict against the head of its queue in that
+cycle.
+
+============ ======================================= ========= ============
+Class        Condition                               Record    Buffer
+============ ======================================= ========= ============
+accepted     ``d < W``, queue enabled, no duplicate  written   leaves later
+duplicate    ``d >= 32768``, or ``d < W`` with the   none      not returned
+             slot valid or the same tag in flight
+ahead        ``W <= d < 32768``                      none      returned
+disabled     queue disabled and not a duplicate      none      returned
+============ ======================================= ========= ============
+
+Here ``W`` is ``WINDOW_DEPTH``. A verdict behind the head (``d >= 32768``) is
+a duplicate of a tag that has already been released, and the first verdict
+returned that buffer. Every discarded verdict increments the 32-bit discard
+counter of its queue.
+
+5.2 Duplicate check
+-------------------
+
+The duplicate check refers to one cycle. In the arbitrate stage the slot's
+valid bit is read from the valid flops of that cycle, with a bit that a
+release clears in the same cycle taken as clear, and the verdict is compared
+by queue and tag with the verdicts in the check and write stages, whose bits
+are not set yet. The result moves to the check stage with the verdict.
+Comparing a registered row of one cycle with the stages of the next would let
+a duplicate two cycles behind its original pass.
+
+5.3 Buffer returns
+------------------
+
+The handle of each returned discard enters a 4-entry return queue. A return
+takes one release slot, skips the bank read and leaves on buffer free. The
+intake grants a verdict only while the return queue has room for it and for
+every verdict already between the arbiter and the check stage, so nothing
+stalls in the middle of the pipeline.
+
+6 Release slots and flow control
+================================
+
+6.1 Slot priority
+-----------------
+
+The release stage grants one slot a cycle, in this order:
+
+1. a pending APB map access or counter read,
+2. a buffer return,
+3. a queue release, round-robin over the queues whose head is ready, whose
+   head bank is not being written (section 4.2) and that are not being
+   flushed,
+4. a flush step (section 7).
+
+6.2 Output credit
+-----------------
+
+A slot that will reach an output (a queue release, a flush release or a
+buffer return) is granted only while, for every output FIFO, its occupancy
+plus the tokens in flight plus one is at most its depth of 8. The grant uses
+registered counts, so a credit returns 7 cycles after its grant. A token
+holds its FIFO place from the grant until it leaves, which takes at least 6
+cycles, so six entries would refuse every seventh grant and limit release to
+0.857 per cycle. Eight entries keep release at one per cycle.
+
+7 Queue recovery
+================
+
+A queue that never receives its head tag stalls alone. Software disables it
+in ``QUEUE_ENABLE`` and writes a new head through ``HEAD_WRITE``. The write is
+accepted only while the queue is disabled and no flush is running.
+
+The flush waits 4 cycles, so that verdicts already past the check stage have
+set their bits. It then visits the ``WINDOW_DEPTH`` slots from the head in tag
+order, one slot for each flush step granted. A valid slot is released to
+buffer free and counted as drop for its queue, and its bit is cleared. An
+empty slot is skipped. The head is then loaded with the new value and
+``STATUS.FLUSH_BUSY`` falls. Verdicts for the queue stay discarded, with their
+buffers returned, until software enables it again.
+
+Without the flush, stale records of tags below the new head would stay valid
+and later leave under tags one window higher.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes.
+
+=========== ================================================================
+Name        Value
+=========== ================================================================
+``clk``     core clock, 1.000 ns in ``func``, 10 ns in ``shift``
+``pclk``    APB clock, 10 ns in both modes, asynchronous to ``clk``
+``func``    functional mode, ``scan_en`` and ``test_mode`` held at 0
+``shift``   scan shift, ``test_mode`` held at 1, ``scan_en`` timed as input
+=========== ================================================================
+
+The APB bridge requires the ``pclk`` period to be at least four ``clk``
+periods (section 8.3).
+
+8.2 Core reset
+--------------
+
+``rst_n`` is asynchronous and active low. It enters a two-flop synchroniser of
+plain flops, since ASAP7 has no scan flop with an asynchronous reset, so every
+register has a synchronous reset or none. In ``test_mode`` the synchronised
+reset is held inactive so that the chains shift.
+
+The core reset clears the valid bits, the heads (to 0), the queue enables (to
+all ones), the discard counters, the output FIFOs, the pipelines, the return
+queue and the snapshot register. When it ends, an initialisation sweep writes
+zero to all 256 entries of both maps and all 128 entries of both counter
+macros, which takes 256 cycles. From the start of the reset until the sweep
+ends, every ``cmpN_ready`` and every output ``valid`` is low, and every APB
+access completes with ``PSLVERR``. Records in the block when the reset starts
+are lost and never leave.
+
+Every clock gate's enable includes the synchronised reset. A gate that only
+opens on its registers' writes would otherwise keep old valid rows, heads and
+counters through the reset, and old records would leave afterwards.
+
+8.3 APB reset and the bridge
+----------------------------
+
+``presetn`` resets the APB side and both halves of the bridge. The core keeps
+running, and verdict traffic is not affected. A pending APB access is
+abandoned, and a write that reached the core before ``presetn`` fell may have
+been performed.
+
+``presetn`` enters a two-flop ``pclk`` synchroniser, whose output resets the
+APB half. That reset, stretched by one more ``pclk`` cycle, enters a two-flop
+``clk`` synchroniser, whose output resets the core half. The core half is
+therefore reset after the APB half and released after it. The request toggle
+can change at the earliest one ``pclk`` edge after the APB half's reset
+asserts, and the core half's reset follows within three ``clk`` cycles, hence
+the clock ratio of section 8.1. With the reversed order a one-cycle
+``presetn`` pulse after an odd number of accesses would release the core half
+while the request toggle is still 1, and the core would perform an access
+that nobody requested.
+
+``rst_n`` resets no part of the bridge. The core half answers every request,
+with an error flag while the core is in reset or its sweep. Were the toggles
+cleared by ``rst_n``, a pending access would complete with cleared data and
+no error.
+
+8.4 Crossings
+-------------
+
+The only crossings are the two reset synchronisers and the bridge. The bridge
+holds address, data and direction in ``pclk`` registers, sends a request
+toggle through a two-flop synchroniser into ``clk``, performs the access in
+the core, holds the read data and the error flag in ``clk`` registers, and
+returns an acknowledge toggle through a two-flop synchroniser into ``pclk``.
+The held words are stable while the toggle that qualifies them crosses.
+Crossings are bounded by ``set_max_delay`` of one core period with the hold
+check removed, not by clock groups.
+
+9 Memories
+==========
+
+The twelve macros are the kit's. Each has a typical Liberty view only, so
+sign-off derates it by 10%, and figures that rest on it are estimates.
+
+====== ====================== ============== ====== ==========================
+Count  Macro                  Size (um)      Ports  Use
+====== ====================== ============== ====== ==========================
+8      ``fakeram_256x64``     16.72 x 42.00  1RW    record banks
+2      ``fakeram7_256x32``    8.36 x 42.00   1RW    device map, CPU map
+2      ``fakeregfile_128x64`` 8.36 x 33.60   1R1W   packet and byte counters
+====== ====================== ============== ====== ==========================
+
+The macros' area is 8 x 702.2 + 2 x 351.1 + 2 x 280.9 = 6,881 um2. All pins
+lie on the left edge on M4 and obstruct M1 to M4 only, so M5 to M7 cross the
+macros. Clock-to-output is 218 ps and setup and hold are 50 ps, so every
+macro input is driven from a register and needs hold buffering at the fast
+corner. The kit's models of the register file have the wrong ports and those
+of the 1RW macros OR each write into the old word, so the project has its own
+behavioural models with the LEF's pins.
+
+The statistics update reads both counter macros at ``{queue, class}`` and
+writes the sums on the next edge. When two updates of one counter follow on
+consecutive cycles, the second takes the first's sum through a bypass, so the
+read data, the bypass mux and the 64-bit add fit in one cycle: about 570 ps
+after clock-to-output, setup, the 10% derate and wire. The pattern X, Y, X
+needs no bypass, because the first write lands before the third read.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a rectangle 1.4 wide to 1 tall. Its core is sized so that
+standard cells, taps and macros fill 52% of it, taken from the netlist after
+the scan-flop swap, and it is fixed at RTL freeze. The plan's estimate is
+below, and the floorplan stage prints the figure it derives from the netlist.
+
+============================== ===============
+Item                           Area (um2)
+============================== ===============
+Standard cells (synthesis)     6,400
+Scan-flop swap                 583
+Taps                           150
+Macros                         6,881
+Total                          14,014
+Core at 52%                    26,950
+Core, 1.4 : 1                  194 x 139 um
+============================== ===============
+
+Sizing before the swap would leave the core 52% full of plain flops and 54%
+full once the scan flops are in.
+
+10.2 Placement
+--------------
+
+The data flow runs west to east. The intake sits on the west side against the
+completion pins. Four record banks stand in a row against the north edge and
+four against the south edge, across the middle of the die, so that the valid
+array, the head selects and the release arbiter sit in the band between the
+rows, and both the write path from the west and the read path to the east are
+short. The two map macros stand against the north edge and the two counter
+macros against the south edge, east of the banks. The record register, the
+lookup, the output FIFOs and the output registers sit in the east band beside
+the dispatch pins. The APB slave and bridge sit near the south edge.
+
+Banks stand in back-to-back pairs, so that every channel carries the pins of
+at most two macros, with halos of at least 2 um. Macros are placed in R0 or
+MY so that their pin shapes keep their direction.
+
+========================== ===========
+Interface                  Edge
+========================== ===========
+Completion ports           west
+Dispatch outputs           east
+APB, ``pclk``, scan        south
+``clk``, ``rst_n``         north, ``clk`` at the centre
+========================== ===========
+
+10.3 Manufacturability rules
+----------------------------
+
+Three rules of the chip's rule set are applied by the flow scripts and held
+on the routed design.
+
+* The clock tree above the leaf buffers routes on M6 and M7 only.
+* Every cell with five or more signal pins, scan flops included, has one site
+  of placement padding on each side.
+* Every fourth M6 and M7 track is blocked across the whole block and left
+  empty, power vias included, for top-level nets crossing the block.
+
+Signals route on M1 to M7. M8 and M9 carry power.
+
+11 Clock tree
+=============
+
+The clock enters at the north edge centre on M7 and drops to a root buffer at
+the die centre. The tree above the leaf buffers is on M6 and M7. The macros'
+clock pins are balanced with the register leaves, not on a separate macro
+tree.
+
+========================== ========= =========
+Figure at SS               Plan      Limit
+========================== ========= =========
+Insertion delay            300 ps    350 ps
+Skew                       50 ps     80 ps
+Port registers to mean     30 ps     50 ps
+========================== ========= =========
+
+With 91% of the sinks near the centre at 287 ps and the west skid registers
+at 345 ps, a 60 ps skew would put the skid registers 53 ps from the mean
+arrival, past sign-off's 5% bar for port registers. So the plan holds the
+total skew to 50 ps and the port registers within 30 ps of the mean.
+
+The valid rows are gated per queue (32 gates of 64 flops), and the skid
+buffers, FIFOs, head tags and counters by their write enables. Gates are the
+kit's ICG cells behind a wrapper, with the test enable driven by
+``scan_en``.
+
+12 Scan
+=======
+
+Full scan uses the kit's SDFH flops, whose single QN output inverts along a
+chain. There are 32 chains of at most 400 flops each, stitched by location
+after the first global placement. The ``pclk`` flops form their own chains,
+and no chain ends on the first stage of a synchroniser. At an estimated 9,000
+flops the chains hold about 280 each.
+
+13 Power
+========
+
+Rails are on M1 and M2 along the rows. Straps run on M8 (horizontal) and M9
+(vertical) and reach the rails and the macros' M4 pins through via stacks
+placed off the blocked M6 and M7 tracks. The block is fed at its M9 pins.
+
+Static IR drop must stay within 2.5% on each rail, 17.5 mV at the typical
+0.7 V supply, with each 256x64 macro taken at 3 mW and each 256x32 and
+128x64 macro at 2 mW, 32 mW of macros in all.
+
+14 Timing budget
+================
+
+Setup is timed at SS, 0.63 V and 100 C with 5% OCV and 30 ps of uncertainty.
+Hold is timed at SS and FF with 8 ps. The budget of the core period is below.
+
+============================== ==========
+Item                           ps
+============================== ==========
+Period                         1000
+Setup uncertainty              30
+OCV on a 300 ps clock path     15
+Flop clock-to-output and setup about 90
+Logic and wire                 about 865
+============================== ==========
+
+The completion inputs arrive 400 ps after the clock and the dispatch outputs
+leave 500 ps before it, so every port has its own register and no logic
+between it and the pin. APB ports have 5 ns.
+
+The tight paths are the head select and release arbiter loop (about 550 ps),
+the bank read into the record register (about 650 ps), and the statistics add
+with its bypass (about 750 ps in RVT). Each is registered at both ends and
+kept local by the floorplan.
+
+Standard cells use LVT and RVT freely and SLVT for at most 32% of instances.
+The plan keeps SLVT under 25%.
