@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build targets of the verdict engine
+# ----------------------------------------------------------------------------
+
+include tools/flow.mk
+
+DESIGN_TOP   := verdict_engine
+FLOW_DIR     := build/flow
+LOG_DIR      := $(FLOW_DIR)/logs
+RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC     := constraints/verdict_engine_func.sdc
+SHIFT_SDC    := constraints/verdict_engine_shift.sdc
+SDC_FILES    := $(FUNC_SDC) $(SHIFT_SDC) constraints/verdict_engine_interfaces.sdc
+FLOW_COMMON  := flow/settings.tcl flow/read_design.tcl flow/padding.tcl tools/flow.mk $(SDC_FILES)
+
+export FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS DESIGN_TOP RTL_FILES
+export SYNTH_DONT_USE
+export SYNTH_LIBERTY := $(SLOW_LIBERTY)
+export MACRO_LIBERTY
+export PNR_LIBERTY   := $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+export FLOW_SDC      := $(FUNC_SDC)
+
+.PHONY: synth floorplan place ci-flow eqcheck early picture check-floorplan check-floorplan-bad FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(FLOW_DIR)/synth.v
+
+# Each stage's inputs are hashed into a stamp that changes only with their
+# content, so a stage is redone when its inputs change and not for a date.
+$(FLOW_DIR)/synth.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RTL_FILES) $(SYNTH_SCRIPT) $(FLOW_COMMON) --words $(RTL_FILES)
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
+	@mkdir -p $(LOG_DIR) $(FLOW_DIR)/reports
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(FLOW_DIR)/synth_stages SYNTH_REPORTS=$(FLOW_DIR)/reports SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -A8 "^cells" $(LOG_DIR)/1_synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages, each from the previous database
+# ----------------------------------------------------------------------------
+# $(1) stage, $(2) its input, $(3) its script in flow/
+define layout_stage
+$(FLOW_DIR)/$(1).inputs: $(2) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $(2) flow/$(3) $(FLOW_COMMON)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	@mkdir -p $(LOG_DIR)
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(FLOW_DIR)/$(1) $(PNR_CMD) flow/$(3) > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
+	@grep -h "^[a-z_]*: " $(LOG_DIR)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,$(FLOW_DIR)/synth.v,floorplan.tcl))
+$(eval $(call layout_stage,2_2_scan_swap,$(FLOW_DIR)/2_1_floorplan.odb,scan_swap.tcl))
+$(eval $(call layout_stage,2_floorplan,$(FLOW_DIR)/2_2_scan_swap.odb,pdn.tcl))
+$(eval $(call layout_stage,3_1_global_place,$(FLOW_DIR)/2_floorplan.odb,global_place.tcl))
+$(eval $(call layout_stage,3_2_scan_stitch,$(FLOW_DIR)/3_1_global_place.odb,scan_stitch.tcl))
+$(eval $(call layout_stage,3_3_repair_design,$(FLOW_DIR)/3_2_scan_stitch.odb,repair_design.tcl))
+$(eval $(call layout_stage,3_place,$(FLOW_DIR)/3_3_repair_design.odb,detail_place.tcl))
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# CI: synthesis through global placement and stitching, checked in both modes
+# ----------------------------------------------------------------------------
+ci-flow: $(FLOW_DIR)/3_2_scan_stitch.odb
+	@for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    STAGE_INPUT=$< STAGE_OUTPUT=$(FLOW_DIR)/ci FLOW_SDC=$$sdc $(PNR_CMD) flow/ci_checks.tcl \
+	        > $(LOG_DIR)/ci_checks_$$(basename $$sdc .sdc).log 2>&1; status=$$?; \
+	    grep "^ci_checks" $(LOG_DIR)/ci_checks_$$(basename $$sdc .sdc).log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done

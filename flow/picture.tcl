@@ -1,0 +1,17 @@
+# ----------------------------------------------------------------------------
+# picture.tcl  Layout picture of a stage's DEF
+# ----------------------------------------------------------------------------
+# Run by openroad, which cannot read the place-and-route tool's databases.
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply straps on M8 and M9 would hide everything below them.
+save_image -width 1400 \
+    -display_option {Layers/M8 false} \
+    -display_option {Layers/M9 false} \
+    -display_option {Layers/V8 false} \
+    $::env(PICTURE_PNG)

@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# repair_design.tcl  Slew, capacitance and fanout repair after placement
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] padding.tcl]
+
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers
+
+estimate_parasitics -placement
+repair_design
+
+write_stage
