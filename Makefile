@@ -75,3 +75,28 @@ ci-flow: $(FLOW_DIR)/3_2_scan_stitch.odb
 	    grep "^ci_checks" $(LOG_DIR)/ci_checks_$$(basename $$sdc .sdc).log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the placed layout
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py
+BAD_CASE        := tests/cases/check_floorplan
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	$(CHECK_FLOORPLAN) $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def flow/settings.tcl \
+	    $(FLOW_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The check must fail on a layout and settings with known faults, and name each.
+check-floorplan-bad: $(FLOW_DIR)/3_place.odb
+	@mkdir -p $(FLOW_DIR)/bad_case
+	sed -f $(BAD_CASE)/bad_layout.sed $(FLOW_DIR)/3_place.def > $(FLOW_DIR)/bad_case/3_place.def
+	sed -f $(BAD_CASE)/bad_settings.sed flow/settings.tcl > $(FLOW_DIR)/bad_case/settings.tcl
+	@$(CHECK_FLOORPLAN) $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/bad_case/3_place.def $(FLOW_DIR)/bad_case/settings.tcl \
+	    $(FLOW_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) > $(FLOW_DIR)/bad_case/report.txt; \
+	    status=$$?; cat $(FLOW_DIR)/bad_case/report.txt | tail -3; \
+	    if [ $$status -ne 1 ]; then echo "check-floorplan-bad: the check exited $$status, not 1"; exit 1; fi
+	@while read -r pattern; do \
+	    grep -q "MISS $$pattern" $(FLOW_DIR)/bad_case/report.txt \
+	        || { echo "check-floorplan-bad: no miss reads '$$pattern'"; exit 1; }; \
+	done < $(BAD_CASE)/expected_misses.txt
+	@echo "check-floorplan-bad: the check failed on every fault, as it must"
