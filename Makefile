@@ -100,3 +100,41 @@ check-floorplan-bad: $(FLOW_DIR)/3_place.odb
 	        || { echo "check-floorplan-bad: no miss reads '$$pattern'"; exit 1; }; \
 	done < $(BAD_CASE)/expected_misses.txt
 	@echo "check-floorplan-bad: the check failed on every fault, as it must"
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist of ci-flow with the RTL
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below.
+EQ_DIR := $(FLOW_DIR)/eq
+
+$(FLOW_DIR)/3_2_scan_stitch.v: $(FLOW_DIR)/3_2_scan_stitch.odb
+	STAGE_INPUT=$< STAGE_OUTPUT=$(FLOW_DIR)/3_2_scan_stitch $(PNR_CMD) flow/write_netlist.tcl \
+	    > $(LOG_DIR)/write_netlist.log 2>&1 || { tail -20 $(LOG_DIR)/write_netlist.log; exit 1; }
+
+eqcheck: $(FLOW_DIR)/3_2_scan_stitch.v
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/golden $(EQ_DIR)/candidate
+	cp -r $(FLOW_DIR)/synth_stages $(EQ_DIR)/stages
+	cp $(FLOW_DIR)/3_2_scan_stitch_no_scan_out.v $(EQ_DIR)/candidate/netlist.v
+	@$(EQ_REF_CMD) --top $(DESIGN_TOP) $(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQ_DIR)/golden/findings.txt -o $(EQ_DIR)/golden/ref.v $(RTL_FILES) \
+	    > $(LOG_DIR)/eq_reference.log 2>&1 || { tail -20 $(LOG_DIR)/eq_reference.log; exit 1; }
+	@sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(FLOW_THREADS)|' -e 's|@WALL_S@|$(EQ_WALL_S)|' \
+	    -e "s|@LIBERTY@|$(shell echo $(SLOW_LIBERTY) $(MACRO_LIBERTY) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")|" \
+	    $(EQ_JOB_TEMPLATE) > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQ_CMD) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    tail -15 eqcheck.out; exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off's early checks on the placed layout
+# ----------------------------------------------------------------------------
+early: $(FLOW_DIR)/3_place.odb
+	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --early $(FLOW_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+picture: $(FLOW_DIR)/3_place.odb
+	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(FLOW_DIR)/3_place.png $(PICTURE_CMD) flow/picture.tcl \
+	    > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	@echo "picture: $(FLOW_DIR)/3_place.png"
