@@ -20,7 +20,7 @@ export MACRO_LIBERTY
 export PNR_LIBERTY   := $(SLOW_LIBERTY) $(MACRO_LIBERTY)
 export FLOW_SDC      := $(FUNC_SDC)
 
-.PHONY: synth floorplan place ci-flow eqcheck early picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -75,6 +75,23 @@ ci-flow: $(FLOW_DIR)/3_2_scan_stitch.odb
 	    grep "^ci_checks" $(LOG_DIR)/ci_checks_$$(basename $$sdc .sdc).log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	done
+
+# The checks must fail on a database and constraints with known faults.
+CI_BAD_CASE := tests/cases/ci_checks
+
+ci-checks-bad: $(FLOW_DIR)/3_2_scan_stitch.odb
+	@mkdir -p $(FLOW_DIR)/bad_case
+	STAGE_INPUT=$< STAGE_OUTPUT=$(FLOW_DIR)/bad_case/faulty $(PNR_CMD) $(CI_BAD_CASE)/faults.tcl \
+	    > $(LOG_DIR)/ci_checks_faults.log 2>&1 || { tail -20 $(LOG_DIR)/ci_checks_faults.log; exit 1; }
+	@STAGE_INPUT=$(FLOW_DIR)/bad_case/faulty.odb STAGE_OUTPUT=$(FLOW_DIR)/bad_case/ci FLOW_SDC=$(CI_BAD_CASE)/bad_func.sdc \
+	    $(PNR_CMD) flow/ci_checks.tcl > $(FLOW_DIR)/bad_case/ci_checks.txt 2>&1; \
+	    status=$$?; grep "^ci_checks" $(FLOW_DIR)/bad_case/ci_checks.txt | tail -3; \
+	    if [ $$status -eq 0 ]; then echo "ci-checks-bad: the checks passed a faulty database"; exit 1; fi
+	@while read -r pattern; do \
+	    grep -q "ci_checks: FAIL $$pattern" $(FLOW_DIR)/bad_case/ci_checks.txt \
+	        || { echo "ci-checks-bad: no failure reads '$$pattern'"; exit 1; }; \
+	done < $(CI_BAD_CASE)/expected_failures.txt
+	@echo "ci-checks-bad: the checks failed on every fault, as they must"
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets on the placed layout

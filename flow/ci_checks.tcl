@@ -80,8 +80,10 @@ foreach inst [$block getInsts] {
 if {$unconnected > 10} {
     lappend failures "[expr {$unconnected - 10}] more supply pins are unconnected"
 }
+# Cells are not yet on their rows after global placement, so the grid is
+# checked by its own shapes and the cells by their supply pins' nets above.
 foreach net_name {VDD VSS} {
-    if {[catch {check_power_grid -net $net_name} message]} {
+    if {[catch {check_power_grid -net $net_name -floorplanning} message]} {
         lappend failures "supply net $net_name: $message"
     }
 }

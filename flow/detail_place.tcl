@@ -10,6 +10,8 @@ set_routing_layers -signal $signal_layers
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # ----------------------------------------------------------------------------
 # Placed timing at the slow corner
