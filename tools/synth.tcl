@@ -57,6 +57,16 @@ synthesize -stages $env(SYNTH_STAGES)
 # Results
 # ----------------------------------------------------------------------------
 report_results
+
+# Counts by kind and the SLVT share, which the specification caps at 32%.
+set all_cells [get_cells *]
+set counts [dict create]
+foreach {kind pattern} {flops DFF* buffers BUF* inverters INV* clock_gates ICG* slvt *_SL} {
+    dict set counts $kind [llength [get_cells * -filter "ref_name =~ $pattern"]]
+}
+puts [format "synth: %d cells, %d flops, %d buffers, %d inverters, %d clock gates, SLVT %.1f%%" \
+    [llength $all_cells] [dict get $counts flops] [dict get $counts buffers] [dict get $counts inverters] \
+    [dict get $counts clock_gates] [expr {100.0 * [dict get $counts slvt] / [llength $all_cells]}]]
 report_cell_usage > $env(SYNTH_REPORTS)/synth_cells.txt
 report_checks -path_count 10 > $env(SYNTH_REPORTS)/synth_paths.txt
 write_netlist $env(SYNTH_NETLIST)
