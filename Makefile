@@ -37,7 +37,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 	@mkdir -p $(LOG_DIR) $(FLOW_DIR)/reports
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(FLOW_DIR)/synth_stages SYNTH_REPORTS=$(FLOW_DIR)/reports SYNTH_SDC=$(FUNC_SDC) \
 	    $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
-	@grep -A8 "^cells" $(LOG_DIR)/1_synth.log
+	@grep "^synth: \|FLOW-040" $(LOG_DIR)/1_synth.log || true
 
 # ----------------------------------------------------------------------------
 # Layout stages, each from the previous database
