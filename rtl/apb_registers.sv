@@ -9,6 +9,7 @@ module apb_registers #(
   input  logic        pclk,
   input  logic        presetn,
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [15:2] apb_paddr,
   input  logic [31:0] apb_pwdata,
@@ -146,12 +147,12 @@ module apb_registers #(
   // --------------------------------------------------------------------------
   // Request
   // --------------------------------------------------------------------------
-  // An access is taken on the third edge with PSEL high, whatever PENABLE
-  // says. A presetn pulse reaches this half two edges after the master may
-  // have started a new access behind it. Taken earlier, that access would be
-  // performed once before this reset and again after it.
+  // An access phase is taken on the third edge with PSEL high, one wait
+  // state later than APB needs. A presetn pulse reaches this half two edges
+  // after the master may have started a new access behind it. Taken earlier,
+  // that access would be performed once before this reset and again after it.
   assign access_wanted    = apb_psel && !waiting && !apb_pready;
-  assign access_start     = access_wanted && select_history == 2'b11;
+  assign access_start     = access_wanted && apb_penable && select_history == 2'b11;
   assign response_arrived = waiting && acknowledge_synced == request;
 
   always_ff @(posedge pclk) begin
