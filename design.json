@@ -10,6 +10,7 @@
     "rtl/reorder_tracker.sv",
     "rtl/record_store.sv",
     "rtl/map_lookup.sv",
+    "rtl/output_fifo.sv",
     "rtl/action_dispatch.sv",
     "rtl/statistics.sv",
     "rtl/apb_registers.sv",
@@ -18,23 +19,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "verdict_engine_tb",
-    "files": ["tb/verdict_engine_tb.sv"],
+    "files": [
+      "tb/verdict_engine_tb.sv"
+    ],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/verdict_engine_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "tools/flow.mk", "sdc": ["constraints/verdict_engine_func.sdc"]},
-  "goal": {"figure": "bench_verdicts_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "constraints/verdict_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_verdicts_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
