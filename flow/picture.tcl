@@ -9,9 +9,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply straps on M8 and M9 would hide everything below them.
+# The supply straps on M8 and M9, and the obstructions on the reserved M6
+# and M7 tracks, would hide everything below them.
 save_image -width 1400 \
     -display_option {Layers/M8 false} \
     -display_option {Layers/M9 false} \
     -display_option {Layers/V8 false} \
+    -display_option {Blockages/Routing false} \
     $::env(PICTURE_PNG)
