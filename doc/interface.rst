@@ -81,8 +81,9 @@ raises ``valid`` until the transfer. An input may change ``valid`` and data in
 any cycle, and only the word present at a transfer counts.
 
 ``cmpN_ready`` comes from a two-entry skid buffer and is high whenever the
-buffer has a free entry. It is low from the start of a core reset until the
-initialisation sweep ends, as is every output ``valid``.
+buffer has a free entry. It is low from the third ``clk`` edge after
+``rst_n`` falls until the initialisation sweep ends, as is every output
+``valid``. The first two edges are taken by the reset synchroniser.
 
 The APB port follows APB3. ``apb_pready`` stays low while an access waits for
 the core, and ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is
@@ -233,8 +234,9 @@ resource is given below.
 ----------
 
 * ``rst_n`` alone: all records, output words and counters in the block are
-  lost. ``cmpN_ready`` and every output ``valid`` are low from the first
-  cycle of the reset until the sweep ends, 256 cycles after it. APB accesses
+  lost. ``cmpN_ready`` and every output ``valid`` are low from the third
+  ``clk`` edge after ``rst_n`` falls until the sweep ends, 256 cycles after
+  the reset. A transfer on the first two edges is taken and then lost. APB accesses
   complete with ``PSLVERR`` in that time, including one that starts in the
   first cycle after ``rst_n`` rises. The first access after the sweep
   completes normally. Maps and counters read 0, the heads 0, and every queue

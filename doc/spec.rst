@@ -301,8 +301,8 @@ The core reset clears the valid bits, the heads (to 0), the queue enables (to
 all ones), the discard counters, the output FIFOs, the pipelines, the return
 queue and the snapshot register. When it ends, an initialisation sweep writes
 zero to all 256 entries of both maps and all 128 entries of both counter
-macros, which takes 256 cycles. From the start of the reset until the sweep
-ends, every ``cmpN_ready`` and every output ``valid`` is low, and every APB
+macros, which takes 256 cycles. From the third ``clk`` edge after ``rst_n``
+falls, once the synchroniser has passed it, until the sweep ends, every ``cmpN_ready`` and every output ``valid`` is low, and every APB
 access completes with ``PSLVERR``. Records in the block when the reset starts
 are lost and never leave.
 
