@@ -20,7 +20,7 @@ module intake #(
   // Queue state
   input  logic [31:0]             queue_enable,
   input  logic [31:0]             flushing_queues,
-  output logic [4:0]              lookup_queue,
+  output logic [31:0]             lookup_select,
   input  logic [WINDOW_DEPTH-1:0] lookup_row,
   input  logic [15:0]             lookup_head,
 
@@ -63,10 +63,12 @@ module intake #(
   // Declarations
   // --------------------------------------------------------------------------
   logic [80:0]             skid_heads [PORTS];
+  logic [31:0]             skid_head_queues [PORTS];
   logic [PORTS-1:0]        skid_occupied;
   logic [PORTS-1:0]        skid_push;
 
   logic                    intake_open;
+  logic                    intake_open_next;
   logic [PORTS-1:0]        intake_requests;
   logic [PORTS-1:0]        intake_priority;
   logic [PORTS-1:0]        masked_requests;
@@ -78,9 +80,10 @@ module intake #(
 
   logic                    arbitrate_valid;
   logic [80:0]             arbitrate_word;
-  logic [4:0]              arbitrate_queue;
-  logic [15:0]             arbitrate_tag;
-  logic [2:0]              arbitrate_bank_index;
+  logic [7:0]              port_banks [PORTS];
+  logic [7:0]              arbitrate_bank;
+  logic [PORTS-1:0]        port_match_check;
+  logic [PORTS-1:0]        port_match_write;
   logic                    arbitrate_match_check;
   logic                    arbitrate_match_write;
 
@@ -114,12 +117,15 @@ module intake #(
   logic                    discard;
 
   logic [31:0]             discard_counts [QUEUES];
+  logic [31:0]             discard_count_read;
+  logic [31:0]             write_discard_count;
   logic [31:0]             discard_count_next;
 
   logic [31:0]             return_entries [RETURN_ENTRIES];
   logic [1:0]              return_write_pointer;
   logic [1:0]              return_read_pointer;
   logic [2:0]              return_count;
+  logic [2:0]              return_count_next;
   logic                    return_push;
 
   // --------------------------------------------------------------------------
@@ -131,11 +137,25 @@ module intake #(
     logic        read_pointer;
     logic [1:0]  count;
     logic [1:0]  count_next;
+    logic        occupied;
+    logic [2:0]  bank_index;
 
     assign skid_push[p]     = port_valid[p] && port_ready[p];
     assign count_next       = count + 2'(skid_push[p]) - 2'(intake_grant[p]);
-    assign skid_occupied[p] = (count != 2'd0);
+    assign skid_occupied[p] = occupied;
     assign skid_heads[p]    = entries[read_pointer];
+
+    // Queue and record bank of the head entry, decoded alongside the arbiter
+    assign bank_index = skid_heads[p][7:5] + skid_heads[p][2:0];
+
+    always_comb begin
+      for (int q = 0; q < QUEUES; q++) begin
+        skid_head_queues[p][q] = (skid_heads[p][4:0] == 5'(q));
+      end
+      for (int b = 0; b < 8; b++) begin
+        port_banks[p][b] = (bank_index == 3'(b));
+      end
+    end
 
     for (genvar e = 0; e < 2; e++) begin : g_entry
       logic [80:0] word;
@@ -161,11 +181,13 @@ module intake #(
         write_pointer <= 1'b0;
         read_pointer  <= 1'b0;
         count         <= 2'd0;
+        occupied      <= 1'b0;
         port_ready[p] <= 1'b0;
       end else begin
         write_pointer <= write_pointer ^ skid_push[p];
         read_pointer  <= read_pointer ^ intake_grant[p];
         count         <= count_next;
+        occupied      <= (count_next != 2'd0);
         port_ready[p] <= core_ready && (count_next != 2'd2);
       end
     end
@@ -175,8 +197,18 @@ module intake #(
   // Intake arbiter, round robin over four ports
   // --------------------------------------------------------------------------
 
-  // Grant only while the return queue has room for every verdict still to be checked
-  assign intake_open     = (return_count + 3'(check_valid) + 3'(write_stage_valid)) <= 3'(RETURN_ENTRIES - 1);
+  // Grant only while the return queue has room for every verdict still to be
+  // checked. The room is registered from next-cycle counts, off the arbiter path.
+  assign intake_open_next = (return_count_next + 3'(arbitrate_valid) + 3'(check_valid)) <= 3'(RETURN_ENTRIES - 1);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      intake_open <= 1'b1;
+    end else begin
+      intake_open <= intake_open_next;
+    end
+  end
+
   assign intake_requests = intake_open ? skid_occupied : '0;
   assign masked_requests = intake_requests & intake_priority;
   assign use_masked      = |masked_requests;
@@ -206,20 +238,28 @@ module intake #(
   // --------------------------------------------------------------------------
   always_comb begin
     arbitrate_word = '0;
+    lookup_select  = '0;
+    arbitrate_bank = '0;
     for (int p = 0; p < PORTS; p++) begin
       arbitrate_word = arbitrate_word | (intake_grant[p] ? skid_heads[p] : 81'd0);
+      lookup_select  = lookup_select | (intake_grant[p] ? skid_head_queues[p] : 32'd0);
+      arbitrate_bank = arbitrate_bank | (intake_grant[p] ? port_banks[p] : 8'd0);
     end
   end
 
-  assign arbitrate_valid      = |intake_grant;
-  assign arbitrate_queue      = arbitrate_word[4:0];
-  assign arbitrate_tag        = arbitrate_word[20:5];
-  assign arbitrate_bank_index = arbitrate_tag[2:0] + arbitrate_queue[2:0];
-  assign lookup_queue         = arbitrate_queue;
+  assign arbitrate_valid = |intake_grant;
 
-  // Same queue and tag as a verdict whose valid bit is not set yet
-  assign arbitrate_match_check = check_valid && (check_queue == arbitrate_queue) && (check_tag == arbitrate_tag);
-  assign arbitrate_match_write = write_valid && (write_queue == arbitrate_queue) && (write_tag == arbitrate_tag);
+  // Same queue and tag as a verdict whose valid bit is not set yet, compared
+  // at every port beside the arbiter and then selected by the grant
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      port_match_check[p] = check_valid && (skid_heads[p][20:0] == {check_tag, check_queue});
+      port_match_write[p] = write_valid && (skid_heads[p][20:0] == {write_tag, write_queue});
+    end
+  end
+
+  assign arbitrate_match_check = |(intake_grant & port_match_check);
+  assign arbitrate_match_write = |(intake_grant & port_match_write);
 
   // --------------------------------------------------------------------------
   // Check stage registers
@@ -243,7 +283,7 @@ module intake #(
     check_word        <= arbitrate_word;
     check_row         <= lookup_row;
     check_head        <= lookup_head;
-    check_bank        <= 8'b1 << arbitrate_bank_index;
+    check_bank        <= arbitrate_bank;
     check_match_check <= arbitrate_match_check;
     check_match_write <= arbitrate_match_write;
   end
@@ -290,7 +330,12 @@ module intake #(
     .gated_clk   (write_clk)
   );
 
+  // The count is read here and incremented in the write stage, bypassing a
+  // discard of the same queue that is written at the end of this cycle
+  assign discard_count_read = (discard && (write_queue == check_queue)) ? discard_count_next : discard_counts[check_queue];
+
   always_ff @(posedge write_clk) begin
+    write_discard_count  <= discard_count_read;
     write_stage_accept   <= accept;
     write_stage_returned <= !duplicate && !accept;
     write_queue          <= check_queue;
@@ -308,7 +353,7 @@ module intake #(
   // --------------------------------------------------------------------------
   // Discard counters
   // --------------------------------------------------------------------------
-  assign discard_count_next = discard_counts[write_queue] + 32'd1;
+  assign discard_count_next = write_discard_count + 32'd1;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_discards
     logic [31:0] count;
@@ -363,9 +408,11 @@ module intake #(
     end else begin
       return_write_pointer <= return_write_pointer + 2'(return_push);
       return_read_pointer  <= return_read_pointer + 2'(return_grant);
-      return_count         <= return_count + 3'(return_push) - 3'(return_grant);
+      return_count         <= return_count_next;
     end
   end
+
+  assign return_count_next = return_count + 3'(return_push) - 3'(return_grant);
 
   assign return_pending = (return_count != 3'd0);
   assign return_handle  = return_entries[return_read_pointer];

@@ -7,42 +7,44 @@ module record_store #(
   localparam int SLOT_BITS    = (WINDOW_DEPTH == 64) ? 6 : 5,
   localparam int ROW_BITS     = SLOT_BITS + 2
 ) (
-  input  logic                clk,
-  input  logic                core_reset,
-  input  logic                scan_en,
+  input  logic                 clk,
+  input  logic                 core_reset,
+  input  logic                 scan_en,
 
   // Write from the write stage
-  input  logic                write_valid,
-  input  logic [7:0]          write_bank,
-  input  logic [ROW_BITS-1:0] write_row,
-  input  logic [59:0]         write_record,
+  input  logic                 write_valid,
+  input  logic [7:0]           write_bank,
+  input  logic [ROW_BITS-1:0]  write_row,
+  input  logic [59:0]          write_record,
 
   // Read and token from the release slot
-  input  logic                read_valid,
-  input  logic [7:0]          read_bank,
-  input  logic [ROW_BITS-1:0] read_row,
-  input  logic                token_valid,
-  input  logic [1:0]          token_kind,
-  input  logic [4:0]          token_queue,
-  input  logic [15:0]         token_tag,
-  input  logic [31:0]         token_handle,
+  input  logic                 read_valid,
+  input  logic [7:0]           read_bank,
+  input  logic [ROW_BITS-1:0]  read_row,
+  input  logic                 token_valid,
+  input  logic [1:0]           token_kind,
+  input  logic [4:0]           token_queue,
+  input  logic [15:0]          token_head,
+  input  logic [SLOT_BITS-1:0] token_offset,
+  input  logic [31:0]          token_handle,
 
   // Record register
-  output logic                record_valid,
-  output logic [1:0]          record_kind,
-  output logic [4:0]          record_queue,
-  output logic [15:0]         record_tag,
-  output logic [2:0]          record_code,
-  output logic                record_map_select,
-  output logic [7:0]          record_map_key,
-  output logic [31:0]         record_handle,
-  output logic [15:0]         record_length
+  output logic                 record_valid,
+  output logic [1:0]           record_kind,
+  output logic [4:0]           record_queue,
+  output logic [15:0]          record_tag,
+  output logic [2:0]           record_code,
+  output logic                 record_map_select,
+  output logic [7:0]           record_map_key,
+  output logic [31:0]          record_handle,
+  output logic [15:0]          record_length
 );
 
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
   localparam int         BANKS       = 8;
+  localparam logic [1:0] KIND_FLUSH  = 2'd1;
   localparam logic [1:0] KIND_RETURN = 2'd2;
 
   // --------------------------------------------------------------------------
@@ -63,6 +65,7 @@ module record_store #(
   logic [31:0]         read_token_payload;
   logic [BANKS-1:0]    read_token_bank;
   logic                read_token_clk;
+  logic [15:0]         released_tag;
 
   logic                data_token_valid;
   logic [1:0]          data_token_kind;
@@ -139,7 +142,8 @@ module record_store #(
   // Token through the read and data stages
   // --------------------------------------------------------------------------
 
-  // A buffer return carries its handle where a release carries its tag
+  // A buffer return carries its handle where a release carries its queue's head
+  // and flush offset, from which the data stage forms the released tag
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_token_valid <= 1'b0;
@@ -160,7 +164,7 @@ module record_store #(
   always_ff @(posedge read_token_clk) begin
     read_token_kind    <= token_kind;
     read_token_queue   <= token_queue;
-    read_token_payload <= (token_kind == KIND_RETURN) ? token_handle : {16'd0, token_tag};
+    read_token_payload <= (token_kind == KIND_RETURN) ? token_handle : {(16 - SLOT_BITS)'(0), token_offset, token_head};
     read_token_bank    <= read_select;
   end
 
@@ -171,10 +175,13 @@ module record_store #(
     .gated_clk   (data_token_clk)
   );
 
+  // A released head has already moved one past its tag, and a flush reads ahead of the head
+  assign released_tag = read_token_payload[15:0] + ((read_token_kind == KIND_FLUSH) ? 16'(read_token_payload[16 +: SLOT_BITS]) : 16'hFFFF);
+
   always_ff @(posedge data_token_clk) begin
     data_token_kind    <= read_token_kind;
     data_token_queue   <= read_token_queue;
-    data_token_payload <= read_token_payload;
+    data_token_payload <= (read_token_kind == KIND_RETURN) ? read_token_payload : {16'd0, released_tag};
     data_token_bank    <= read_token_bank;
   end
 

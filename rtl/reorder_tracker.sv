@@ -12,7 +12,7 @@ module reorder_tracker #(
   input  logic                    scan_en,
 
   // Arbitrate-stage lookup
-  input  logic [4:0]              lookup_queue,
+  input  logic [31:0]             lookup_select,
   output logic [WINDOW_DEPTH-1:0] lookup_row,
   output logic [15:0]             lookup_head,
 
@@ -42,7 +42,8 @@ module reorder_tracker #(
   output logic                    token_valid,
   output logic [1:0]              token_kind,
   output logic [4:0]              token_queue,
-  output logic [15:0]             token_tag,
+  output logic [15:0]             token_head,
+  output logic [SLOT_BITS-1:0]    token_offset,
   output logic [31:0]             token_handle,
 
   // Release slot
@@ -87,14 +88,25 @@ module reorder_tracker #(
     return span << 1;
   endfunction
 
+  // Slot decoder, written as compares so that it maps to a plain decoder
+  function automatic logic [WINDOW_DEPTH-1:0] slot_decode(input logic [SLOT_BITS-1:0] slot);
+    logic [WINDOW_DEPTH-1:0] bits;
+    for (int s = 0; s < WINDOW_DEPTH; s++) begin
+      bits[s] = (slot == SLOT_BITS'(s));
+    end
+    return bits;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Declarations
   // --------------------------------------------------------------------------
   logic [WINDOW_DEPTH-1:0] valid_rows [QUEUES];
   logic [15:0]             heads      [QUEUES];
+  logic [7:0]              head_banks [QUEUES];
   logic [QUEUES-1:0]       head_ready;
   logic [QUEUES-1:0]       priority_mask;
 
+  logic [7:0]              busy_banks;
   logic [QUEUES-1:0]       bank_busy;
   logic [QUEUES-1:0]       queue_requests;
   logic [QUEUES-1:0]       masked_requests;
@@ -119,7 +131,7 @@ module reorder_tracker #(
   logic [31:0]             granted_handle;
   logic                    handle_clk;
   logic [15:0]             head_selected;
-  logic [15:0]             tag_step;
+  logic [SLOT_BITS-1:0]    token_slot;
   logic [2:0]              read_bank_index;
 
   logic                    clear_valid;
@@ -129,6 +141,8 @@ module reorder_tracker #(
   logic [WINDOW_DEPTH-1:0] set_decode;
   logic [WINDOW_DEPTH-1:0] token_decode;
   logic [WINDOW_DEPTH-1:0] lookup_pending;
+  logic [WINDOW_DEPTH-1:0] lookup_valid;
+  logic [15:0]             lookup_heads;
 
   logic [SLOT_BITS-1:0]    write_slot_before;
   logic [QUEUES-1:0]       probe;
@@ -146,15 +160,18 @@ module reorder_tracker #(
   logic [2:0]              flush_bank_index;
   logic                    flush_bank_busy;
   logic                    flush_load;
+  logic [QUEUES-1:0]       head_write_select;
 
   // --------------------------------------------------------------------------
   // Release requests
   // --------------------------------------------------------------------------
 
   // Write priority: leave out every queue whose head bank the check stage writes next
+  assign busy_banks = check_valid ? check_bank : '0;
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      bank_busy[q] = check_valid & check_bank[heads[q][2:0] + 3'(q)];
+      bank_busy[q] = |(head_banks[q] & busy_banks);
     end
   end
 
@@ -250,19 +267,26 @@ module reorder_tracker #(
   // Bank read and token
   // --------------------------------------------------------------------------
 
-  // The head has already moved past a released tag, so step back by one
+  // The head has already moved past a released tag, so its slot is one back.
+  // The record store forms the full tag from the head one stage later.
   assign head_selected   = heads[granted_queue];
-  assign tag_step        = (granted_kind == KIND_FLUSH) ? 16'(granted_offset) : 16'hFFFF;
-  assign token_tag       = head_selected + tag_step;
-  assign read_bank_index = token_tag[2:0] + granted_queue[2:0];
+  assign token_slot      = (granted_kind == KIND_FLUSH) ? granted_flush_slot : head_selected[SLOT_BITS-1:0] - SLOT_BITS'(1);
+  assign read_bank_index = token_slot[2:0] + granted_queue[2:0];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      read_bank[b] = (read_bank_index == 3'(b));
+    end
+  end
 
   assign read_valid = granted_release || granted_flush;
-  assign read_bank  = 8'b1 << read_bank_index;
-  assign read_row   = {granted_queue, token_tag[SLOT_BITS-1:3]};
+  assign read_row   = {granted_queue, token_slot[SLOT_BITS-1:3]};
 
   assign token_valid  = granted_valid;
   assign token_kind   = granted_kind;
   assign token_queue  = granted_queue;
+  assign token_head   = head_selected;
+  assign token_offset = granted_offset;
   assign token_handle = granted_handle;
 
   // --------------------------------------------------------------------------
@@ -280,12 +304,12 @@ module reorder_tracker #(
 
   always_ff @(posedge clk) begin
     clear_queue <= granted_queue;
-    clear_slot  <= token_tag[SLOT_BITS-1:0];
+    clear_slot  <= token_slot;
   end
 
-  assign clear_decode = WINDOW_DEPTH'(1) << clear_slot;
-  assign set_decode   = WINDOW_DEPTH'(1) << write_slot;
-  assign token_decode = WINDOW_DEPTH'(1) << token_tag[SLOT_BITS-1:0];
+  assign clear_decode = slot_decode(clear_slot);
+  assign set_decode   = slot_decode(write_slot);
+  assign token_decode = slot_decode(token_slot);
 
   // --------------------------------------------------------------------------
   // Valid rows, one clock gate a queue
@@ -323,32 +347,50 @@ module reorder_tracker #(
   end
 
   // --------------------------------------------------------------------------
-  // Heads, one clock gate a queue
+  // Heads and head banks, one clock gate a queue
   // --------------------------------------------------------------------------
   for (genvar q = 0; q < QUEUES; q++) begin : g_head
     logic [15:0] head;
+    logic [7:0]  bank;
+    logic [2:0]  load_bank_index;
+    logic [7:0]  load_bank;
     logic        head_clk;
 
-    assign head_load[q] = flush_load && (flush_queue == 5'(q));
+    assign head_load[q]    = flush_load && (flush_queue == 5'(q));
+    assign load_bank_index = flush_new_head[2:0] + 3'(q);
 
+    always_comb begin
+      for (int b = 0; b < 8; b++) begin
+        load_bank[b] = (load_bank_index == 3'(b));
+      end
+    end
+
+    // Only a ready queue can be granted, so its registered ready bit opens the
+    // gate and the late grant picks the data. The grant would miss the gate's
+    // earlier setup.
     clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (queue_grant[q] || head_load[q] || core_reset),
+      .enable      (head_ready[q] || head_load[q] || core_reset),
       .test_enable (scan_en),
       .gated_clk   (head_clk)
     );
 
+    // The bank is kept one-hot so that the write-priority mask is two gates deep
     always_ff @(posedge head_clk) begin
       if (core_reset) begin
         head <= '0;
+        bank <= 8'(1 << (q % 8));
       end else if (head_load[q]) begin
         head <= flush_new_head;
-      end else begin
+        bank <= load_bank;
+      end else if (queue_grant[q]) begin
         head <= head + 16'd1;
+        bank <= {bank[6:0], bank[7]};
       end
     end
 
-    assign heads[q] = head;
+    assign heads[q]      = head;
+    assign head_banks[q] = bank;
   end
 
   // --------------------------------------------------------------------------
@@ -396,26 +438,50 @@ module reorder_tracker #(
   // Arbitrate-stage lookup
   // --------------------------------------------------------------------------
 
+  // The select is one-hot, so the rows and heads are an AND-OR
+  always_comb begin
+    lookup_valid = '0;
+    lookup_heads = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      lookup_valid = lookup_valid | (lookup_select[q] ? valid_rows[q] : '0);
+      lookup_heads = lookup_heads | (lookup_select[q] ? heads[q] : '0);
+    end
+  end
+
   // Bits of the two releases still on their way to the flops read as clear
   always_comb begin
     lookup_pending = '0;
-    if (read_valid && (granted_queue == lookup_queue)) begin
+    if (read_valid && lookup_select[granted_queue]) begin
       lookup_pending = lookup_pending | token_decode;
     end
-    if (clear_valid && (clear_queue == lookup_queue)) begin
+    if (clear_valid && lookup_select[clear_queue]) begin
       lookup_pending = lookup_pending | clear_decode;
     end
   end
 
-  assign lookup_row  = valid_rows[lookup_queue] & ~lookup_pending;
-  assign lookup_head = heads[lookup_queue];
+  assign lookup_row  = lookup_valid & ~lookup_pending;
+  assign lookup_head = lookup_heads;
   assign status_head = heads[status_queue];
 
   // --------------------------------------------------------------------------
   // Flush
   // --------------------------------------------------------------------------
   assign flush_busy       = (flush_state != FLUSH_IDLE);
-  assign flushing_queues  = flush_busy ? (32'd1 << flush_queue) : '0;
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      head_write_select[q] = (head_write_queue == 5'(q));
+    end
+  end
+
+  // One-hot of the flushed queue, a register because it selects the probe index
+  always_ff @(posedge clk) begin
+    if (core_reset || flush_load) begin
+      flushing_queues <= '0;
+    end else if (flush_state == FLUSH_IDLE && head_write_valid) begin
+      flushing_queues <= head_write_select;
+    end
+  end
+
   assign flush_bank_index = flush_slot[2:0] + flush_queue[2:0];
   assign flush_bank_busy  = check_valid && check_bank[flush_bank_index];
   assign flush_load       = (flush_state == FLUSH_DRAIN) && (flush_timer == 2'd0);

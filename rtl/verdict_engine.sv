@@ -81,7 +81,7 @@ module verdict_engine #(
   logic                    sweep_active;
   logic [7:0]              sweep_index;
 
-  logic [4:0]              lookup_queue;
+  logic [31:0]             lookup_select;
   logic [WINDOW_DEPTH-1:0] lookup_row;
   logic [15:0]             lookup_head;
   logic                    check_valid;
@@ -109,7 +109,8 @@ module verdict_engine #(
   logic                    token_valid;
   logic [1:0]              token_kind;
   logic [4:0]              token_queue;
-  logic [15:0]             token_tag;
+  logic [15:0]             token_head;
+  logic [SLOT_BITS-1:0]    token_offset;
   logic [31:0]             token_handle;
 
   logic                    record_valid;
@@ -192,7 +193,7 @@ module verdict_engine #(
     .port_ready         ({cmp3_ready, cmp2_ready, cmp1_ready, cmp0_ready}),
     .queue_enable       (queue_enable),
     .flushing_queues    (flushing_queues),
-    .lookup_queue       (lookup_queue),
+    .lookup_select      (lookup_select),
     .lookup_row         (lookup_row),
     .lookup_head        (lookup_head),
     .granted_release    (granted_release),
@@ -223,7 +224,7 @@ module verdict_engine #(
     .clk                 (clk),
     .core_reset          (core_reset),
     .scan_en             (scan_en),
-    .lookup_queue        (lookup_queue),
+    .lookup_select       (lookup_select),
     .lookup_row          (lookup_row),
     .lookup_head         (lookup_head),
     .check_valid         (check_valid),
@@ -245,7 +246,8 @@ module verdict_engine #(
     .token_valid         (token_valid),
     .token_kind          (token_kind),
     .token_queue         (token_queue),
-    .token_tag           (token_tag),
+    .token_head          (token_head),
+    .token_offset        (token_offset),
     .token_handle        (token_handle),
     .release_credit      (release_credit),
     .output_slot_granted (output_slot_granted),
@@ -275,7 +277,8 @@ module verdict_engine #(
     .token_valid       (token_valid),
     .token_kind        (token_kind),
     .token_queue       (token_queue),
-    .token_tag         (token_tag),
+    .token_head        (token_head),
+    .token_offset      (token_offset),
     .token_handle      (token_handle),
     .record_valid      (record_valid),
     .record_kind       (record_kind),
