@@ -70,14 +70,15 @@ set_output_delay {*}$apb_arrival -min 0    $apb_outputs
 # ----------------------------------------------------------------------------
 # Scan, clk chains and one pclk chain
 # ----------------------------------------------------------------------------
-# Chain 31 holds the pclk registers, so its ports count from pclk.
+# Chain 31 holds the pclk registers, so its ports count from pclk. test_mode
+# is held by case analysis in both modes and needs no delay.
 set core_scan_inputs  {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 31} {incr chain} {
     lappend core_scan_inputs  "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set core_scan_inputs  [get_ports [concat $core_scan_inputs scan_en test_mode]]
+set core_scan_inputs  [get_ports [concat $core_scan_inputs scan_en]]
 set core_scan_outputs [get_ports $core_scan_outputs]
 set_input_delay  {*}$core_arrival -max $scan_budget $core_scan_inputs
 set_input_delay  {*}$core_arrival -min 0            $core_scan_inputs

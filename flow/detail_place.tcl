@@ -21,7 +21,8 @@ set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
 file mkdir $reports
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.txt
-report_wns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.txt
 
