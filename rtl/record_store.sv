@@ -85,6 +85,10 @@ module record_store #(
   assign write_select = write_valid ? write_bank : '0;
   assign read_select  = read_valid ? read_bank : '0;
 
+  // Also held off while the reset is still unknown after power-up
+  no_bank_collision : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+    (write_select & read_select) == '0);
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       bank_enable <= '0;
