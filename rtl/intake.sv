@@ -145,7 +145,8 @@ module intake #(
     assign skid_occupied[p] = occupied;
     assign skid_heads[p]    = entries[read_pointer];
 
-    // Queue and record bank of the head entry, decoded alongside the arbiter
+    // Queue and record bank, tag[2:0] + queue[2:0], of the head entry, decoded
+    // alongside the arbiter
     assign bank_index = skid_heads[p][7:5] + skid_heads[p][2:0];
 
     always_comb begin

@@ -467,6 +467,10 @@ module reorder_tracker #(
   // Flush
   // --------------------------------------------------------------------------
   assign flush_busy       = (flush_state != FLUSH_IDLE);
+  assign flush_bank_index = flush_slot[2:0] + flush_queue[2:0];
+  assign flush_bank_busy  = busy_banks[flush_bank_index];
+  assign flush_load       = (flush_state == FLUSH_DRAIN) && (flush_timer == 2'd0);
+
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
       head_write_select[q] = (head_write_queue == 5'(q));
@@ -481,10 +485,6 @@ module reorder_tracker #(
       flushing_queues <= head_write_select;
     end
   end
-
-  assign flush_bank_index = flush_slot[2:0] + flush_queue[2:0];
-  assign flush_bank_busy  = check_valid && check_bank[flush_bank_index];
-  assign flush_load       = (flush_state == FLUSH_DRAIN) && (flush_timer == 2'd0);
 
   // Wait 4 cycles for bits of verdicts past the check stage, and drain 2 for the last clear
   always_ff @(posedge clk) begin
@@ -519,6 +519,7 @@ module reorder_tracker #(
     end
   end
 
+  // Wait and drain timer
   always_ff @(posedge clk) begin
     if (flush_state == FLUSH_IDLE) begin
       flush_timer <= 2'd3;
@@ -529,6 +530,7 @@ module reorder_tracker #(
     end
   end
 
+  // Head write
   always_ff @(posedge clk) begin
     if (flush_state == FLUSH_IDLE) begin
       flush_queue    <= head_write_queue;
@@ -536,6 +538,7 @@ module reorder_tracker #(
     end
   end
 
+  // Cursor from the head through the window
   always_ff @(posedge clk) begin
     if (flush_state == FLUSH_WAIT) begin
       flush_offset <= '0;
@@ -546,6 +549,7 @@ module reorder_tracker #(
     end
   end
 
+  // Valid bit of the cursor slot
   always_ff @(posedge clk) begin
     if (flush_state == FLUSH_PROBE) begin
       flush_slot_valid <= probe[flush_queue];
