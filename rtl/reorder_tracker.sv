@@ -293,7 +293,7 @@ module reorder_tracker #(
   // Clear stage
   // --------------------------------------------------------------------------
 
-  // Released bits clear one cycle after the read is issued, off the grant path
+  // Released bits clear one cycle after the read address is registered, off the grant path
   always_ff @(posedge clk) begin
     if (core_reset) begin
       clear_valid <= 1'b0;
