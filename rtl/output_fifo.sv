@@ -117,8 +117,9 @@ module output_fifo #(
   // ------------------------------------------------------------------------
   // Overflow
   // ------------------------------------------------------------------------
-  // The release credit keeps a full ring from being written.
-  no_overflow : assert property (@(posedge clk) disable iff (core_reset)
+  // The release credit keeps a full ring from being written. Held off while
+  // the reset is still unknown after power-up.
+  no_overflow : assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
     !(ring_write && !load_from_ring && ring_count == 3'(RING_DEPTH)));
 
 endmodule
