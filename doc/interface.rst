@@ -81,12 +81,15 @@ raises ``valid`` until the transfer. An input may change ``valid`` and data in
 any cycle, and only the word present at a transfer counts.
 
 ``cmpN_ready`` comes from a two-entry skid buffer and is high whenever the
-buffer has a free entry. It is low from the third ``clk`` edge after
+buffer has a free entry. It is low from the fourth ``clk`` edge after
 ``rst_n`` falls until the initialisation sweep ends, as is every output
-``valid``. The first two edges are taken by the reset synchroniser.
+``valid``. The reset synchroniser and the reset of the ready register take
+the first three edges.
 
-The APB port follows APB3. ``apb_pready`` stays low while an access waits for
-the core, and ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is
+The APB port follows APB3. The slave takes an access in its access phase on
+the third ``pclk`` edge with ``apb_psel`` high, so every access has at least
+one wait state. ``apb_pready`` stays low while an access waits for the core,
+and ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is
 high. The interface has no byte strobes, and ``apb_paddr[1:0]`` is ignored.
 
 2 Words
@@ -208,6 +211,8 @@ resource is given below.
   stored record leaves once.
 * A verdict whose tag equals the tag being released in the same cycle is
   behind the head once it is checked, so it is a duplicate.
+* A copy of a verdict that was itself discarded is classified on its own,
+  as if the first had not arrived.
 * A verdict for tag ``h + W``, arriving while tag ``h`` is the head, is ahead
   of the window when it is checked before that release and accepted when it
   is checked after. Its buffer leaves exactly once in either case.
@@ -234,9 +239,9 @@ resource is given below.
 ----------
 
 * ``rst_n`` alone: all records, output words and counters in the block are
-  lost. ``cmpN_ready`` and every output ``valid`` are low from the third
+  lost. ``cmpN_ready`` and every output ``valid`` are low from the fourth
   ``clk`` edge after ``rst_n`` falls until the sweep ends, 256 cycles after
-  the reset. A transfer on the first two edges is taken and then lost. APB accesses
+  the reset. A transfer on the first three edges is taken and then lost. APB accesses
   complete with ``PSLVERR`` in that time, including one that starts in the
   first cycle after ``rst_n`` rises. The first access after the sweep
   completes normally. Maps and counters read 0, the heads 0, and every queue

@@ -123,31 +123,39 @@ Map accesses and counter reads also take one release slot each (section 6).
 3 Pipeline and latency
 ======================
 
-The verdict path is registered at every stage. The table counts cycles from
-the edge at which a port accepts a verdict, for a verdict that is its queue's
-next tag with no other traffic. Such a verdict leaves at cycle 10, which
-leaves 2 cycles of the 12-cycle bound for later fixes.
+The verdict path is registered at every stage. The table counts clock edges
+from the edge at which a port accepts a verdict (edge 0), for a verdict that
+is its queue's next tag with no other traffic. Such a verdict transfers on its
+output at edge 10, which leaves 2 cycles of the 12-cycle bound.
 
 ===== ========== ==========================================================
-Cycle Stage      Work
+Edge  Stage      Work registered at this edge
 ===== ========== ==========================================================
 0     accept     skid buffer captures the port word
-1     arbitrate  round-robin grant, head tag and valid row selected,
-                 duplicate compare against stages 2 and 3
-2     check      window compare, discard decision, bank write registered
-3     write      bank write edge, valid bit set
-4     ready      head-ready bit of the queue registered
-5     release    slot grant, head increment, valid clear, bank read
-                 address registered
-6     read       bank read edge, data 218 ps later
-7     record     8:1 bank mux, record registered
-8     lookup     map read edge, key from the record register
-9     decide     map entry in, action and output chosen, FIFO written
-10    output     output FIFO head valid at the port
+1     arbitrate  4:1 round-robin grant, queue's valid row and head,
+                 duplicate compare against the check and write stages
+2     check      slot bit, window, duplicate and discard decision
+3     write      bank input register, valid bit and head-ready bit set,
+                 discard count, buffer return queued
+4     release    slot grant (APB, return, queue, flush) under the credit
+                 and the bank mask, head advanced
+5     address    bank read input register loaded from the granted head
+6     read       bank read edge, valid bit cleared
+7     record     8:1 bank mux into the record register
+8     lookup     map read edge with the key from the record register,
+                 return code decoded
+9     decide     output and statistics class chosen, FIFO written
+10    output     transfer at the port with ``ready`` high
 ===== ========== ==========================================================
 
-Each queue keeps a registered ready bit for its head slot and one for the
-slot after it, so one queue can release on consecutive cycles.
+The record bank is written on the edge after its input register is loaded
+(edge 4 above), which is before any read of that record can reach the bank.
+Each queue keeps a registered ready bit for its head slot, and after a grant
+the next slot's valid bit is taken straight from the valid flops, so one
+queue can release on consecutive cycles.
+
+The statistics update follows the record by two edges (section 9), and is
+off the latency path.
 
 4 Record banks
 ==============
@@ -211,8 +219,9 @@ counter of its queue.
 The duplicate check refers to one cycle. In the arbitrate stage the slot's
 valid bit is read from the valid flops of that cycle, with a bit that a
 release clears in the same cycle taken as clear, and the verdict is compared
-by queue and tag with the verdicts in the check and write stages, whose bits
-are not set yet. The result moves to the check stage with the verdict.
+by queue and tag with the accepted verdicts in the check and write stages,
+whose bits are not set yet. A verdict that was itself discarded does not make
+a later copy a duplicate. The result moves to the check stage with the verdict.
 Comparing a registered row of one cycle with the stages of the next would let
 a duplicate two cycles behind its original pass.
 
@@ -260,11 +269,14 @@ accepted only while the queue is disabled and no flush is running.
 
 The flush waits 4 cycles, so that verdicts already past the check stage have
 set their bits. It then visits the ``WINDOW_DEPTH`` slots from the head in tag
-order, one slot for each flush step granted. A valid slot is released to
-buffer free and counted as drop for its queue, and its bit is cleared. An
-empty slot is skipped. The head is then loaded with the new value and
-``STATUS.FLUSH_BUSY`` falls. Verdicts for the queue stay discarded, with their
-buffers returned, until software enables it again.
+order, one slot for each flush step granted, two cycles a slot. A valid slot
+is released to buffer free and counted as drop for its queue, and its bit is
+cleared. An empty slot takes a step and sends nothing. The head is then
+loaded with the new value and ``STATUS.FLUSH_BUSY`` falls, about 134 cycles
+after the write at a depth of 64. ``HEAD[q]`` keeps the old head until then.
+The queue counts as disabled until the flush ends, even when software enables
+it during the flush, and its verdicts are discarded with their buffers
+returned.
 
 Without the flush, stale records of tags below the new head would stay valid
 and later leave under tags one window higher.
@@ -301,7 +313,7 @@ The core reset clears the valid bits, the heads (to 0), the queue enables (to
 all ones), the discard counters, the output FIFOs, the pipelines, the return
 queue and the snapshot register. When it ends, an initialisation sweep writes
 zero to all 256 entries of both maps and all 128 entries of both counter
-macros, which takes 256 cycles. From the third ``clk`` edge after ``rst_n``
+macros, which takes 256 cycles. From the fourth ``clk`` edge after ``rst_n``
 falls, once the synchroniser has passed it, until the sweep ends, every ``cmpN_ready`` and every output ``valid`` is low, and every APB
 access completes with ``PSLVERR``. Records in the block when the reset starts
 are lost and never leave.
