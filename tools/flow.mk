@@ -20,13 +20,17 @@ MACROS          := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 MACRO_LEFS      := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MACRO_LIBERTY   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-# Slow corner, 0.63 V and 100 C, in LVT, RVT and SLVT
-slow_views       = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-                   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-SLOW_LIBERTY    := $(foreach vt,LVT RVT SLVT,$(call slow_views,$(vt)))
+# Views of one corner, $(1) the threshold and $(2) the corner
+corner_views     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+
+# Slow corner, 0.63 V and 100 C, and fast corner, 0.77 V and 0 C, in LVT, RVT
+# and SLVT. The macros have one typical view, which both corners take.
+SLOW_LIBERTY    := $(foreach vt,LVT RVT SLVT,$(call corner_views,$(vt),SS))
+FAST_LIBERTY    := $(foreach vt,LVT RVT SLVT,$(call corner_views,$(vt),FF))
 
 # ----------------------------------------------------------------------------
 # Synthesis: gatesyn
