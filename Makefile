@@ -18,9 +18,10 @@ export SYNTH_DONT_USE
 export SYNTH_LIBERTY := $(SLOW_LIBERTY)
 export MACRO_LIBERTY
 export PNR_LIBERTY   := $(SLOW_LIBERTY) $(MACRO_LIBERTY)
+export FAST_PNR_LIBERTY := $(FAST_LIBERTY) $(MACRO_LIBERTY)
 export FLOW_SDC      := $(FUNC_SDC)
 
-.PHONY: synth floorplan place ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -64,6 +65,32 @@ $(eval $(call layout_stage,3_place,$(FLOW_DIR)/3_3_repair_design.odb,detail_plac
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Layout stages from the clock tree on, at both corners
+# ----------------------------------------------------------------------------
+# These stages time the layout constraints, which leave scan_en free so that
+# the shift paths get hold repair, and print their run time.
+LAYOUT_SDC  := constraints/verdict_engine_layout.sdc
+LATE_COMMON := $(FLOW_COMMON) $(LAYOUT_SDC) flow/clock_report.tcl
+
+# $(1) stage, $(2) its input, $(3) its script in flow/
+define late_stage
+$(FLOW_DIR)/$(1).inputs: $(2) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ $(2) flow/$(3) $(LATE_COMMON)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	@mkdir -p $(LOG_DIR)
+	@start=$$$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(FLOW_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) $(PNR_CMD) flow/$(3) > $(LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_]*: " $(LOG_DIR)/$(1).log; \
+	echo "$(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call late_stage,4_cts,$(FLOW_DIR)/3_place.odb,cts.tcl))
+
+cts: $(FLOW_DIR)/4_cts.odb
 
 # ----------------------------------------------------------------------------
 # CI: synthesis through global placement and stitching, checked in both modes

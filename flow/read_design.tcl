@@ -20,10 +20,22 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views, slow corner, and the fast corner from the clock tree on
 # ----------------------------------------------------------------------------
-foreach liberty $::env(PNR_LIBERTY) {
-    read_liberty $liberty
+# Stages that repair hold set both_corners, so that setup and hold are
+# repaired against the slow and the fast corner together.
+if {[info exists both_corners]} {
+    define_corners slow fast
+    foreach liberty $::env(PNR_LIBERTY) {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty $::env(FAST_PNR_LIBERTY) {
+        read_liberty -corner fast $liberty
+    }
+} else {
+    foreach liberty $::env(PNR_LIBERTY) {
+        read_liberty $liberty
+    }
 }
 
 if {[file extension $::env(STAGE_INPUT)] ne ".odb"} {

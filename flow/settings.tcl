@@ -66,3 +66,18 @@ set scan_out_buffer          BUFx2_ASAP7_75t_R
 set place_density            0.62
 set place_seed               1
 set place_dont_use           {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* SDF* DFF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_trunk_layers       M6-M7
+set clock_leaf_rc_layer      M5
+set clock_root_buffer        BUFx24_ASAP7_75t_L
+set clock_buffers            {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew           40
+set clock_max_slew           60
+set clock_sink_cluster_size  24
+set clock_sink_cluster_um    20
+set macro_clock_buffer       BUFx12f_ASAP7_75t_L
+set setup_margin             10
+set hold_margin              12

@@ -1,0 +1,179 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock tree, macro clock pins and repair at both corners
+# ----------------------------------------------------------------------------
+
+set both_corners 1
+source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] padding.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# The trunks are priced by their own layers, M6 and M7. The leaves run on
+# the layers below, which M5 stands for better than the platform's figure.
+set_wire_rc -clock -layer $clock_leaf_rc_layer
+
+set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, clocked well before the
+# flops. The macros' clock pins leave the clock net here and join the leaves
+# of the register tree once it is built.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off $::env(DESIGN_TOP)'s clock net"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -root_buf                     $clock_root_buffer \
+    -buf_list                     $clock_buffers \
+    -max_skew                     $clock_max_skew \
+    -max_slew                     $clock_max_slew \
+    -sink_clustering_size         $clock_sink_cluster_size \
+    -sink_clustering_max_diameter $clock_sink_cluster_um
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on the register tree
+# ----------------------------------------------------------------------------
+# The leaves of the free-running part of the tree are the nets that buffers
+# of the tree drive into flop clock pins, reached from the port through
+# buffers and inverters alone, never through a clock gate. A macro clock pin
+# loads as much as fifty flops, so each gets a leaf buffer of its own beside
+# it, driven from the same net as the nearest leaf buffer.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set leaf_buffers {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match "${scan_twin_prefix}*" [$master getName]]} {
+            set drives_flops 1
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+            set output [output_iterm [$iterm getInst]]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    if {$drives_flops && $net ne $clock_net} {
+        lappend leaf_buffers [[driver_iterm $net] getInst]
+    }
+}
+if {![llength $leaf_buffers]} {
+    error "cts: the tree of clk has no free-running leaf buffer"
+}
+
+set macro_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffer_gap    [expr {round(($macro_halo + 0.5) * $dbu)}]
+set index 0
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance 0
+    foreach buffer $leaf_buffers {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    set parent_net [[$nearest findITerm A] getNet]
+
+    set name   "macro_clock_buffer_$index"
+    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+    set net    [odb::dbNet_create $block "macro_clock_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # Pins face west in R0 and east in MY, so the buffer stands outside the
+    # halo on the pin's side.
+    set macro_box [[$iterm getInst] getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $macro_buffer_gap - [$macro_buffer_master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $macro_buffer_gap}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s/%s gets %s, fed from the net of leaf buffer %s %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name [$nearest getName] \
+        [expr {double($nearest_distance) / $dbu}]]
+    incr index
+}
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers, which the
+# constraints take once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set completion_inputs  [get_ports {cmp*_valid cmp*_data[*] free_ready host_ready tx_ready cpu_ready rst_n}]
+set completion_outputs [get_ports {cmp*_ready free_valid free_data[*] host_valid host_data[*] tx_valid tx_data[*] cpu_valid cpu_data[*]}]
+report_clock_arrivals cts_tree clk $completion_inputs $completion_outputs $reports/cts_tree_arrivals.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_arrivals cts clk $completion_inputs $completion_outputs $reports/cts_arrivals.txt
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+
+write_stage
