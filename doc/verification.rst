@@ -1,0 +1,261 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst  Testbench runs, their checks and measured figures
+.. ----------------------------------------------------------------------------
+
+=============================
+Verdict Engine Verification
+=============================
+
+1 Testbench
+===========
+
+The block is verified by one self-checking top-level testbench,
+``tb/verdict_engine_tb.sv`` (top ``verdict_engine_tb``, instance ``dut``),
+written from the specification and the interface specification without
+reference to the RTL. It drives the four completion ports, the four dispatch
+outputs and the APB port on its own clock, and runs once for each ``+test``
+value below. The same file runs in Verilator (``--binary --timing``) and in
+the four-state simulator from the project root.
+
+``clk`` runs at the period given by ``+period_ns`` (1 ns in ``func``).
+``pclk`` runs at 10 ns, offset 2.7 ns from ``clk`` so that the two clocks
+have no fixed phase. Inputs change 0.2 of a period after the rising edge
+that samples them, and outputs are sampled at the rising edge.
+
+1.1 Scoreboard
+--------------
+
+Every verdict carries a buffer handle that no other verdict uses. When a port
+accepts a verdict, the testbench records its expected fate from the
+specification: the output and the exact word it leaves with, a buffer return
+on buffer free, or nothing for a duplicate. Every word that leaves is looked
+up by its handle and removed, so a record that leaves twice, leaves on the
+wrong output, leaves with a wrong word or never leaves is reported. Words of
+one queue must leave each output in increasing tag order. Buffer returns are
+not ordered.
+
+Where the order of two verdicts is free (copies of one tag offered on two
+ports in the same cycle), the copies form a group of which exactly one must
+leave and the others never.
+
+The testbench keeps its own copy of the maps, the packet and byte counters
+and the discard counters. Counter values read with the block quiet must equal
+that copy. A counter read during traffic must lie between the count of words
+that had left when the read started and the count of verdicts accepted when
+it ended.
+
+1.2 Checks in every run
+-----------------------
+
+The following hold in every run, in every cycle after the first reset has
+acted.
+
+* No ``cmpN_ready`` and no output ``valid`` is unknown, and neither is
+  ``apb_pready`` during an access, nor ``apb_pslverr`` or the read data of a
+  successful read when ``apb_pready`` is high.
+* An output that is not taken holds its ``valid`` and its word until the
+  transfer.
+* From the fourth ``clk`` edge after ``rst_n`` falls until 256 cycles after
+  it rises, every ``cmpN_ready`` and every output ``valid`` is low. The
+  completion ports offer a verdict and every output is ready during that
+  time, so any transfer is seen. The three edges allowed after ``rst_n``
+  falls are the latency of the two-flop synchroniser and the reset register.
+* From the fourth ``pclk`` edge after ``presetn`` falls, no APB access
+  completes.
+* Every APB access completes within 400 ``pclk`` cycles.
+* A watchdog ends the run at 250,000 core cycles (400,000 for ``counters``).
+* No record accepted before a core reset leaves after the reset has acted.
+
+A run passes when its last line is ``BENCH PASS``. Each failure prints a line
+starting ``BENCH FAIL`` with the cycle, and the last line is then
+``BENCH FAIL``.
+
+2 Runs
+======
+
+2.1 Run list
+------------
+
+The runs are listed below with what each one checks. Every run starts with
+both resets low, releases them, waits for ``STATUS.READY`` and reads ``ID``
+and ``CONFIG``. The window depth is taken from ``CONFIG``, so the runs hold at
+any ``WINDOW_DEPTH`` from 32 to 64.
+
+==================== =========================================================
+Run                  Checks
+==================== =========================================================
+``workload``         Random traffic on all four ports over all 32 queues, tags
+                     shuffled in blocks of 16, every return code and map case,
+                     ports that change their offered word before a transfer;
+                     then the aligned-queue pattern (queue ``q`` at tag
+                     ``r - q`` mod 8 in round ``r``). Map writes and counter
+                     reads run on APB throughout. Prints
+                     ``FIGURE verdicts_per_kcycle`` over 15,500 cycles and
+                     fails below 900; the aligned phase alone must also reach
+                     900.
+``latency``          One verdict that is its queue's next tag, no other
+                     traffic, outputs ready. Prints ``FIGURE latency_cycles``
+                     from the accepting edge to the output transfer edge and
+                     fails above 12. Also measures the transmit, device and
+                     CPU redirect and buffer free paths and a head tag that
+                     releases five stored tags.
+``core_reset``       ``rst_n`` alone in mid-traffic with bursty readies, while
+                     a map read waits for the core: the read ends with
+                     ``PSLVERR`` or with the old entry. Accesses during the
+                     reset, in the first ``pclk`` cycle after it and during
+                     the sweep end with ``PSLVERR``. After the sweep the maps,
+                     counters and heads read 0 and every queue is enabled.
+                     Traffic then runs from fresh heads.
+``apb_reset``        ``presetn`` alone with traffic running: one-cycle pulses
+                     after one to six accesses at three gaps, longer pulses,
+                     and pulses during a map write, a map read and a counter
+                     read that wait for the core. The access in the first
+                     ``pclk`` cycle after each pulse returns the right value.
+                     An interrupted map write leaves the old or the new entry.
+                     No verdict is lost.
+``backpressure``     Each output held low for 400 cycles in turn, random and
+                     bursty readies, then traffic to one output at a time
+                     with its ready falling at each of 12 offsets after
+                     sustained flow.
+``window``           A stalled queue takes tags ``h+1`` to ``h+W-1``; ``h+W``,
+                     ``h+W+1`` and ``h+32767`` return their buffers;
+                     ``h+32768``, ``h-1`` and a stored tag are duplicates.
+                     The same edges across the 16-bit wrap (head set to
+                     ``65536-W/2``). A disabled queue returns in-window and
+                     ahead verdicts and keeps a released tag a duplicate.
+                     24 returns against a blocked buffer free.
+``duplicates``       A copy of a verdict at every spacing from 0 to 10 cycles
+                     behind the original, for an original that leaves at once
+                     and for one stored behind a missing head, on the same
+                     and on another port; a copy 40 cycles later; two copies
+                     behind one original; four copies in one cycle.
+``bank_conflict``    Four queues with equal ``queue[2:0]`` in lock step, then
+                     two, each holding 4 to 12 tags ahead of a missing head
+                     when the head and a stream of writes to the same banks
+                     arrive. Every record leaves once.
+``counters``         65,500 packets of 65,535 bytes into one byte counter. The
+                     low half is read with the block quiet just below the
+                     carry out of bit 31, traffic carries the counter past
+                     2^32, and the high half read during that traffic returns
+                     the snapshot. Pairs read during traffic lie within
+                     bounds. A low read of another counter replaces the
+                     snapshot.
+``flush``            Tag 0 of queue 7 lost, tags 1 to ``W-1`` stored with a
+                     few gaps and every return code. ``HEAD_WRITE`` on the
+                     enabled queue ends with ``PSLVERR``. After disable, an
+                     empty slot returns its buffer and a stored tag is a
+                     duplicate. With buffer free blocked the flush is seen
+                     in ``STATUS.FLUSH_BUSY`` and a second ``HEAD_WRITE`` ends
+                     with ``PSLVERR``. Every stored record leaves on buffer
+                     free in tag order, counted as drop, the head reads the
+                     new value, an empty queue flushes too, and traffic from
+                     the new heads leaves no stale record.
+``registers``        Reset values, ``paddr[1:0]`` ignored, ``PSLVERR`` and
+                     zero data for twelve unmapped addresses, ``PSLVERR`` for
+                     writes to nine read-only registers with the values kept,
+                     map entries with all bit patterns, ``QUEUE_ENABLE``,
+                     return codes 0 to 7, valid and invalid device and CPU
+                     entries, and a map write seen by the next lookup.
+==================== =========================================================
+
+Background traffic in ``flush`` is held to about 0.6 verdicts a cycle.
+Flush steps have the lowest release priority (specification section 6.1),
+so under full-rate traffic on other queues a flush does not advance.
+
+2.2 Plusargs
+------------
+
+The bench entry of ``design.json`` lists the eleven runs as
+``+test=workload``, ``+test=latency``, ``+test=core_reset``,
+``+test=apb_reset``, ``+test=backpressure``, ``+test=window``,
+``+test=duplicates``, ``+test=bank_conflict``, ``+test=counters``,
+``+test=flush`` and ``+test=registers``. ``+seed=N`` changes the random
+traffic and ``+trace`` prints one line for each accepted verdict, output
+word, APB access and reset.
+
+3 Cross-check with the reference model
+======================================
+
+``model/verdict_engine_model.py`` is a transaction-level model of the whole
+block written from the specification. ``tests/test_verdict_engine_model.py``
+exercises it on directed cases (window edges and the 16-bit wrap, duplicates,
+redirects with valid and invalid entries, codes 5 to 7, flush, snapshot,
+register errors, core reset).
+
+``tests/check_trace.py`` runs the model on a ``+trace`` log, in the order in
+which the testbench saw the transfers, and compares what left the block for
+each output and queue, returned buffers as a set, and the APB reads that do
+not race with traffic. ``tests/cases/trace_bad_order.log`` holds a trace in
+which two tags leave out of order and a returned buffer never leaves, and
+``tests/test_check_trace.py`` shows that the check fails on it. To repeat the
+check on a built testbench::
+
+    python3 tests/check_trace.py --run BENCH_BINARY workload core_reset window flush
+
+The ``duplicates`` run cannot be cross-checked, because the testbench does not
+see which of several copies offered in one cycle the intake granted first.
+
+4 Results
+=========
+
+4.1 Runs on the RTL
+-------------------
+
+The results below are from the RTL and testbench of commit ``f16dc6c``, at
+``+period_ns=1``. Times are wall-clock seconds of the built Verilator model,
+one run at a time on a lightly loaded machine. The sign-off bench check timed
+the eleven runs together at 12.0 s, and took 57 s with the build.
+
+==================== ======== ============ ========== ==================
+Run                  Result   Core cycles  Verilator  Four-state
+==================== ======== ============ ========== ==================
+``workload``         pass     32,422       2.0 s      pass
+``latency``          pass     11,912       0.9 s      pass
+``core_reset``       pass     28,112       2.4 s      pass
+``apb_reset``        pass     20,602       1.2 s      pass
+``backpressure``     pass     36,932       1.8 s      pass
+``window``           pass     10,742       0.7 s      pass
+``duplicates``       pass     40,732       2.2 s      pass
+``bank_conflict``    pass     18,022       1.5 s      pass
+``counters``         pass     76,222       5.2 s      pass
+``flush``            pass     11,892       1.0 s      pass
+``registers``        pass     11,392       0.8 s      pass
+All runs                      298,982      14.8 s
+==================== ======== ============ ========== ==================
+
+The model cross-check passes on the traces of ``workload``, ``latency``,
+``core_reset``, ``apb_reset``, ``backpressure``, ``window``,
+``bank_conflict``, ``counters``, ``flush`` and ``registers``.
+
+4.2 Figures
+-----------
+
+The two figures that the specification bounds were measured as follows.
+
+========================= ======== ======== =========================
+Figure                    Measured Limit    Run
+========================= ======== ======== =========================
+``verdicts_per_kcycle``   988      >= 900   ``workload``
+``latency_cycles``        10       <= 12    ``latency``
+========================= ======== ======== =========================
+
+The aligned-queue phase alone reached 988 verdicts per 1000 cycles. Every
+next-tag path (host, transmit, both redirects, buffer free) took 10 cycles.
+
+5 Not checked
+=============
+
+The following are not checked by the testbench.
+
+* Scan: ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+* Clock ratios other than 10 ns ``pclk`` against the ``+period_ns`` core
+  clock.
+* A map write that changes an entry while records using it are in flight.
+  Map writes in traffic go to entries that no verdict uses or rewrite the same
+  value, and a changed entry is looked up only after the write completes.
+* Wrapping of the discard counters at 2^32 and of the statistics counters at
+  2^64.
+* The exact cycle at which ``FLUSH_BUSY`` falls and the 4-cycle wait before
+  a flush.
+* Structural properties (every ``ready`` a register output, no logic between
+  a port and its register), which the timing checks cover.
