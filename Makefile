@@ -21,7 +21,7 @@ export PNR_LIBERTY   := $(SLOW_LIBERTY) $(MACRO_LIBERTY)
 export FAST_PNR_LIBERTY := $(FAST_LIBERTY) $(MACRO_LIBERTY)
 export FLOW_SDC      := $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts global-route route ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -72,7 +72,7 @@ place: $(FLOW_DIR)/3_place.odb
 # These stages time the layout constraints, which leave scan_en free so that
 # the shift paths get hold repair, and print their run time.
 LAYOUT_SDC  := constraints/verdict_engine_layout.sdc
-LATE_COMMON := $(FLOW_COMMON) $(LAYOUT_SDC) flow/clock_report.tcl
+LATE_COMMON := $(FLOW_COMMON) $(LAYOUT_SDC) flow/reports.tcl
 
 # $(1) stage, $(2) its input, $(3) its script in flow/
 define late_stage
@@ -89,8 +89,12 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 endef
 
 $(eval $(call late_stage,4_cts,$(FLOW_DIR)/3_place.odb,cts.tcl))
+$(eval $(call late_stage,5_1_global_route,$(FLOW_DIR)/4_cts.odb,global_route.tcl))
+$(eval $(call late_stage,5_route,$(FLOW_DIR)/5_1_global_route.odb,route.tcl))
 
 cts: $(FLOW_DIR)/4_cts.odb
+global-route: $(FLOW_DIR)/5_1_global_route.odb
+route: $(FLOW_DIR)/5_route.odb
 
 # ----------------------------------------------------------------------------
 # CI: synthesis through global placement and stitching, checked in both modes

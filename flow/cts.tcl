@@ -5,7 +5,7 @@
 set both_corners 1
 source [file join [file dirname [info script]] read_design.tcl]
 source [file join [file dirname [info script]] padding.tcl]
-source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 set_dont_use $place_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
@@ -155,8 +155,7 @@ estimate_parasitics -placement
 set completion_inputs  [get_ports {cmp*_valid cmp*_data[*] free_ready host_ready tx_ready cpu_ready rst_n}]
 set completion_outputs [get_ports {cmp*_ready free_valid free_data[*] host_valid host_data[*] tx_valid tx_data[*] cpu_valid cpu_data[*]}]
 report_clock_arrivals cts_tree clk $completion_inputs $completion_outputs $reports/cts_tree_arrivals.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_corner_slacks cts_tree
 
 # ----------------------------------------------------------------------------
 # Setup and hold repair at both corners
@@ -171,9 +170,8 @@ report_clock_arrivals cts clk $completion_inputs $completion_outputs $reports/ct
 report_clock_skew -digits 1 > $reports/cts_skew.txt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_corner_slacks cts
+report_vt_mix cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
 
 write_stage

@@ -102,64 +102,95 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Via stacks
 # ----------------------------------------------------------------------------
-# A stack rises from its source to M5 at the source's y, runs on M5 to the
-# nearest M6 track that is neither reserved nor under a strap of the other
-# net, and rises from there to M9 on an unreserved M7 track. Stacks of one
-# crossing stand two M7 tracks apart, wider than the 0.078 um cut pitch that
-# V6 needs.
+# A stack rises from its source to M5 at the source's y, under an M9 strap of
+# its net, runs on M5 to a free M6 track inside the nearest M8 strap of its
+# net, and rises from there on an unreserved M7 track into that strap. The
+# M8 and M9 straps are joined by their own via arrays, so a stack holds no V8
+# cut. Each single-via pad below M8 is too small for the layer's minimum
+# area, so a patch along the layer's direction tops it up.
 set via(M2) [$tech findVia VIA23]
 set via(M3) [$tech findVia VIA34]
 set via(M4) [$tech findVia VIA45]
 set via(M5) [$tech findVia VIA56]
 set via(M6) [$tech findVia VIA67]
 set via(M7) [$tech findVia VIA78]
-set via(M8) [$tech findVia VIA89]
-set m5_layer   [$tech findLayer M5]
-set pad_margin [expr {round(0.027 * $dbu)}]
-set m8_keepout [expr {round(0.12 * $dbu)}]
+foreach layer_name {M3 M4 M5 M6 M7} {
+    set stack_layer($layer_name) [$tech findLayer $layer_name]
+}
+set pad_margin    [expr {round(0.027 * $dbu)}]
+set landing_inset [expr {round(0.048 * $dbu)}]
 
-proc free_m6_track {y other_m8} {
-    global m6_origin m6_step reserved m8_keepout stack_jog_tracks
-    set nearest [expr {round(double($y - $m6_origin) / $m6_step)}]
-    set offsets 0
-    for {set step 1} {$step <= $stack_jog_tracks} {incr step} {
-        lappend offsets $step [expr {-$step}]
+# Patch half sizes across and along the layer's direction, each giving more
+# than the layer's minimum area: M3 0.000666, M4 and M5 0.002, M6 and M7
+# 0.0021875 um2.
+array set patch_across {M3 9  M4 12 M5 12 M6 16 M7 16}
+array set patch_along  {M3 20 M4 48 M5 48 M6 40 M7 40}
+
+# Every stack that lands in one M8 strap uses the same free M6 track, the
+# one nearest the strap's centre, so that the cuts of neighbouring stacks
+# never crowd each other.
+proc landing_track {y same_m8} {
+    global m6_origin m6_step reserved landing_inset
+    set nearest_strap ""
+    foreach strap $same_m8 {
+        lassign $strap x_min y_min x_max y_max
+        set centre [expr {($y_min + $y_max) / 2}]
+        if {$nearest_strap eq "" || abs($centre - $y) < abs($nearest_centre - $y)} {
+            set nearest_strap $strap
+            set nearest_centre $centre
+        }
     }
-    foreach offset $offsets {
-        set track [expr {$m6_origin + ($nearest + $offset) * $m6_step}]
+    if {$nearest_strap eq ""} {
+        return ""
+    }
+    lassign $nearest_strap x_min y_min x_max y_max
+    set first [expr {int(ceil(double($y_min + $landing_inset - $m6_origin) / $m6_step))}]
+    set last  [expr {int(floor(double($y_max - $landing_inset - $m6_origin) / $m6_step))}]
+    set best  ""
+    for {set index $first} {$index <= $last} {incr index} {
+        set track [expr {$m6_origin + $index * $m6_step}]
         if {[info exists reserved(M6,$track)]} continue
-        set clear 1
-        foreach strap $other_m8 {
-            lassign $strap x_min y_min x_max y_max
-            if {$track > $y_min - $m8_keepout && $track < $y_max + $m8_keepout} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            return $track
+        if {$best eq "" || abs($track - $nearest_centre) < abs($best - $nearest_centre)} {
+            set best $track
         }
     }
-    return ""
+    return $best
+}
+
+proc patch {swire layer_name x y} {
+    global stack_layer patch_across patch_along
+    if {[$stack_layer($layer_name) getDirection] eq "HORIZONTAL"} {
+        set half_x $patch_along($layer_name)
+        set half_y $patch_across($layer_name)
+    } else {
+        set half_x $patch_across($layer_name)
+        set half_y $patch_along($layer_name)
+    }
+    odb::dbSBox_create $swire $stack_layer($layer_name) [expr {$x - $half_x}] [expr {$y - $half_y}] \
+        [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
 }
 
 # A crossing that is too short for a stack or finds no free track is passed
-# over, but every rail and macro pin must get at least one stack.
+# over, but every rail and macro pin must get at least one stack. Stacks are
+# gathered by their landing point first, so that one column carries a single
+# M5 run and one set of upper cuts for all the sources that share it.
 set stack_count 0
 set unfed       0
-foreach net_name {VDD VSS} other {VSS VDD} {
+set longest_jog 0
+foreach net_name {VDD VSS} {
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     array unset fed
+    set landings [dict create]
     foreach strap $straps($net_name) {
         lassign $strap strap_x_min strap_y_min strap_x_max strap_y_max
         foreach source $sources($net_name) {
-            lassign $source x_min x_max y layer
+            lassign $source x_min x_max y source_layer
             if {$y < $strap_y_min || $y > $strap_y_max} continue
             set low  [expr {max($x_min, $strap_x_min) + $pad_margin}]
             set high [expr {min($x_max, $strap_x_max) - $pad_margin}]
             if {$high < $low} continue
 
-            set wanted [expr {$layer eq "M2" ? $rail_stacks_per_crossing : $macro_stacks_per_crossing}]
+            set wanted [expr {$source_layer eq "M2" ? $rail_stacks_per_crossing : $macro_stacks_per_crossing}]
             set columns {}
             set first [expr {int(ceil(double($low - $m7_origin) / $m7_step))}]
             set last  [expr {int(floor(double($high - $m7_origin) / $m7_step))}]
@@ -169,26 +200,45 @@ foreach net_name {VDD VSS} other {VSS VDD} {
                 lappend columns $x
                 incr column
             }
-            set top_y [free_m6_track $y $m8_straps($other)]
+            set top_y [landing_track $y $m8_straps($net_name)]
             if {![llength $columns] || $top_y eq ""} continue
             set fed($source) 1
-
+            set longest_jog [expr {max($longest_jog, abs($top_y - $y))}]
             foreach x $columns {
-                set level [expr {$layer eq "M2" ? {M2 M3 M4} : {M4}}]
-                foreach below $level {
-                    odb::dbSBox_create $swire $via($below) $x $y STRIPE
-                }
-                if {$top_y != $y} {
-                    odb::dbSBox_create $swire $m5_layer [expr {$x - 12}] [expr {min($y, $top_y) - 27}] \
-                        [expr {$x + 12}] [expr {max($y, $top_y) + 27}] STRIPE
-                }
-                foreach below {M5 M6 M7 M8} {
-                    odb::dbSBox_create $swire $via($below) $x $top_y STRIPE
-                }
-                incr stack_count
+                dict lappend landings "$x $top_y" [list $y $source_layer]
             }
         }
     }
+
+    dict for {landing feeds} $landings {
+        lassign $landing x top_y
+        set low_y  $top_y
+        set high_y $top_y
+        foreach feed $feeds {
+            lassign $feed y source_layer
+            if {$source_layer eq "M2"} {
+                foreach below {M2 M3 M4} {
+                    odb::dbSBox_create $swire $via($below) $x $y STRIPE
+                }
+                patch $swire M3 $x $y
+                patch $swire M4 $x $y
+            } else {
+                odb::dbSBox_create $swire $via(M4) $x $y STRIPE
+            }
+            set low_y  [expr {min($low_y, $y)}]
+            set high_y [expr {max($high_y, $y)}]
+        }
+        set half $patch_across(M5)
+        odb::dbSBox_create $swire $stack_layer(M5) [expr {$x - $half}] [expr {$low_y - $patch_along(M5)}] \
+            [expr {$x + $half}] [expr {$high_y + $patch_along(M5)}] STRIPE
+        foreach below {M5 M6 M7} {
+            odb::dbSBox_create $swire $via($below) $x $top_y STRIPE
+        }
+        patch $swire M6 $x $top_y
+        patch $swire M7 $x $top_y
+        incr stack_count
+    }
+
     foreach source $sources($net_name) {
         if {![info exists fed($source)]} {
             puts "pdn: no stack reaches $net_name [lindex $source 3] at y [lindex $source 2] from x [lindex $source 0] to [lindex $source 1]"
@@ -196,7 +246,7 @@ foreach net_name {VDD VSS} other {VSS VDD} {
         }
     }
 }
-puts "pdn: $stack_count via stacks"
+puts [format "pdn: %d via stacks, longest M5 run %.3f um" $stack_count [expr {double($longest_jog) / $dbu}]]
 if {$unfed} {
     error "pdn: $unfed rails or macro pins get no via stack"
 }

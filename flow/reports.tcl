@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl  Clock arrivals at registers, macros and port registers
+# reports.tcl  Stage figures: clock arrivals, slack by corner, Vt mix
 # ----------------------------------------------------------------------------
 
 # Arrival of a clock pin's rising edge at one corner, midway between early
@@ -100,4 +100,46 @@ proc report_clock_arrivals {stage clock_name input_ports output_ports report_pat
             $stage $clock_name $corner [llength $macros] $worst_macro]
     }
     close $report
+}
+
+# Worst setup and hold slack of each corner over all path groups, and the
+# total negative setup slack. Lines start with the stage name for the log.
+proc report_corner_slacks {stage} {
+    foreach corner {slow fast} {
+        set worst {}
+        foreach delay {max min} {
+            with_output_to_variable text { report_checks -path_delay $delay -corner $corner -format slack_only -digits 1 }
+            set slacks {}
+            foreach line [split $text \n] {
+                if {[regexp {^\S.*\s(-?[0-9.]+)$} $line -> slack]} {
+                    lappend slacks $slack
+                }
+            }
+            if {![llength $slacks]} {
+                error "$stage: no $delay paths at the $corner corner"
+            }
+            lappend worst [tcl::mathfunc::min {*}$slacks]
+        }
+        puts [format "%s: %s corner, worst setup slack %.1f ps, worst hold slack %.1f ps" $stage $corner {*}$worst]
+    }
+    with_output_to_variable text { report_tns -digits 1 }
+    puts "$stage: [string trim $text]"
+}
+
+# Share of instances in each threshold flavour. The specification caps SLVT
+# at 32% of instances, and the plan keeps it under 25%.
+proc report_vt_mix {stage} {
+    set counts [dict create L 0 R 0 SL 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+            incr total
+        }
+    }
+    puts [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $stage $total \
+        [expr {100.0 * [dict get $counts L] / $total}] [expr {100.0 * [dict get $counts R] / $total}] \
+        [expr {100.0 * [dict get $counts SL] / $total}]]
 }

@@ -38,7 +38,6 @@ set rail_width               0.018
 set m8_strap_width           0.48
 set m9_strap_width           0.98
 set strap_pitch              3.0
-set stack_jog_tracks         12
 set strap_cut_pitch_m8_m9    0.114
 set stack_cut_pitch_m6_m7    0.078
 set rail_stacks_per_crossing 1
@@ -81,3 +80,9 @@ set clock_sink_cluster_um    20
 set macro_clock_buffer       BUFx12f_ASAP7_75t_L
 set setup_margin             10
 set hold_margin              12
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set routing_adjustment       0.25
+set droute_end_iteration     64

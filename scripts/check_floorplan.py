@@ -31,7 +31,7 @@ RESERVED_LAYERS = {"M6", "M7"}
 RESERVED_PERIOD = 4
 PADDING_PINS = 5
 PADDING_SITES = 1
-STACK_JOG_LIMIT = 1.0                     # um of supply wire below M8, within a via stack
+STACK_JOG_LIMIT = 3.4                     # um of supply wire below M8: an M5 run spans one M8 strap pitch
 PIN_SIDES = [
     (r"cmp\d_", "west"),
     (r"(free|host|tx|cpu)_", "east"),
@@ -308,7 +308,11 @@ def check(floorplan, layout, settings, chains, masters, vias):
         if layer not in STRAP_LAYERS | RAIL_LAYERS and length > STACK_JOG_LIMIT:
             misses.append(f"supply wire of {length:.1f} um on {layer}, where only via stacks may stand")
         if layer in reserved:
-            misses.append(f"supply wire on reserved layer {layer} at ({x1 / dbu}, {y1 / dbu})")
+            axis, blocked = reserved[layer]
+            half = wire_width // 2
+            low, high = (min(y1, y2) - half, max(y1, y2) + half) if axis == "Y" else (min(x1, x2) - half, max(x1, x2) + half)
+            if any(low < track + half_track and high > track - half_track for track in blocked):
+                misses.append(f"supply wire on a reserved {layer} track at ({x1 / dbu}, {y1 / dbu})")
     strap_layers = {shape[0] for shape in layout["special"] if not shape[6] and max(abs(shape[4] - shape[2]), abs(shape[5] - shape[3])) > STACK_JOG_LIMIT * dbu}
     if strap_layers - RAIL_LAYERS != STRAP_LAYERS:
         misses.append(f"supply straps stand on {sorted(strap_layers - RAIL_LAYERS)}, not on M8 and M9")
