@@ -118,7 +118,8 @@ Run                  Checks
                      with its ready falling at each of 12 offsets after
                      sustained flow.
 ``window``           A stalled queue takes tags ``h+1`` to ``h+W-1``; ``h+W``,
-                     ``h+W+1`` and ``h+32767`` return their buffers;
+                     ``h+W+1``, ``h+32767`` and ``h+2^k+k`` for ``k`` from 7
+                     to 14 return their buffers;
                      ``h+32768``, ``h-1`` and a stored tag are duplicates.
                      The same edges across the 16-bit wrap (head set to
                      ``65536-W/2``). A disabled queue returns in-window and
@@ -155,7 +156,11 @@ Run                  Checks
                      writes to nine read-only registers with the values kept,
                      map entries with all bit patterns, ``QUEUE_ENABLE``,
                      return codes 0 to 7, valid and invalid device and CPU
-                     entries, and a map write seen by the next lookup.
+                     entries, and a map write seen by the next lookup. Then a
+                     head write to every queue, each flushing one to three
+                     stored records of that queue, and the discard and packet
+                     counters of every queue and class, each driven to its
+                     own count.
 ==================== =========================================================
 
 Background traffic in ``flush`` is held to about 0.6 verdicts a cycle.
@@ -201,31 +206,40 @@ see which of several copies offered in one cycle the intake granted first.
 4.1 Runs on the RTL
 -------------------
 
-The results below are from the RTL and testbench of commit ``f16dc6c``, at
+The results below are from the RTL and testbench of commit ``f893ba7``, at
 ``+period_ns=1``. Times are wall-clock seconds of the built Verilator model,
-one run at a time on a lightly loaded machine. The sign-off bench check timed
-the eleven runs together at 12.0 s, and took 57 s with the build.
+one run at a time on a machine shared with other jobs. The sign-off bench
+check timed the eleven runs together at 13.9 s, and took 32 s with the build.
 
 ==================== ======== ============ ========== ==================
 Run                  Result   Core cycles  Verilator  Four-state
 ==================== ======== ============ ========== ==================
-``workload``         pass     32,422       2.0 s      pass
-``latency``          pass     11,912       0.9 s      pass
-``core_reset``       pass     28,112       2.4 s      pass
-``apb_reset``        pass     20,602       1.2 s      pass
-``backpressure``     pass     36,932       1.8 s      pass
-``window``           pass     10,742       0.7 s      pass
-``duplicates``       pass     40,732       2.2 s      pass
-``bank_conflict``    pass     18,022       1.5 s      pass
-``counters``         pass     76,222       5.2 s      pass
-``flush``            pass     11,892       1.0 s      pass
-``registers``        pass     11,392       0.8 s      pass
-All runs                      298,982      14.8 s
+``workload``         pass     32,422       1.9 s      pass
+``latency``          pass     11,912       0.6 s      pass
+``core_reset``       pass     28,112       1.3 s      pass
+``apb_reset``        pass     20,602       1.0 s      pass
+``backpressure``     pass     36,932       1.9 s      pass
+``window``           pass     10,742       0.5 s      pass
+``duplicates``       pass     40,732       2.0 s      pass
+``bank_conflict``    pass     18,022       1.1 s      pass
+``counters``         pass     76,222       4.1 s      pass
+``flush``            pass     11,892       0.6 s      pass
+``registers``        pass     36,572       2.0 s      pass
+All runs                      324,162      17.2 s
 ==================== ======== ============ ========== ==================
 
 The model cross-check passes on the traces of ``workload``, ``latency``,
 ``core_reset``, ``apb_reset``, ``backpressure``, ``window``,
 ``bank_conflict``, ``counters``, ``flush`` and ``registers``.
+
+The sign-off mutant check, run with these eleven runs, caught 28 of 30
+mutants drawn over all modules and 18 of 20 in control logic. The two
+survivors over all modules hold a record bank's enable high, which only adds
+reads that no output uses, and add one queue's head to a bank's write mask,
+which only delays its releases. The two in control logic set a statistics
+read flag during core reset, which the sweep then clears, and load the CPU
+output register while it holds no word, which changes ``cpu_data`` only
+while ``cpu_valid`` is low.
 
 4.2 Figures
 -----------
