@@ -235,11 +235,13 @@ The model cross-check passes on the traces of ``workload``, ``latency``,
 The sign-off mutant check, run with these eleven runs, caught 28 of 30
 mutants drawn over all modules and 18 of 20 in control logic. The two
 survivors over all modules hold a record bank's enable high, which only adds
-reads that no output uses, and add one queue's head to a bank's write mask,
-which only delays its releases. The two in control logic set a statistics
-read flag during core reset, which the sweep then clears, and load the CPU
-output register while it holds no word, which changes ``cpu_data`` only
-while ``cpu_valid`` is low.
+reads that no output uses, and force one bit of one queue's head bank, which
+no run turned into a wrong, lost or repeated record. The two in control
+logic set a statistics read flag during core reset, which the sweep then
+clears, and load the CPU output register while it holds no word, which
+changes ``cpu_data`` only while ``cpu_valid`` is low. The specification does
+not define output data while ``valid`` is low, so the testbench does not
+check it.
 
 4.2 Figures
 -----------
