@@ -118,12 +118,13 @@ Run                  Checks
                      with its ready falling at each of 12 offsets after
                      sustained flow.
 ``window``           A stalled queue takes tags ``h+1`` to ``h+W-1``; ``h+W``,
-                     ``h+W+1``, ``h+32767`` and ``h+2^k+k`` for ``k`` from 7
-                     to 14 return their buffers;
+                     ``h+W+1``, ``h+32767`` (twice) and ``h+2^k+k`` for ``k``
+                     from 7 to 14 return their buffers;
                      ``h+32768``, ``h-1`` and a stored tag are duplicates.
                      The same edges across the 16-bit wrap (head set to
                      ``65536-W/2``). A disabled queue returns in-window and
-                     ahead verdicts and keeps a released tag a duplicate.
+                     ahead verdicts, a copy of a returned verdict returns
+                     too, and a released tag stays a duplicate.
                      24 returns against a blocked buffer free.
 ``duplicates``       A copy of a verdict at every spacing from 0 to 10 cycles
                      behind the original, for an original that leaves at once
@@ -146,8 +147,9 @@ Run                  Checks
                      enabled queue ends with ``PSLVERR``. After disable, an
                      empty slot returns its buffer and a stored tag is a
                      duplicate. With buffer free blocked the flush is seen
-                     in ``STATUS.FLUSH_BUSY`` and a second ``HEAD_WRITE`` ends
-                     with ``PSLVERR``. Every stored record leaves on buffer
+                     in ``STATUS.FLUSH_BUSY``, ``HEAD`` keeps the old head, a
+                     second ``HEAD_WRITE`` ends with ``PSLVERR``, and the
+                     queue, enabled again, still returns its verdicts. Every stored record leaves on buffer
                      free in tag order, counted as drop, the head reads the
                      new value, an empty queue flushes too, and traffic from
                      the new heads leaves no stale record.

@@ -8,8 +8,10 @@ the model holds at that moment. The model releases a queue as soon as its
 head record is present, so its head runs ahead of the block's by the length
 of the pipeline. The two agree on every verdict whose tag is in the window
 whatever the pipeline holds, which is how the testbench drives traffic, and
-on every verdict sent to a stalled queue. A flush completes within the
-``HEAD_WRITE`` that starts it, so ``FLUSH_BUSY`` always reads 0 here.
+on every verdict sent to a stalled queue. A flush releases its records
+within the ``HEAD_WRITE`` that starts it, and ends (the head loaded,
+``FLUSH_BUSY`` low, the queue no longer held disabled) when the caller says
+so through ``finish_flush``.
 """
 
 from dataclasses import dataclass
@@ -143,6 +145,7 @@ class VerdictEngineModel:
         self.records = [dict() for _ in range(QUEUES)]
         self.discards = [0] * QUEUES
         self.snapshot = None
+        self.flushing = None
 
     def end_sweep(self):
         self.device_map = [0] * 256
@@ -157,6 +160,11 @@ class VerdictEngineModel:
     def enabled(self, queue):
         return (self.enables >> queue) & 1 == 1
 
+    def accepting(self, queue):
+        """A queue under flush counts as disabled, whatever QUEUE_ENABLE says."""
+        flushed = self.flushing is not None and self.flushing[0] == queue
+        return self.enabled(queue) and not flushed
+
     def classify(self, verdict):
         queue = verdict.queue
         distance = (verdict.tag - self.heads[queue]) % TAG_SPAN
@@ -164,7 +172,7 @@ class VerdictEngineModel:
             return DUPLICATE
         if distance < self.window_depth and verdict.tag in self.records[queue]:
             return DUPLICATE
-        if not self.enabled(queue):
+        if not self.accepting(queue):
             return DISABLED
         if distance >= self.window_depth:
             return AHEAD
@@ -229,7 +237,13 @@ class VerdictEngineModel:
             if tag in records:
                 self._dispatch(records.pop(tag), FLUSH)
         records.clear()
-        self.heads[queue] = new_head
+        self.flushing = (queue, new_head)
+
+    def finish_flush(self):
+        if self.flushing is not None:
+            queue, new_head = self.flushing
+            self.heads[queue] = new_head
+            self.flushing = None
 
     # ------------------------------------------------------------------------
     # APB
@@ -252,7 +266,7 @@ class VerdictEngineModel:
         if address == ADDR_CONFIG:
             return self.window_depth | QUEUES << 8, False
         if address == ADDR_STATUS:
-            return 1, False
+            return 1 | (2 if self.flushing is not None else 0), False
         if address == ADDR_QUEUE_ENABLE:
             return self.enables, False
         if address == ADDR_HEAD_WRITE:
@@ -294,7 +308,7 @@ class VerdictEngineModel:
             return False
         if address == ADDR_HEAD_WRITE:
             queue = (data >> 16) & 0x1F
-            if self.enabled(queue):
+            if self.enabled(queue) or self.flushing is not None:
                 return True
             self._flush(queue, data & 0xFFFF)
             return False

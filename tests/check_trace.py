@@ -129,16 +129,14 @@ def check(lines):
                                            fields[5] == "1", fields[6] == "1")
             counts["apb"] += 1
             if write:
-                queue_enabled = model.enabled((data >> 16) & 0x1F)
-                if address & 0xFFFC == vem.ADDR_HEAD_WRITE and error and not queue_enabled:
-                    counts["head write refused while a flush runs"] += 1
-                    continue
                 model_error = model.apb_write(address, data)
                 if model_error != error:
                     problems.append(f"APB write {address:04x}: error {error}, model {model_error}")
                 continue
             if address in abandoned and data == abandoned.pop(address):
                 model.apb_write(address, data)
+            if address & 0xFFFC == vem.ADDR_STATUS and not error and not data & 2:
+                model.finish_flush()
             model_data, model_error = model.apb_read(address)
             if (stable(address) or quiet) and address & 0xFFFC != vem.ADDR_STATUS:
                 if (model_data, model_error) != (data, error):

@@ -21,6 +21,7 @@ def verdict(queue, tag, code=vem.PASS, handle=None, length=100, map_select=0, ke
 def set_head(model, queue, head):
     model.apb_write(vem.ADDR_QUEUE_ENABLE, model.enables & ~(1 << queue))
     assert model.apb_write(vem.ADDR_HEAD_WRITE, queue << 16 | head) is False
+    model.finish_flush()
     model.apb_write(vem.ADDR_QUEUE_ENABLE, model.enables | 1 << queue)
     model.take_departures()
 
@@ -193,8 +194,20 @@ def test_flush_releases_in_tag_order_as_drop():
     assert model.verdict(verdict(7, 102, handle=0x77)) == vem.DISABLED
     assert model.apb_write(vem.ADDR_HEAD_WRITE, 7 << 16 | 120) is False
 
+    # During the flush the old head stays, the queue stays disabled and a
+    # second head write is refused
+    assert model.apb_read(vem.ADDR_STATUS) == (3, False)
+    assert model.apb_read(vem.ADDR_HEAD + 28) == (100, False)
+    model.apb_write(vem.ADDR_QUEUE_ENABLE, 0xFFFF_FFFF)
+    assert model.verdict(verdict(7, 124, handle=0x78)) == vem.DISABLED
+    model.apb_write(vem.ADDR_QUEUE_ENABLE, ~(1 << 8) & 0xFFFF_FFFF)
+    assert model.apb_write(vem.ADDR_HEAD_WRITE, 8 << 16 | 5) is True
+    model.finish_flush()
+    assert model.apb_read(vem.ADDR_STATUS) == (1, False)
+
     departures = model.take_departures()
     assert departures[0].kind == vem.RETURN and departures[0].handle == 0x77
+    assert departures[-1].kind == vem.RETURN and departures[-1].handle == 0x78
     flushed = [d for d in departures if d.kind == vem.FLUSH]
     assert [d.tag for d in flushed] == [101, 103, 105, 163]
     assert all(d.output == vem.FREE for d in flushed)
