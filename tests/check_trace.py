@@ -2,14 +2,9 @@
 # ----------------------------------------------------------------------------
 # check_trace.py  Compare a testbench trace with the reference model
 # ----------------------------------------------------------------------------
-"""Usage: check_trace.py LOG...   or   check_trace.py --run BENCH TEST...
-
-A trace comes from a testbench run with +trace. The verdicts it accepted go
-through the model in the order the bench saw them, and what left the block is
-compared per output and per queue, since the order across queues is free.
-Buffer returns are compared as a set for each queue. Runs with copies of one
-tag on several ports in one cycle cannot be checked, because the bench does
-not see which copy the intake granted first.
+"""Runs with copies of one tag on several ports in one cycle cannot be
+checked, because the testbench does not see which copy the intake granted
+first.
 """
 
 import subprocess
@@ -83,6 +78,9 @@ class Segment:
 
 
 def check(lines):
+    """Verdicts go through the model in the order the bench saw them. What left
+    the block is compared for each output and queue, since the order across
+    queues is free, and buffer returns as a set for each queue."""
     model = None
     segment = Segment()
     handles = {}
@@ -161,7 +159,7 @@ def main(argv):
     elif argv and argv[0] != "--run":
         runs = [(path, Path(path).read_text().splitlines()) for path in argv]
     else:
-        print(__doc__)
+        print("usage: check_trace.py LOG... | check_trace.py --run BENCH TEST...")
         return 2
 
     failed = 0
