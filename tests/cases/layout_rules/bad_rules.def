@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 # clknet_trunk runs 5.9 um on M2 between the root and leaf buffers, flop1 has
 # an inverter abutting it, n1 runs on the reserved M6 track at y 4.496 and a
-# VDD via stack stands on the reserved M7 track at x 10.128. The leaf net on
-# M3, the fill and tap cells beside flop0 and the inverter one site from it
-# are legal.
+# VDD via stack stands on the reserved M7 track at x 10.128. The leaf nets of
+# clk and pclk, the fill and tap cells beside flop0 and the inverter one site
+# from it are legal.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -44,7 +44,7 @@ ROW ROW_28 asap7sc7p5t 1080 8640 N DO 330 BY 1 STEP 54 0 ;
 ROW ROW_29 asap7sc7p5t 1080 8910 N DO 330 BY 1 STEP 54 0 ;
 TRACKS Y 16 DO 156 STEP 64 LAYER M6 ;
 TRACKS X 16 DO 312 STEP 64 LAYER M7 ;
-COMPONENTS 9 ;
+COMPONENTS 10 ;
     - clkroot BUFx4_ASAP7_75t_R + PLACED ( 9936 5130 ) N ;
     - clkleaf BUFx2_ASAP7_75t_R + PLACED ( 4050 5130 ) N ;
     - flop0 SDFHx1_ASAP7_75t_R + PLACED ( 3024 3780 ) N ;
@@ -54,12 +54,17 @@ COMPONENTS 9 ;
     - tap0 TAPCELL_ASAP7_75t_R + PLACED ( 2916 3780 ) N ;
     - spaced INVx1_ASAP7_75t_R + PLACED ( 4428 3780 ) N ;
     - driver INVx1_ASAP7_75t_R + PLACED ( 5022 3780 ) N ;
+    - apb_flop SDFHx1_ASAP7_75t_R + PLACED ( 3024 2160 ) N ;
 END COMPONENTS
-PINS 1 ;
+PINS 2 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -16 -35 ) ( 16 35 )
         + FIXED ( 10000 9965 ) N ;
+    - pclk + NET pclk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 3500 12 ) N ;
 END PINS
 SPECIALNETS 1 ;
     - VDD ( * VDD ) + USE POWER
@@ -67,7 +72,7 @@ SPECIALNETS 1 ;
       NEW M7 0 + SHAPE STRIPE ( 10064 7000 ) VIA78
       NEW M7 0 + SHAPE STRIPE ( 10128 7000 ) VIA78 ;
 END SPECIALNETS
-NETS 4 ;
+NETS 5 ;
     - clk ( PIN clk ) ( clkroot A ) + USE CLOCK
       + ROUTED M7 ( 10000 9930 ) ( * 5200 ) VIA67
       NEW M6 ( 10000 5200 ) VIA56
@@ -81,5 +86,6 @@ NETS 4 ;
       + ROUTED M3 ( 4104 3300 ) ( * 5250 ) ;
     - n1 ( flop0 QN ) ( flop1 SI ) ( driver A ) + USE SIGNAL
       + ROUTED M6 ( 2000 4496 ) ( 8000 * ) ;
+    - pclk ( PIN pclk ) ( apb_flop CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
