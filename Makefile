@@ -186,3 +186,139 @@ picture: $(FLOW_DIR)/3_place.odb
 	PICTURE_DEF=$(FLOW_DIR)/3_place.def PICTURE_PNG=$(FLOW_DIR)/3_place.png $(PICTURE_CMD) flow/picture.tcl \
 	    > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 	@echo "picture: $(FLOW_DIR)/3_place.png"
+
+# ----------------------------------------------------------------------------
+# Checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+# They read the layout that the flow wrote last, the final one unless
+# CHECK_DEF and CHECK_NETLIST name another stage's, such as the placed one:
+#   make checks CHECK_DEF=build/flow/3_place.def CHECK_NETLIST=build/flow/3_2_scan_stitch.v
+# A check whose input is missing fails.
+include tools/checks.mk
+
+CHECK_DIR     := build/checks
+CHECK_DEF     ?= $(FLOW_DIR)/final.def
+CHECK_NETLIST ?= $(FLOW_DIR)/final.v
+CHECK_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
+LAYOUT_LEFS   := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+MACRO_MODELS  := $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
+CELL_MODELS   := $(SIM_CELL_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+GATE_MODEL    := $(filter %_SEQ_RVT_TT_220101.v,$(SIM_CELL_MODELS))
+CHECKS        := check-rules check-cell-mix check-clock-tree check-scan check-reset-x
+CHECK_CASES   := tests/cases
+
+.PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
+
+# Every check runs, and the figures of all stand in one file.
+checks:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(foreach check,$(CHECKS),$(CHECK_DIR)/$(check).txt)
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory -s $$check || status=1; done; \
+	    cat $(foreach check,$(CHECKS),$(CHECK_DIR)/$(check).txt) > $(CHECK_DIR)/figures.txt; \
+	    echo "checks: $$(grep -c ': PASS ' $(CHECK_DIR)/figures.txt) passed, $$(grep -c ': FAIL ' $(CHECK_DIR)/figures.txt) failed," \
+	        "figures in $(CHECK_DIR)/figures.txt"; \
+	    exit $$status
+
+check-rules:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_rules.py $(CHECK_DEF) flow/settings.tcl $(LAYOUT_LEFS) --clock clk --clock pclk \
+	    --details $(CHECK_DIR)/rules_details.txt > $(CHECK_DIR)/$@.txt; \
+	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
+
+check-cell-mix:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_cell_mix.py $(CHECK_DEF) $(LAYOUT_LEFS) > $(CHECK_DIR)/$@.txt; \
+	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
+
+# The timing run is judged by its three figure lines. One that is missing
+# fails, whatever the run's exit status.
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECK_DIR)/clock_arrivals.txt FLOW_SDC=$(FUNC_SDC) \
+	    $(CHECK_TIMING_CMD) scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree.log 2>&1; run=$$?; status=$$run; \
+	    grep "^[a-z_]*: \(PASS\|FAIL\|REPORT\) " $(CHECK_DIR)/clock_tree.log > $(CHECK_DIR)/$@.txt; \
+	    for figure in clock_insertion clock_skew port_arrival; do \
+	        grep -q "^$$figure: " $(CHECK_DIR)/$@.txt || { status=1; \
+	            echo "$$figure: FAIL no figure, the timing run exited $$run, see $(CHECK_DIR)/clock_tree.log" >> $(CHECK_DIR)/$@.txt; }; \
+	    done; \
+	    cat $(CHECK_DIR)/$@.txt; exit $$status
+
+check-scan:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_scan.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --testbench tests/scan_shift_tb.sv --models $(CELL_MODELS) $(MACRO_MODELS) \
+	    --simulator "$(CHECK_SCAN_SIM)" --work $(CHECK_DIR)/scan > $(CHECK_DIR)/$@.txt; \
+	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
+
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_reset_x.py tests/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(GATE_MODEL) \
+	    --simulator "$(CHECK_RESET_SIM)" --log $(CHECK_DIR)/reset_x.log > $(CHECK_DIR)/$@.txt; \
+	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Each check on its bad input
+# ----------------------------------------------------------------------------
+# A check passes here only by failing, with every line that its case's
+# expected_failures.txt lists.
+BAD_DIR := $(CHECK_DIR)/bad
+
+# $(1) report, $(2) expected lines
+define expect_failures
+	@while read -r expected; do \
+	    grep -qF "$$expected" $(1) || { echo "$@: no line reads '$$expected'"; exit 1; }; \
+	done < $(2)
+	@echo "$@: the check failed on its bad input, as it must"
+endef
+
+checks-bad: $(addsuffix -bad,$(CHECKS))
+
+check-rules-bad:
+	@mkdir -p $(BAD_DIR)
+	@$(MAKE) --no-print-directory -s check-rules CHECK_DIR=$(BAD_DIR) \
+	    CHECK_DEF=$(CHECK_CASES)/layout_rules/bad_rules.def; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	@cat $(BAD_DIR)/rules_details.txt
+	$(call expect_failures,$(BAD_DIR)/check-rules.txt,$(CHECK_CASES)/layout_rules/expected_failures.txt)
+
+check-cell-mix-bad:
+	@mkdir -p $(BAD_DIR)
+	@$(MAKE) --no-print-directory -s check-cell-mix CHECK_DIR=$(BAD_DIR) \
+	    CHECK_DEF=$(CHECK_CASES)/cell_mix/bad_cell_mix.def; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	$(call expect_failures,$(BAD_DIR)/check-cell-mix.txt,$(CHECK_CASES)/cell_mix/expected_failures.txt)
+
+check-clock-tree-bad:
+	@mkdir -p $(BAD_DIR)
+	@$(MAKE) --no-print-directory -s check-clock-tree CHECK_DIR=$(BAD_DIR) FUNC_SDC=$(CHECK_CASES)/clock_tree/slow_tree.sdc \
+	    CHECK_DEF=$(CHECK_CASES)/clock_tree/slow_tree.def; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	$(call expect_failures,$(BAD_DIR)/check-clock-tree.txt,$(CHECK_CASES)/clock_tree/expected_failures.txt)
+
+# The scan faults are edits of the netlist and chain record that the check
+# reads: one record entry is wrong, and one scan flop's enable is tied low.
+check-scan-bad:
+	@mkdir -p $(BAD_DIR)/scan_record $(BAD_DIR)/scan_netlist
+	sed -f $(CHECK_CASES)/scan/bad_record.sed $(CHECK_CHAINS) > $(BAD_DIR)/scan_record/scan_chains.txt
+	sed -f $(CHECK_CASES)/scan/bad_netlist.sed $(CHECK_NETLIST) > $(BAD_DIR)/scan_netlist/netlist.v
+	@$(MAKE) --no-print-directory -s check-scan CHECK_DIR=$(BAD_DIR)/scan_record \
+	    CHECK_CHAINS=$(BAD_DIR)/scan_record/scan_chains.txt; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed a wrong record"; exit 1; }
+	@$(MAKE) --no-print-directory -s check-scan CHECK_DIR=$(BAD_DIR)/scan_netlist \
+	    CHECK_NETLIST=$(BAD_DIR)/scan_netlist/netlist.v; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed a broken chain"; exit 1; }
+	@cat $(BAD_DIR)/scan_record/check-scan.txt $(BAD_DIR)/scan_netlist/check-scan.txt > $(BAD_DIR)/check-scan.txt
+	$(call expect_failures,$(BAD_DIR)/check-scan.txt,$(CHECK_CASES)/scan/expected_failures.txt)
+
+# The reset fault is an edit of a copy of the RTL: the output FIFOs lose the
+# reset of their valid flag.
+BAD_RTL_DIR := $(BAD_DIR)/reset_x_rtl
+
+check-reset-x-bad:
+	@mkdir -p $(BAD_RTL_DIR)
+	@for file in $(RTL_FILES); do sed -f $(CHECK_CASES)/reset_x/lost_reset.sed $$file > $(BAD_RTL_DIR)/$$(basename $$file); done
+	@cmp -s rtl/output_fifo.sv $(BAD_RTL_DIR)/output_fifo.sv && { echo "$@: the fault no longer applies"; exit 1; } || true
+	@$(MAKE) --no-print-directory -s check-reset-x CHECK_DIR=$(BAD_DIR) \
+	    RTL_FILES="$(addprefix $(BAD_RTL_DIR)/,$(notdir $(RTL_FILES)))"; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	$(call expect_failures,$(BAD_DIR)/check-reset-x.txt,$(CHECK_CASES)/reset_x/expected_failures.txt)
