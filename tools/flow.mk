@@ -31,6 +31,11 @@ corner_views     = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 # and SLVT. The macros have one typical view, which both corners take.
 SLOW_LIBERTY    := $(foreach vt,LVT RVT SLVT,$(call corner_views,$(vt),SS))
 FAST_LIBERTY    := $(foreach vt,LVT RVT SLVT,$(call corner_views,$(vt),FF))
+TYPICAL_LIBERTY := $(foreach vt,LVT RVT SLVT,$(call corner_views,$(vt),TT))
+
+# Cell layouts and the layer map for the GDS
+CELL_GDS        := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ----------------------------------------------------------------------------
 # Synthesis: gatesyn
@@ -51,6 +56,11 @@ PNR_CMD         := laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # Pictures: openroad, which cannot read laypnr's databases but reads DEF
 # ----------------------------------------------------------------------------
 PICTURE_CMD     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+# ----------------------------------------------------------------------------
+# GDS merge: KLayout's Python module, in the Python that carries it
+# ----------------------------------------------------------------------------
+GDS_PYTHON      := $(PYTHON_EXE)
 
 # ----------------------------------------------------------------------------
 # Simulation: poppy
