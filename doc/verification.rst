@@ -48,7 +48,8 @@ it ended.
 -----------------------
 
 The following hold in every run, in every cycle after the first reset has
-acted.
+acted. Output words are judged from the end of the first sweep, since before
+the reset acts they come from the power-up state.
 
 * No ``cmpN_ready`` and no output ``valid`` is unknown, and neither is
   ``apb_pready`` during an access, nor ``apb_pslverr`` or the read data of a
@@ -208,10 +209,11 @@ see which of several copies offered in one cycle the intake granted first.
 4.1 Runs on the RTL
 -------------------
 
-The results below are from the RTL and testbench of commit ``f893ba7``, at
-``+period_ns=1``. Times are wall-clock seconds of the built Verilator model,
-one run at a time on a machine shared with other jobs. The sign-off bench
-check timed the eleven runs together at 13.9 s, and took 32 s with the build.
+The results below are from the RTL of commit ``df21356`` and the testbench
+of commit ``9642b54``, at ``+period_ns=1``. Times are wall-clock seconds of
+the built Verilator model, one run at a time on a machine shared with other
+jobs. The sign-off bench check timed the eleven runs together at 11.9 s, and
+took 38 s with the build.
 
 ==================== ======== ============ ========== ==================
 Run                  Result   Core cycles  Verilator  Four-state
@@ -233,6 +235,10 @@ All runs                      324,162      17.2 s
 The model cross-check passes on the traces of ``workload``, ``latency``,
 ``core_reset``, ``apb_reset``, ``backpressure``, ``window``,
 ``bank_conflict``, ``counters``, ``flush`` and ``registers``.
+
+The sign-off gate-level check ran the eleven runs on the synthesized netlist
+from three random power-up states and from all ones, and every run passed.
+The routed netlist did not exist yet.
 
 The sign-off mutant check, run with these eleven runs, caught 28 of 30
 mutants drawn over all modules and 18 of 20 in control logic. The two
