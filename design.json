@@ -48,10 +48,19 @@
       "tb/verdict_engine_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=backpressure",
+      "+test=window",
+      "+test=duplicates",
+      "+test=bank_conflict",
+      "+test=counters",
+      "+test=flush",
+      "+test=registers"
     ]
   },
   "spec": "doc/spec.rst",

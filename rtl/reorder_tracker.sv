@@ -205,18 +205,22 @@ module reorder_tracker #(
   end
 
   // --------------------------------------------------------------------------
-  // Slot priority: APB, buffer return, queue release, flush step
+  // Slot priority: APB, buffer return, flush step, queue release
   // --------------------------------------------------------------------------
+  // Flush steps rank above queue releases. Ranked below, a flush never ends
+  // while other queues release every cycle. A flush takes at most every other
+  // slot, because each step waits a cycle for its probe.
   assign apb_slot_grant = apb_slot_request;
   assign return_grant   = !apb_slot_request && return_pending && release_credit;
-  assign queue_slot     = !apb_slot_request && !return_pending && release_credit;
-  assign release_grant  = queue_slot && any_request;
-  assign queue_grant    = queue_slot ? arbiter_grant : '0;
 
   // An empty slot is a skip step, which needs neither credit nor a bank
-  assign slot_taken    = apb_slot_request || (release_credit && (return_pending || any_request));
+  assign slot_taken    = apb_slot_request || (release_credit && return_pending);
   assign flush_grant   = (flush_state == FLUSH_STEP) && !slot_taken && (!flush_slot_valid || (release_credit && !flush_bank_busy));
   assign flush_release = flush_grant && flush_slot_valid;
+
+  assign queue_slot     = !apb_slot_request && !return_pending && release_credit && !flush_grant;
+  assign release_grant  = queue_slot && any_request;
+  assign queue_grant    = queue_slot ? arbiter_grant : '0;
 
   assign output_slot_granted = return_grant || release_grant || flush_release;
 
@@ -236,15 +240,15 @@ module reorder_tracker #(
       granted_kind <= KIND_APB;
     end else if (return_pending) begin
       granted_kind <= KIND_RETURN;
-    end else if (any_request) begin
-      granted_kind <= KIND_RELEASE;
-    end else begin
+    end else if (flush_grant) begin
       granted_kind <= KIND_FLUSH;
+    end else begin
+      granted_kind <= KIND_RELEASE;
     end
   end
 
   always_ff @(posedge clk) begin
-    granted_queue      <= (flush_state == FLUSH_STEP && !any_request) ? flush_queue : arbiter_queue;
+    granted_queue      <= flush_grant ? flush_queue : arbiter_queue;
     granted_offset     <= flush_offset;
     granted_flush_slot <= flush_slot;
   end
