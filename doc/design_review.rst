@@ -141,3 +141,29 @@ The second review produced the four findings below.
        cycle and synchronised to ``clk``, so it is released last
        (specification section 8.3).
      - ``apb_reset`` run with one-cycle pulses after odd access counts.
+
+1.3 Found in verification
+-------------------------
+
+The testbench found the case below in the specification, and the
+specification was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - Flush steps ranked last among release slots. With the other queues
+       releasing every cycle, ``FLUSH_BUSY`` had not fallen after 5,000
+       cycles, so a stalled queue could not be recovered under load.
+     - medium
+     - Flush steps rank above queue releases and take at most every other
+       slot (specification section 6.1).
+     - ``flush`` run. It still holds the other queues to about 0.6 verdicts
+       per cycle during the flush, so a flush under full load is not yet
+       tested.

@@ -244,10 +244,15 @@ The release stage grants one slot a cycle, in this order:
 
 1. a pending APB map access or counter read,
 2. a buffer return,
-3. a queue release, round-robin over the queues whose head is ready, whose
+3. a flush step (section 7),
+4. a queue release, round-robin over the queues whose head is ready, whose
    head bank is not being written (section 4.2) and that are not being
-   flushed,
-4. a flush step (section 7).
+   flushed.
+
+A flush step ranks above queue releases because, ranked below them, a flush
+never ends while the other queues release every cycle. A flush takes at most
+every other slot, so release runs at half rate or more for the length of a
+flush.
 
 6.2 Output credit
 -----------------
