@@ -41,15 +41,17 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Sign-off's own extraction is used when it is newer than the layout, then a
-# fresh extraction of the routed wires. A layout without wires is timed from
-# placement, and the figures say so.
+# Sign-off's own extraction for the slow corner is used for the layout that
+# sign-off reads, when it is newer than that layout, the newest of its runs
+# first. Otherwise the routed wires are extracted afresh. A layout without
+# wires is timed from placement, and the figures say so.
+set signoff_layout build/flow/final.def
 set spef ""
-foreach candidate [lsort [glob -nocomplain build/signoff/*/parasitics/*.spef]] {
-    if {[file mtime $candidate] > [file mtime $layout]} {
-        if {$spef eq "" || [string match "*max*" [file tail $candidate]] || [string match "*slow*" [file tail $candidate]]} {
-            set spef $candidate
-        }
+foreach candidate [glob -nocomplain build/signoff/*/parasitics/SS.spef] {
+    if {[file normalize $layout] ne [file normalize $signoff_layout]} break
+    if {[file mtime $candidate] <= [file mtime $layout]} continue
+    if {$spef eq "" || [file mtime $candidate] > [file mtime $spef]} {
+        set spef $candidate
     }
 }
 set routed 0
