@@ -214,9 +214,9 @@ def main():
         print(f"scan_chains: FAIL cannot check: {error}")
         print(f"scan_shift: FAIL cannot check: {error}")
         return 2
+    if misses:
+        figure += f"; {len(misses)} miss{'es' if len(misses) > 1 else ''}, the first: {misses[0]}"
     print(f"scan_chains: {'FAIL' if misses else 'PASS'} {figure}")
-    for miss in misses[:10]:
-        print(f"scan_chains: miss {miss}")
 
     failed, shift_figure = simulate(arguments, record)
     print(f"scan_shift: {'FAIL' if failed else 'PASS'} {shift_figure}")
