@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 
 import re
-from collections import defaultdict
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 
@@ -376,7 +375,6 @@ class DefReader:
         shapes = []
         layer = tokens[start]
         index = start + 1
-        width = None
         if special:
             width = int(tokens[index])
             index += 1
