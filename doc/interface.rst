@@ -77,7 +77,8 @@ Each returning ``ready`` is held to its interface's figure, so that every
 
 A word transfers on a rising ``clk`` edge at which ``valid`` and ``ready`` are
 both high. The block holds an output's ``valid`` and data from the cycle it
-raises ``valid`` until the transfer. An input may change ``valid`` and data in
+raises ``valid`` until the transfer. While ``valid`` is low, an output's data
+holds the word last transferred on it, and is undefined before the first. An input may change ``valid`` and data in
 any cycle, and only the word present at a transfer counts.
 
 ``cmpN_ready`` comes from a two-entry skid buffer and is high whenever the
