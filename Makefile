@@ -21,7 +21,7 @@ export PNR_LIBERTY   := $(SLOW_LIBERTY) $(MACRO_LIBERTY)
 export FAST_PNR_LIBERTY := $(FAST_LIBERTY) $(MACRO_LIBERTY)
 export FLOW_SDC      := $(FUNC_SDC)
 
-.PHONY: synth floorplan place cts global-route route ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts global-route route finish pictures views signoff ci-flow ci-checks-bad eqcheck early picture check-floorplan check-floorplan-bad FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -82,7 +82,8 @@ $(FLOW_DIR)/$(1).inputs: $(2) FORCE
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
 	@mkdir -p $(LOG_DIR)
 	@start=$$$$(date +%s); \
-	STAGE_INPUT=$(2) STAGE_OUTPUT=$(FLOW_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) $(PNR_CMD) flow/$(3) > $(LOG_DIR)/$(1).log 2>&1 \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$(FLOW_DIR)/$(1) FLOW_SDC=$(LAYOUT_SDC) MODE_SDCS="$(SHIFT_SDC) $(FUNC_SDC)" \
+	    $(PNR_CMD) flow/$(3) > $(LOG_DIR)/$(1).log 2>&1 \
 	    || { tail -30 $(LOG_DIR)/$(1).log; exit 1; }; \
 	grep -h "^[a-z_]*: " $(LOG_DIR)/$(1).log; \
 	echo "$(1): $$$$(( $$$$(date +%s) - start )) s"
@@ -91,10 +92,74 @@ endef
 $(eval $(call late_stage,4_cts,$(FLOW_DIR)/3_place.odb,cts.tcl))
 $(eval $(call late_stage,5_1_global_route,$(FLOW_DIR)/4_cts.odb,global_route.tcl))
 $(eval $(call late_stage,5_route,$(FLOW_DIR)/5_1_global_route.odb,route.tcl))
+$(eval $(call late_stage,final,$(FLOW_DIR)/5_route.odb,finish.tcl))
 
 cts: $(FLOW_DIR)/4_cts.odb
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Abstract LEF, SPEF, a timing model for each corner, each from a session of
+# its own, the constraints by mode, the netlist and the GDS. The models are
+# timed from copies of the functional constraints without the ports' driving
+# cell.
+VIEW_DIR     := build/views
+VIEW_SDC_DIR := $(VIEW_DIR)/model_constraints
+VIEW_INPUTS  := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/read_design.tcl $(SDC_FILES)
+
+views: $(VIEW_DIR)/$(DESIGN_TOP).stamp
+
+$(VIEW_DIR)/$(DESIGN_TOP).stamp: $(VIEW_INPUTS)
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_SDC_DIR) $(LOG_DIR)
+	cp $(SDC_FILES) $(VIEW_DIR)/
+	cp $(FUNC_SDC) $(VIEW_SDC_DIR)/
+	sed '/^set_driving_cell /d' constraints/verdict_engine_interfaces.sdc > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
+	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	@for corner in slow typical fast; do \
+	    case $$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; fast) libs="$(FAST_LIBERTY)";; esac; \
+	    STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC)) VIEW_DIR=$(VIEW_DIR) \
+	    VIEW_CORNER=$$corner PNR_LIBERTY="$$libs $(MACRO_LIBERTY)" \
+	        $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	    grep -h "^views: " $(LOG_DIR)/views_$$corner.log; \
+	done
+	@ls $(VIEW_DIR) > $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# From a clean checkout every stage is built from the RTL to the GDS and the
+# views. The project's own checks and the whole sign-off both run, and the
+# target fails if either does.
+# The checks' status is kept in a file, so that the sign-off command stays on
+# a line of its own that make -n only prints.
+signoff: finish views
+	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/failed
+	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine.toml
+	@if [ -e $(CHECK_DIR)/failed ]; then echo "signoff: the project's own checks failed, see $(CHECK_DIR)/figures.txt"; exit 1; fi
+
+# Pictures of the routed block and of the demand on the global routes
+pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
+	    > $(LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(LOG_DIR)/final_picture.log; exit 1; }
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/5_1_global_route.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $(FLOW_DIR)/5_1_global_route.def $(FLOW_DIR)/5_1_global_route.guide $@ $(MACRO_LEFS)
+
+# The GDS takes each cell's layout from the kit. The macros have none and
+# stay black boxes with their LEF pins.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/final_gds.log
 
 # ----------------------------------------------------------------------------
 # CI: synthesis through global placement and stitching, checked in both modes

@@ -16,6 +16,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # in shift mode, and buffers scan_en within one core period.
 set_case_analysis 0 [get_ports test_mode]
 
-set scan_budget 500
+# The scan ports carry data only in shift mode, at a tenth of the core clock,
+# so they take the whole core period here.
+set scan_budget 0
 
 source [file join [file dirname [info script]] verdict_engine_interfaces.sdc]

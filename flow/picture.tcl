@@ -11,7 +11,8 @@ read_def $::env(PICTURE_DEF)
 
 # The supply straps on M8 and M9, and the obstructions on the reserved M6
 # and M7 tracks, would hide everything below them.
-save_image -width 1400 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
+save_image -width $width \
     -display_option {Layers/M8 false} \
     -display_option {Layers/M9 false} \
     -display_option {Layers/V8 false} \

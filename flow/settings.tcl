@@ -79,10 +79,15 @@ set clock_sink_cluster_size  24
 set clock_sink_cluster_um    20
 set macro_clock_buffer       BUFx12f_ASAP7_75t_L
 set setup_margin             10
-set hold_margin              12
+set hold_margin              25
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set routing_adjustment       0.25
 set droute_end_iteration     64
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+set fill_cells               {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
