@@ -387,3 +387,24 @@ check-reset-x-bad:
 	    RTL_FILES="$(addprefix $(BAD_RTL_DIR)/,$(notdir $(RTL_FILES)))"; \
 	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
 	$(call expect_failures,$(BAD_DIR)/check-reset-x.txt,$(CHECK_CASES)/reset_x/expected_failures.txt)
+
+# ----------------------------------------------------------------------------
+# Test: what CI runs on every landing
+# ----------------------------------------------------------------------------
+# The testbench, coverage and mutants; the model's tests; the flow through
+# global placement with its checks and the equivalence proof; the early
+# sign-off on the placed layout; the floorplan and scan targets; and each own
+# check on its bad input.
+CI_SIGNOFF_DIR := build/signoff/ci
+CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt
+
+.PHONY: test
+test:
+	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)
+	$(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad ci-checks-bad
+	$(MAKE) --no-print-directory check-reset-x check-rules-bad check-cell-mix-bad check-clock-tree-bad check-reset-x-bad
+	$(MAKE) --no-print-directory check-scan check-scan-bad $(CI_SCAN)
