@@ -51,6 +51,8 @@ SYNTH_DONT_USE  := *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* \
 # Place and route: laypnr
 # ----------------------------------------------------------------------------
 PNR_CMD         := laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
+# Procs for what the stages ask beyond OpenROAD's commands
+LAYOUT_HOOKS    := tools/layout_hooks.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures: openroad, which cannot read laypnr's databases but reads DEF
