@@ -11,9 +11,9 @@ RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 FUNC_SDC     := constraints/verdict_engine_func.sdc
 SHIFT_SDC    := constraints/verdict_engine_shift.sdc
 SDC_FILES    := $(FUNC_SDC) $(SHIFT_SDC) constraints/verdict_engine_interfaces.sdc
-FLOW_COMMON  := flow/settings.tcl flow/read_design.tcl flow/padding.tcl tools/flow.mk $(SDC_FILES)
+FLOW_COMMON  := flow/settings.tcl flow/read_design.tcl flow/padding.tcl tools/flow.mk tools/layout_hooks.tcl $(SDC_FILES)
 
-export FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS DESIGN_TOP RTL_FILES
+export FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS DESIGN_TOP RTL_FILES LAYOUT_HOOKS
 export SYNTH_DONT_USE
 export SYNTH_LIBERTY := $(SLOW_LIBERTY)
 export MACRO_LIBERTY

@@ -22,6 +22,48 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+# The layer range of the clock tree covers only nets that reach no register
+# clock pin, and a clock gate's pin counts as one. The trunk is therefore
+# found here: every net of a clock's tree, followed from its port through
+# buffers, inverters and clock gates, that reaches neither a flop's nor a
+# macro's clock pin. Each is kept on M6 and M7, pin access aside.
+set trunk_nets {}
+foreach port_name {clk pclk} {
+    set pending [list [[$block findBTerm $port_name] getNet]]
+    set seen    [dict create]
+    while {[llength $pending]} {
+        set net     [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set reaches_sink 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name   [$master getName]
+            if {[$master isBlock] || ([[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* $name])} {
+                set reaches_sink 1
+                continue
+            }
+            if {![regexp {^(BUF|INV|ICG)} $name]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set following [$output getNet]
+                if {![dict exists $seen [$following getName]]} {
+                    dict set seen [$following getName] 1
+                    lappend pending $following
+                }
+            }
+        }
+        if {!$reaches_sink} {
+            lappend trunk_nets [$net getName]
+        }
+    }
+}
+keep_nets_on_layers $trunk_nets $clock_trunk_layers
+puts "global_route: [llength $trunk_nets] clock trunk nets kept on $clock_trunk_layers"
+
+# ----------------------------------------------------------------------------
 # Macro pin columns
 # ----------------------------------------------------------------------------
 # A via dropped onto a macro pin from an M5 track that lies over the pin has

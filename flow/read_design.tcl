@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(LAYOUT_HOOKS)
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------

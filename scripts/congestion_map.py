@@ -5,7 +5,8 @@
 """Usage: congestion_map.py DEF GUIDES OUT_PNG MACRO_LEF...
 
 Each gcell's colour is the highest ratio, over M2 to M7, of the nets whose
-guides cross it on a layer to the layer's free tracks through it. Blue is
+guides cross it on a layer to the layer's free tracks through it. Reserved
+M6 and M7 tracks and the macros' M2 to M4 count as no tracks. Blue is
 idle, green half full, yellow three quarters (the router's adjusted limit)
 and red full. Macros are outlined in grey. Prints the share of gcells above
 each level. Exits 2 when an input can't be read.
@@ -152,11 +153,11 @@ def main(arguments):
             demand[layer][list(cells)] += 1
     demand = {layer: counts.reshape(rows, columns) for layer, counts in demand.items()}
 
+    # Where a macro leaves a layer no tracks, its guides only reach the pins,
+    # so the layer is left out of that gcell's ratio.
     ratio = numpy.zeros((rows, columns))
     for layer in LAYERS:
-        with numpy.errstate(divide="ignore", invalid="ignore"):
-            share = numpy.where(capacity[layer] > 0, demand[layer] / numpy.maximum(capacity[layer], 1),
-                                numpy.where(demand[layer] > 0, 1.0, 0.0))
+        share = numpy.where(capacity[layer] > 0, demand[layer] / numpy.maximum(capacity[layer], 1), 0.0)
         ratio = numpy.maximum(ratio, share)
 
     pixels = numpy.repeat(numpy.repeat(colours(ratio), SCALE, axis=0), SCALE, axis=1)
