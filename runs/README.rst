@@ -1,0 +1,20 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Run table and records of the layout runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+``runs.csv`` holds one row for each run that decided something, and each
+record ``NNN_name.rst`` gives the cause, the fix and the figures before and
+after. A run is named by its record and the variant tried.
+
+The columns are the worst setup slack (``wns_ps``) and its total
+(``tns_ps``) at SS, the worst hold slack over SS and FF (``hold_ps``), the
+global route's overflow in tracks, the router's violation count at the end
+of detailed route (``drc``) and the standard-cell area without taps and fill.
+Slack is the flow's own, on extracted wires after routing or on estimated
+wires at the clock tree, and sign-off's where the stage reads
+``signoff_slack``. A commit with ``+`` is that commit with the run's variant,
+which was not committed as such. An empty field was not measured in that run.

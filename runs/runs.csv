@@ -1,0 +1,14 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+001_cts_macro_clock_pins/hung_on_leaf,3c58f75+,4_cts,1.8,0,11.9,,,
+001_cts_macro_clock_pins/own_buffer,3c58f75,4_cts,6.3,0,12.0,,,
+002_route_power_stacks/stacks_to_m9,3c58f75,5_route,,,,0,159156,
+002_route_power_stacks/landing_in_m8,3c58f75+,5_route,,,,0,8596,
+002_route_power_stacks/one_landing,3c58f75+,5_route,,,,0,314,
+003_route_macro_pin_columns/macros_moved,3c58f75+,5_route,,,,,785,
+003_route_macro_pin_columns/tracks_blocked,b79b3f2,5_route,11.8,0,-2.7,0,0,
+004_post_route_hold_and_scan_budget/margin_25,b79b3f2+,5_route,-2.3,-4.6,13.7,0,0,
+004_post_route_hold_and_scan_budget/scan_budget_0,b79b3f2+,final,34.9,0,11.7,0,0,6913.3
+004_post_route_hold_and_scan_budget/signoff,b79b3f2+,signoff_slack,40.5,0,10.5,0,0,6913.3
+005_first_signoff_groups/ports_buffered,a8a9258,final,29.7,0,10.6,0,0,6973.9
+005_first_signoff_groups/signoff,a8a9258,signoff_slack,36.5,0,10.8,0,0,6973.9
+006_route_clock_trunks/trunks_kept,7adaf51,final,48.7,0,11.3,0,0,6946.7
