@@ -164,6 +164,8 @@ specification was changed.
      - medium
      - Flush steps rank above queue releases and take at most every other
        slot (specification section 6.1).
-     - ``flush`` run. It still holds the other queues to about 0.6 verdicts
-       per cycle during the flush, so a flush under full load is not yet
-       tested.
+     - ``flush`` run, full-load phase: a window of stored records flushed
+       while every other queue is offered at full rate on all four ports.
+       The records leave two cycles a slot, ``FLUSH_BUSY`` reads low within
+       the wait, the slots and the pipeline, and the other queues keep half
+       the release slots, less eight (verification document, section 2.2).

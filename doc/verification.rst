@@ -56,6 +56,10 @@ the reset acts they come from the power-up state.
   successful read when ``apb_pready`` is high.
 * An output that is not taken holds its ``valid`` and its word until the
   transfer.
+* While an output's ``valid`` is low, its data equals the last word
+  transferred on it (interface specification, section 1.3). The check starts
+  at each output's first transfer after a core reset, since the data is
+  undefined before it and a reset loses the word.
 * From the fourth ``clk`` edge after ``rst_n`` falls until 256 cycles after
   it rises, every ``cmpN_ready`` and every output ``valid`` is low. The
   completion ports offer a verdict and every output is ready during that
@@ -135,7 +139,15 @@ Run                  Checks
 ``bank_conflict``    Four queues with equal ``queue[2:0]`` in lock step, then
                      two, each holding 4 to 12 tags ahead of a missing head
                      when the head and a stream of writes to the same banks
-                     arrive. Every record leaves once.
+                     arrive. Every record leaves once. Then a head write to
+                     every queue, to a tag whose ``tag[2:0]`` is 2, so that
+                     the new head lies in bank ``queue[2:0] + 2``. Each
+                     queue stores the eight tags after its head, and the
+                     head arrives among copies of a tag behind another
+                     queue's head, offered on all four ports, which write
+                     the bank of ``head+7`` in every cycle. The seven tags in
+                     other banks leave during those writes and ``head+7``
+                     after them.
 ``counters``         65,500 packets of 65,535 bytes into one byte counter. The
                      low half is read with the block quiet just below the
                      carry out of bit 31, traffic carries the counter past
@@ -150,10 +162,13 @@ Run                  Checks
                      duplicate. With buffer free blocked the flush is seen
                      in ``STATUS.FLUSH_BUSY``, ``HEAD`` keeps the old head, a
                      second ``HEAD_WRITE`` ends with ``PSLVERR``, and the
-                     queue, enabled again, still returns its verdicts. Every stored record leaves on buffer
-                     free in tag order, counted as drop, the head reads the
-                     new value, an empty queue flushes too, and traffic from
-                     the new heads leaves no stale record.
+                     queue, enabled again, still returns its verdicts. Every
+                     stored record leaves on buffer free in tag order, counted
+                     as drop, the head reads the new value, an empty queue
+                     flushes too, and traffic from the new heads leaves no
+                     stale record. Then a full window flushed while every
+                     other queue is offered at full rate on all four ports
+                     (section 2.2).
 ``registers``        Reset values, ``paddr[1:0]`` ignored, ``PSLVERR`` and
                      zero data for twelve unmapped addresses, ``PSLVERR`` for
                      writes to nine read-only registers with the values kept,
@@ -166,11 +181,43 @@ Run                  Checks
                      own count.
 ==================== =========================================================
 
-Background traffic in ``flush`` is held to about 0.6 verdicts a cycle.
-Flush steps have the lowest release priority (specification section 6.1),
-so under full-rate traffic on other queues a flush does not advance.
+2.2 Flush under load
+--------------------
 
-2.2 Plusargs
+Flush steps rank above queue releases and take at most every other release
+slot (specification section 6.1). The last phase of ``flush`` stores the
+``W - 1`` tags after a lost head of queue 7, with a gap every ninth tag, and
+disables the queue. The other 31 queues are then offered random traffic on
+all four ports with every output ready, and no map access or counter read
+takes a slot. They must move 0.9 verdicts a cycle over 600 cycles before the
+head write. The bounds below follow from the specification, with ``W`` the
+window depth.
+
+* Slot spacing. The flush visits its slots two cycles apart (section 7). A
+  stored record is read from its bank, and the read waits while the check
+  stage writes that bank (section 4.2). Random traffic writes a given bank
+  about one cycle in eight, so the bench allows ``W/2`` cycles of such
+  waits. The first and the last flushed record must leave no more than
+  ``2 x (slots between them) + W/2`` cycles apart, 156 at a depth of 64.
+* ``FLUSH_BUSY``. The flush has started by the time its first record leaves.
+  From then it needs at most the 4-cycle wait, two cycles for each of the
+  ``W`` slots, the ``W/2`` allowance and 8 cycles from the last slot to
+  ``FLUSH_BUSY`` falling, 172 cycles at a depth of 64. A ``STATUS`` read
+  that starts that many cycles after the first flushed record left must
+  read ``FLUSH_BUSY`` low, and every flushed record must have left on buffer
+  free by then. The bench makes one read at that cycle rather than polling,
+  because an APB read takes about 80 core cycles and a poll would let the
+  flush run that much longer unseen.
+* Other queues. Between the first and the last flushed record the other
+  queues must leave at least one word for every two cycles, less eight for
+  cycles in which no other head may be released.
+
+Every flushed record leaves once on buffer free in tag order, counted as
+drop, the head reads its new value, and the queue then runs from it. Run on
+the RTL from before flush steps were ranked above queue releases, the phase
+breaks the spacing and ``FLUSH_BUSY`` bounds.
+
+2.3 Plusargs
 ------------
 
 The bench entry of ``design.json`` lists the eleven runs as
@@ -209,49 +256,112 @@ see which of several copies offered in one cycle the intake granted first.
 4.1 Runs on the RTL
 -------------------
 
-The results below are from the RTL of commit ``df21356`` and the testbench
-of commit ``9642b54``, at ``+period_ns=1``. Times are wall-clock seconds of
-the built Verilator model, one run at a time on a machine shared with other
-jobs. The sign-off bench check timed the eleven runs together at 11.9 s, and
-took 38 s with the build.
+The results below are from the RTL of commit ``a601054`` and the testbench
+of commit ``1d5e89f``, at ``+period_ns=1``. Times are wall-clock seconds of
+the built Verilator model, one run at a time on a machine busy with other
+jobs. The sign-off bench check timed the eleven runs together at 16.5 s to
+19.3 s in three checks on that machine, and took 67 s to 81 s with the
+build. Run back to back on the same machine, the eleven runs took 13.2 s and
+13.7 s, against 11.1 s and 14.0 s for the testbench before the flush under
+load and the bank run's head writes, which add 8% to the core cycles.
 
 ==================== ======== ============ ========== ==================
 Run                  Result   Core cycles  Verilator  Four-state
 ==================== ======== ============ ========== ==================
-``workload``         pass     32,422       1.9 s      pass
-``latency``          pass     11,912       0.6 s      pass
-``core_reset``       pass     28,112       1.3 s      pass
-``apb_reset``        pass     20,602       1.0 s      pass
-``backpressure``     pass     36,932       1.9 s      pass
-``window``           pass     10,742       0.5 s      pass
-``duplicates``       pass     40,732       2.0 s      pass
-``bank_conflict``    pass     18,022       1.1 s      pass
-``counters``         pass     76,222       4.1 s      pass
-``flush``            pass     11,892       0.6 s      pass
-``registers``        pass     36,572       2.0 s      pass
-All runs                      324,162      17.2 s
+``workload``         pass     32,422       1.4 s      pass
+``latency``          pass     11,912       0.5 s      pass
+``core_reset``       pass     28,112       0.9 s      pass
+``apb_reset``        pass     20,602       0.7 s      pass
+``backpressure``     pass     36,932       1.2 s      pass
+``window``           pass     10,752       0.4 s      pass
+``duplicates``       pass     40,732       2.2 s      pass
+``bank_conflict``    pass     41,742       1.5 s      pass
+``counters``         pass     76,222       2.8 s      pass
+``flush``            pass     14,862       0.5 s      pass
+``registers``        pass     36,572       1.1 s      pass
+All runs                      350,862      13.2 s
 ==================== ======== ============ ========== ==================
 
-The model cross-check passes on the traces of ``workload``, ``latency``,
-``core_reset``, ``apb_reset``, ``backpressure``, ``window``,
-``bank_conflict``, ``counters``, ``flush`` and ``registers``.
+The eleven runs also passed with seeds 2 to 6, and once on a copy of the RTL
+with ``WINDOW_DEPTH`` set to 32. The model cross-check passes on the traces
+of ``workload``, ``latency``, ``core_reset``, ``apb_reset``,
+``backpressure``, ``window``, ``bank_conflict``, ``counters``, ``flush`` and
+``registers``.
 
-The sign-off gate-level check ran the eleven runs on the synthesized netlist
-from three random power-up states and from all ones, and every run passed.
-The routed netlist did not exist yet.
+The full-load phase of ``flush`` measured the following at a depth of 64,
+over seeds 1 to 60.
 
-The sign-off mutant check, run with these eleven runs, caught 28 of 30
-mutants drawn over all modules and 18 of 20 in control logic. The two
-survivors over all modules hold a record bank's enable high, which only adds
-reads that no output uses, and force one bit of one queue's head bank, which
-no run turned into a wrong, lost or repeated record. The two in control
-logic set a statistics read flag during core reset, which the sweep then
-clears, and load the CPU output register while it holds no word, which
-changes ``cpu_data`` only while ``cpu_valid`` is low. The specification does
-not define output data while ``valid`` is low, so the testbench does not
-check it.
+=================================== ================ ===============
+Figure                              Measured         Bound
+=================================== ================ ===============
+Other queues before the head write  0.96 to 1.00     at least 0.9
+First to last flushed record        125 to 138       156 cycles
+Words of other queues between them  63 to 76         half, less 8
+=================================== ================ ===============
 
-4.2 Figures
+The sign-off gate-level check ran the eleven runs of the testbench of commit
+``9642b54`` on the synthesized netlist from three random power-up states and
+from all ones, and every run passed. It has not been repeated with the
+checks added since, and the routed netlist did not exist yet.
+
+4.2 Mutants
+-----------
+
+The sign-off mutant check, run with these eleven runs, caught 29 of 30
+mutants drawn over all modules and 19 of 20 in control logic, and proved two
+more in each draw to change no output. The draw was the same as with the
+testbench before these additions, which caught 28 and 18. The table gives
+each mutant that survived that testbench, and what answers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 40 22
+
+   * - Mutant
+     - Change
+     - Effect
+     - Now
+   * - 101, control
+     - ``output_fifo.sv:43``, the CPU output's head register loads while
+       the FIFO takes no word.
+     - ``cpu_data`` changes while ``cpu_valid`` is low.
+     - Caught in ``latency`` by the idle data check (section 1.2).
+   * - 26, all
+     - ``reorder_tracker.sv:368``, a head write on queue 29 sets bank 6 in
+       the queue's head bank beside the right bank.
+     - Queue 29 is left out of release while bank 6 is written, although
+       its head lies in another bank. Records still leave in order and from
+       the right bank, so only their timing changes.
+     - Caught in ``bank_conflict``, where queue 29's tags in banks 7 and 0
+       to 5 wait for the writes to bank 6.
+   * - 9, all
+     - ``record_bank.sv:19``, the chip enable of bank 4 held high.
+     - Every idle cycle reads bank 4 again at the row in its input register.
+     - Survives. No output can show it, see below.
+   * - 90, control
+     - ``statistics.sv:71``, the statistics read flag set instead of
+       cleared during core reset.
+     - One extra counter update when the reset ends.
+     - Survives. No output can show it, see below.
+
+Mutants 9 and 90 were judged from the text of the mutated RTL. Neither
+can be seen at an output, so neither has a test, and the check's bars allow
+them.
+
+Mutant 9 only adds reads of bank 4 in cycles in which the bank is idle.
+The record register takes a bank's read data only on the edge after a
+granted read of that bank, and an extra read changes the read data on that
+edge at the earliest, so the record register never sees it. Writes are
+unchanged, since the write enable is. Only read power changes.
+
+Mutant 90 makes one update write on the second edge after the core reset
+ends, to the counter entry that the read stage held. The initialisation
+sweep then writes zero to every counter entry, starting on the third edge,
+and until it ends no record is released and every APB access ends with
+``PSLVERR``.
+The stray value is therefore overwritten before any read can see it.
+
+4.3 Figures
 -----------
 
 The two figures that the specification bounds were measured as follows.
@@ -280,6 +390,6 @@ The following are not checked by the testbench.
 * Wrapping of the discard counters at 2^32 and of the statistics counters at
   2^64.
 * The exact cycle at which ``FLUSH_BUSY`` falls and the 4-cycle wait before
-  a flush.
+  a flush. The ``flush`` run bounds the fall from above only.
 * Structural properties (every ``ready`` a register output, no logic between
   a port and its register), which the timing checks cover.
