@@ -69,7 +69,7 @@ free.
 
 Power arrives on the M9 straps, which are the block's supply pins, and M8
 carries the horizontal straps. The static IR drop limit of 2.5% of the supply
-is shared between the block and the chip's grid above it, since their drops
+is divided between the block and the chip's grid above it, since their drops
 add. The block's own share is the figure that sign-off measures from its M9
 pins down, given in the README, and the chip grid must hold its own drop to
 what remains of the 2.5%.
