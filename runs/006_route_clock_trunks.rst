@@ -48,3 +48,13 @@ Hold FF, func (ps, flow)                   +10.6       +11.3
 =========================================  ==========  ============
 
 The reserved-track and padding rules passed before and after.
+
+Sign-off's groups on this layout passed: slack 36 of 36 items, clocks 16 of
+16 and electrical 19 of 19, and routing, grid, IR, DRC and LVS. Its figures
+are setup +54.1 ps (SS, func, from the packet counter macro's read data into
+``u_statistics.packets_last``), hold +9.6 ps (FF, from ``scan_in[1]`` to an
+SI pin), a mean clock arrival of 239 ps at SS, 39.0 ps of skew, port
+registers within 23.0 ps of the mean, clock slew 31.4 ps at TT, static IR
+drop 1.18% (8.2 mV) and no DRC marker beyond the 16,622 of the rules that
+stock blocks break too. The drop was fed at all 183 M9 pin shapes of each
+net, since the configuration names no bump positions.
