@@ -18,3 +18,7 @@ Slack is the flow's own, on extracted wires after routing or on estimated
 wires at the clock tree, and sign-off's where the stage reads
 ``signoff_slack``. A commit with ``+`` is that commit with the run's variant,
 which was not committed as such. An empty field was not measured in that run.
+
+``layout.png`` is the routed block and ``congestion.png`` the demand on the
+global routes, drawn by ``make pictures`` and reduced to 64 colours with
+ImageMagick (``convert -colors 64``).

@@ -1,4 +1,6 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+000_trial_netlist/first_synthesis,04cf236,3_place,44.2,0,,,,
+000_trial_netlist/short_paths,292ccaa,3_place,45.1,0,-6.7,,,4637
 001_cts_macro_clock_pins/hung_on_leaf,3c58f75+,4_cts,1.8,0,11.9,,,
 001_cts_macro_clock_pins/own_buffer,3c58f75,4_cts,6.3,0,12.0,,,
 002_route_power_stacks/stacks_to_m9,3c58f75,5_route,,,,0,159156,
