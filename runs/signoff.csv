@@ -1,0 +1,17 @@
+name,figure,value
+verdict_engine,bench_cycles,32422
+verdict_engine,bench_latency_cycles,10
+verdict_engine,bench_verdicts_per_kcycle,988
+verdict_engine,cell_area_um2,6946.74
+verdict_engine,core_area_um2,23816.4
+verdict_engine,die_area_um2,24497.5
+verdict_engine,excepted_endpoints,340
+verdict_engine,exceptions,11
+verdict_engine,hold_slack_ns,0.009578
+verdict_engine,max_delays_ns,1
+verdict_engine,period_ns,1
+verdict_engine,power_mw,76.6416
+verdict_engine,setup_slack_ns,0.054057
+verdict_engine,synth_cells,30382
+verdict_engine,timed_endpoints,43941
+verdict_engine,wire_length_um,383357
