@@ -376,7 +376,37 @@ Figure                    Measured Limit    Run
 The aligned-queue phase alone reached 988 verdicts per 1000 cycles. Every
 next-tag path (host, transmit, both redirects, buffer free) took 10 cycles.
 
-5 Not checked
+5 Project checks
+================
+
+``make checks`` runs the project's own checks on the final layout, each of
+which the sign-off command does not make. ``make checks-bad`` runs each on a
+bad input kept under ``tests/cases/`` and passes only when the check fails
+there. The table gives each check and its result on the layout of sign-off
+run 007.
+
+==================== ========================================= =================
+Check                What it holds                              Run 007
+==================== ========================================= =================
+``check-rules``      clock trunks on M6 and M7, one site of     0, 0, 0 misses
+                     padding beside cells with five or more
+                     signal pins, every fourth M6 and M7 track
+                     empty
+``check-cell-mix``   SLVT share at most 32%, utilisation        2.2%, 58.5%
+                     reported against the 52% floorplan
+``check-clock-tree`` insertion at most 350 ps and skew at most  281 ps, 48.5 ps
+                     80 ps at SS over every register and macro
+                     clock pin, port registers against the
+                     mean reported
+``check-scan``       chain lengths at most 400, and a shift     32 chains, 0 bits
+                     through every chain on the final netlist   wrong
+                     with the kit's cell models
+``check-reset-x``    four-state run of the RTL from an unknown  0 unknown samples
+                     start, no control output unknown after
+                     either reset, the sweep or traffic
+==================== ========================================= =================
+
+6 Not checked
 =============
 
 The following are not checked by the testbench.
