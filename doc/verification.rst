@@ -299,10 +299,10 @@ First to last flushed record        125 to 138       156 cycles
 Words of other queues between them  63 to 76         half, less 8
 =================================== ================ ===============
 
-The sign-off gate-level check ran the eleven runs of the testbench of commit
-``9642b54`` on the synthesized netlist from three random power-up states and
-from all ones, and every run passed. It has not been repeated with the
-checks added since, and the routed netlist did not exist yet.
+The sign-off gate-level check of run 007 ran the eleven runs of the
+testbench of commit ``1d5e89f`` on the synthesized netlist and on the routed
+netlist, each from three random power-up states and from all ones, and every
+run passed (22 items).
 
 4.2 Mutants
 -----------
