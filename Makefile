@@ -394,13 +394,16 @@ check-reset-x-bad:
 # The testbench, coverage and mutants; the model's tests; the flow through
 # global placement with its checks and the equivalence proof; the early
 # sign-off on the placed layout; the floorplan and scan targets; and each own
-# check on its bad input.
+# check on its bad input. The bench and the mutants run as two sign-off
+# calls. Run in one call from an empty build, their simulator builds failed
+# on invalid precompiled headers.
 CI_SIGNOFF_DIR := build/signoff/ci
 CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
 .PHONY: test
 test:
-	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)
+	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/bench
+	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/mutants
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory eqcheck
