@@ -16,3 +16,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 006_route_clock_trunks/trunks_kept,7adaf51,final,48.7,0,11.3,0,0,6946.7
 006_route_clock_trunks/signoff,7adaf51,signoff_slack,54.1,0,9.6,0,0,6946.7
 007_signoff/full,fab3ae5,signoff,54.1,0,9.6,0,0,6946.7
+008_release/clean_checkout,7fad052,signoff,54.1,0,9.6,0,0,6946.7
