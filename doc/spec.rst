@@ -15,7 +15,8 @@ targets, and dispatches every packet buffer to one of four outputs while it
 counts packets and bytes. The chip carries one instance for each 400G port.
 
 The block is implemented flat as ``verdict_engine`` in ASAP7 at 1.0 GHz, with
-about 50,000 standard cells and twelve SRAM macros. A partition boundary would
+about 30,000 synthesised standard cells and twelve SRAM macros. Its size
+limit is 60,000 cells, twice that estimate. A partition boundary would
 split the 12-cycle latency path, the 350 ps insertion budget and the 2.5% IR
 budget, so the block is placed, routed and signed off as one level.
 
