@@ -60,6 +60,13 @@ LAYOUT_HOOKS    := tools/layout_hooks.tcl
 PICTURE_CMD     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 
 # ----------------------------------------------------------------------------
+# Extraction: openroad, from the final DEF
+# ----------------------------------------------------------------------------
+# laypnr's extraction ignores the via resistance set on the cut layers, and
+# its SPEF read 0.7 ps less clock insertion than sign-off's.
+EXTRACT_CMD     := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
 # GDS merge: KLayout's Python module, in the Python that carries it
 # ----------------------------------------------------------------------------
 GDS_PYTHON      := $(PYTHON_EXE)
