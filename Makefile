@@ -108,7 +108,7 @@ finish: $(FLOW_DIR)/final.gds
 # cell.
 VIEW_DIR     := build/views
 VIEW_SDC_DIR := $(VIEW_DIR)/model_constraints
-VIEW_INPUTS  := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/read_design.tcl $(SDC_FILES)
+VIEW_INPUTS  := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/extract.tcl flow/read_design.tcl $(SDC_FILES)
 
 views: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 
@@ -119,6 +119,9 @@ $(VIEW_DIR)/$(DESIGN_TOP).stamp: $(VIEW_INPUTS)
 	sed '/^set_driving_cell /d' constraints/verdict_engine_interfaces.sdc > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).spef $(EXTRACT_CMD) flow/extract.tcl \
+	    > $(LOG_DIR)/extract.log 2>&1 || { tail -20 $(LOG_DIR)/extract.log; exit 1; }
+	@grep -h "^extract: " $(LOG_DIR)/extract.log
 	@for corner in slow typical fast; do \
 	    case $$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; fast) libs="$(FAST_LIBERTY)";; esac; \
 	    STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC)) VIEW_DIR=$(VIEW_DIR) \
@@ -133,15 +136,15 @@ $(VIEW_DIR)/$(DESIGN_TOP).stamp: $(VIEW_INPUTS)
 # Sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout every stage is built from the RTL to the GDS and the
-# views. The project's own checks and the whole sign-off both run, and the
-# target fails if either does.
-# The checks' status is kept in a file, so that the sign-off command stays on
-# a line of its own that make -n only prints.
+# views. The full sign-off runs first, since the clock check reads its
+# slow-corner parasitics, and then the project's own checks. The target fails
+# if either does. The sign-off status is kept in a file, so that its command
+# stays on a line of its own that make -n only prints.
 signoff: finish views
-	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/failed
-	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/failed
-	$(SIGNOFF_CMD) run signoff/verdict_engine.toml
-	@if [ -e $(CHECK_DIR)/failed ]; then echo "signoff: the project's own checks failed, see $(CHECK_DIR)/figures.txt"; exit 1; fi
+	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine.toml || touch $(CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory checks || { echo "signoff: the project's own checks failed, see $(CHECK_DIR)/figures.txt"; exit 1; }
+	@if [ -e $(CHECK_DIR)/signoff_failed ]; then echo "signoff: sign-off did not pass"; exit 1; fi
 
 # Pictures of the routed block and of the demand on the global routes
 pictures: $(FLOW_DIR)/final.png $(FLOW_DIR)/congestion.png

@@ -467,18 +467,31 @@ the die centre. The tree above the leaf buffers is on M6 and M7. The macros'
 clock pins are balanced with the register leaves, not on a separate macro
 tree.
 
-========================== ========= =========
-Figure at SS               Plan      Limit
-========================== ========= =========
-Insertion delay            300 ps    350 ps
-Skew                       50 ps     80 ps
-Port registers to mean     30 ps     50 ps
-========================== ========= =========
+The table gives the tree's figures at SS, with the 5% derates of the
+constraints.
+
+================================ ========= =========
+Figure at SS                     Plan      Limit
+================================ ========= =========
+Insertion delay                  300 ps    350 ps
+Skew with OCV                              80 ps
+Spread of late arrivals          50 ps
+Port registers to mean           30 ps     50 ps
+================================ ========= =========
+
+Skew is taken with on-chip variation, as a timing path sees it. For a pair
+of sinks it is the late arrival at one less the early arrival at the other,
+less the difference between late and early arrival at the last tree pin that
+both share (common-path pessimism removal). The figure is the worst over
+every pair of ``clk`` sinks, the macros' clock pins included, whether or not
+a timing path joins the pair, on sign-off's slow-corner parasitics. The
+spread of the late arrivals alone leaves out both derates.
 
 With 91% of the sinks near the centre at 287 ps and the west skid registers
-at 345 ps, a 60 ps skew would put the skid registers 53 ps from the mean
+at 345 ps, a 60 ps spread would put the skid registers 53 ps from the mean
 arrival, past sign-off's 5% bar for port registers. So the plan holds the
-total skew to 50 ps and the port registers within 30 ps of the mean.
+spread of late arrivals to 50 ps and the port registers within 30 ps of the
+mean.
 
 The valid rows are gated per queue (32 gates of 64 flops), and the skid
 buffers, FIFOs, head tags and counters by their write enables. Gates are the

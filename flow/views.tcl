@@ -15,13 +15,12 @@ set corner $::env(VIEW_CORNER)
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The first session extracts and writes the SPEF, the later ones read it.
+# The SPEF is extracted once before the views, and the first session writes
+# the abstract.
 set spef $views/$design.spef
-if {![file exists $spef]} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    puts "views: wrote $spef and $views/$design.lef"
+    puts "views: wrote $views/$design.lef"
 }
 read_spef $spef
 

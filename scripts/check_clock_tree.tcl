@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# check_clock_tree.tcl  Clock insertion and skew at SS, macros counted
+# check_clock_tree.tcl  Clock insertion and OCV skew at SS
 # ----------------------------------------------------------------------------
 
 set insertion_limit_ps 350.0
@@ -41,10 +41,11 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Sign-off's own extraction for the slow corner is used for the layout that
-# sign-off reads, when it is newer than that layout, the newest of its runs
-# first. Otherwise the routed wires are extracted afresh. A layout without
-# wires is timed from placement, and the figures say so.
+# A routed layout is timed on sign-off's own extraction for the slow corner,
+# the newest that is newer than the layout, so that one layout gives one
+# figure. The project's extraction with the same rules differs only where it
+# leaves out the via resistance, which neither the kit's LEF nor its rules
+# hold. A layout without wires is timed from placement, and the figures say so.
 set signoff_layout build/flow/final.def
 set spef ""
 foreach candidate [glob -nocomplain build/signoff/*/parasitics/SS.spef] {
@@ -65,12 +66,7 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "sign-off's $spef"
 } elseif {$routed} {
-    # The timer sees extracted parasitics only once they are read back.
-    set spef [file join [file dirname $report_path] extracted.spef]
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    set parasitics "extracted from the routed layout"
+    cannot_check "no slow-corner parasitics of sign-off newer than the routed layout $layout, so run sign-off first"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
@@ -142,9 +138,8 @@ if {[llength $macros_without_clock]} {
     cannot_check "macros without a clock pin: $macros_without_clock"
 }
 
-# Each pin keeps its late and early arrival. Insertion and skew are taken on
-# the late arrivals, so the derate scales both ends alike. The spread from the
-# earliest early arrival, which adds the derates, is shown beside them.
+# Each pin keeps its late and early arrival. Insertion is the latest late
+# arrival, and the spread of the late arrivals is shown beside the skew.
 set late  {}
 set early {}
 set unclocked {}
@@ -164,9 +159,151 @@ if {[llength $unclocked]} {
 
 set latest   [tcl::mathfunc::max {*}[dict values $late]]
 set earliest [tcl::mathfunc::min {*}[dict values $late]]
-set spread   [expr {$latest - [tcl::mathfunc::min {*}[dict values $early]]}]
-set skew     [expr {$latest - $earliest}]
+set spread   [expr {$latest - $earliest}]
 set pins     [format "%d register and %d macro clock pins of %s" $register_count [llength $macro_pins] $clock_name]
+
+# ----------------------------------------------------------------------------
+# Skew with on-chip variation
+# ----------------------------------------------------------------------------
+# For two sinks the skew is the late arrival of one less the early arrival of
+# the other, less the derate difference up to the last tree pin that both
+# share (common-path pessimism removal). Each sink's path is walked up to the
+# clock port through buffers, inverters and clock gates, and the worst pair
+# is found at every branching pin from the latest and earliest arrivals of its
+# branches.
+proc arrival_of {pin edge bound} {
+    set value [get_property $pin arrival_${bound}_$edge]
+    if {$value eq "" || abs($value) > 1e20} {
+        cannot_check "no $bound $edge arrival at [get_full_name $pin]"
+    }
+    return [expr {$value * $::time_scale}]
+}
+
+# The pin that drives a tree pin's net, and the edge there
+proc tree_parent {pin edge} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        cannot_check "clock pin [get_full_name $pin] is on no net"
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] == 0} {
+        set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+        if {[llength $ports] != 1} {
+            cannot_check "net [get_full_name $net] has no driver"
+        }
+        return [list port [lindex $ports 0] $edge]
+    }
+    if {[llength $drivers] != 1} {
+        cannot_check "net [get_full_name $net] has [llength $drivers] drivers"
+    }
+    return [list pin [lindex $drivers 0] $edge]
+}
+
+# The clock input of a tree cell, and whether the cell inverts
+proc tree_cell_input {driver} {
+    set cell   [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+        return [list [get_pins [get_full_name $cell]/CLK] 0]
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+        cannot_check "tree cell [get_full_name $cell] ($master) is neither a buffer, an inverter nor a clock gate"
+    }
+    return [list [lindex $inputs 0] [string match INV* $master]]
+}
+
+set parent_of {}
+set node_edge {}
+set node_object {}
+set children {}
+foreach sink [dict keys $late] {
+    set node   "sink:$sink"
+    set object [get_pins $sink]
+    set edge   rise
+    while {1} {
+        lassign [tree_parent $object $edge] kind driver driver_edge
+        set parent "$kind:[get_full_name $driver]"
+        dict set parent_of $node $parent
+        dict lappend children $parent $node
+        if {[dict exists $node_edge $parent]} break
+        dict set node_edge $parent $driver_edge
+        dict set node_object $parent $driver
+        if {$kind eq "port"} break
+
+        # Through the tree cell to its clock input
+        lassign [tree_cell_input $driver] object inverts
+        set edge [expr {$inverts ? ($driver_edge eq "rise" ? "fall" : "rise") : $driver_edge}]
+        set node "input:[get_full_name $object]"
+        dict set parent_of $parent $node
+        dict lappend children $node $parent
+        if {[dict exists $node_edge $node]} break
+        dict set node_edge $node $edge
+        dict set node_object $node $object
+    }
+}
+
+# Latest and earliest arrival below each tree pin, deepest pins first
+proc depth_of {node} {
+    set depth 0
+    while {[dict exists $::parent_of $node]} {
+        set node [dict get $::parent_of $node]
+        incr depth
+    }
+    return $depth
+}
+set order {}
+foreach node [dict keys $children] {
+    lappend order [list [depth_of $node] $node]
+}
+set worst_ocv -1e30
+set worst_pair {}
+set below_late  {}
+set below_early {}
+foreach sink [dict keys $late] {
+    dict set below_late  "sink:$sink" [list [dict get $late $sink] $sink]
+    dict set below_early "sink:$sink" [list [dict get $early $sink] $sink]
+}
+foreach entry [lsort -integer -decreasing -index 0 $order] {
+    set node [lindex $entry 1]
+    set branches [lsort -unique [dict get $children $node]]
+    set lates  [lsort -real -decreasing -index 0 [lmap branch $branches {list {*}[dict get $below_late $branch] $branch}]]
+    set earlys [lsort -real -increasing -index 0 [lmap branch $branches {list {*}[dict get $below_early $branch] $branch}]]
+    dict set below_late  $node [lrange [lindex $lates 0] 0 1]
+    dict set below_early $node [lrange [lindex $earlys 0] 0 1]
+    if {[llength $branches] < 2} continue
+
+    # Latest of one branch against the earliest of another
+    lassign [lindex $lates 0] late_time late_sink late_branch
+    lassign [lindex $earlys 0] early_time early_sink early_branch
+    if {$late_branch eq $early_branch} {
+        lassign [lindex $lates 1] second_late second_late_sink
+        lassign [lindex $earlys 1] second_early second_early_sink
+        if {$second_late - $early_time > $late_time - $second_early} {
+            set late_time $second_late
+            set late_sink $second_late_sink
+        } else {
+            set early_time $second_early
+            set early_sink $second_early_sink
+        }
+    }
+    if {[string match port:* $node]} {
+        set credit 0.0
+    } else {
+        set object [dict get $node_object $node]
+        set edge   [dict get $node_edge $node]
+        set credit [expr {[arrival_of $object $edge max] - [arrival_of $object $edge min]}]
+    }
+    set skew [expr {$late_time - $early_time - $credit}]
+    if {$skew > $worst_ocv} {
+        set worst_ocv  $skew
+        set worst_pair [list $late_sink $early_sink [string range $node [string first : $node]+1 end] $credit]
+    }
+}
+if {![llength $worst_pair]} {
+    cannot_check "the clock tree of $clock_name has no branch"
+}
+lassign $worst_pair ocv_late_sink ocv_early_sink ocv_common ocv_credit
 
 # Sign-off takes a pin's arrival midway between early and late.
 set middle {}
@@ -182,9 +319,9 @@ if {$verdict eq "FAIL"} {
     set status 1
 }
 
-set verdict [expr {$skew <= $skew_limit_ps ? "PASS" : "FAIL"}]
-puts [format "clock_skew: %s %.1f ps between late arrivals from %.1f to %.1f ps, limit %.0f ps (%.1f ps from the earliest early arrival)" \
-    $verdict $skew $earliest $latest $skew_limit_ps $spread]
+set verdict [expr {$worst_ocv <= $skew_limit_ps ? "PASS" : "FAIL"}]
+puts [format "clock_skew: %s %.1f ps with OCV, late %s against early %s, common-path credit %.1f ps at %s, limit %.0f ps (%.1f ps between late arrivals from %.1f to %.1f ps)" \
+    $verdict $worst_ocv $ocv_late_sink $ocv_early_sink $ocv_credit $ocv_common $skew_limit_ps $spread $earliest $latest]
 if {$verdict eq "FAIL"} {
     set status 1
 }
