@@ -16,3 +16,8 @@ CHECK_TIMING_CMD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 CHECK_SIM_CMD    := poppy sim -nospecify --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_SCAN_SIM   := $(CHECK_SIM_CMD) --top scan_shift_tb
 CHECK_RESET_SIM  := $(CHECK_SIM_CMD) --top reset_x_tb
+
+# ----------------------------------------------------------------------------
+# Timing model correlation: laypnr, timing only
+# ----------------------------------------------------------------------------
+MODEL_TIMING_CMD := laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)

@@ -67,6 +67,13 @@ PICTURE_CMD     := QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
 EXTRACT_CMD     := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
+# Hand-off SDC: openroad, the timer that sign-off runs
+# ----------------------------------------------------------------------------
+# The reference pins are chosen from openroad's clock arrivals. laypnr's
+# arrivals put the mean at other registers than sign-off's.
+VIEW_SDC_CMD    := openroad -exit -no_init -no_splash -threads $(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
 # GDS merge: KLayout's Python module, in the Python that carries it
 # ----------------------------------------------------------------------------
 GDS_PYTHON      := $(PYTHON_EXE)
