@@ -102,48 +102,188 @@ finish: $(FLOW_DIR)/final.gds
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Abstract LEF, SPEF, a timing model for each corner, each from a session of
-# its own, the constraints by mode, the netlist and the GDS. The models are
-# timed from copies of the functional constraints without the ports' driving
-# cell.
+# Abstract LEF, SPEF, the timing models, the constraints by mode, the netlist
+# and the GDS. Each model is written in a session of its own, one mode and one
+# corner, from copies of the mode's constraints without the ports' driving
+# cell, and reads the SPEF of the views.
 VIEW_DIR     := build/views
 VIEW_SDC_DIR := $(VIEW_DIR)/model_constraints
-VIEW_INPUTS  := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/extract.tcl flow/read_design.tcl $(SDC_FILES)
+VIEW_SPEF    := $(VIEW_DIR)/$(DESIGN_TOP).spef
+VIEW_MODELS  := func:slow func:typical func:fast shift:slow shift:fast
+VIEW_INPUTS  := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/extract.tcl flow/timing_model.tcl \
+                flow/final_sdc.tcl flow/read_design.tcl $(SDC_FILES) scripts/abstract_lef.py flow/settings.tcl
+# The layout tool's abstract, which covers every occupied layer whole. The
+# hand-off LEF is written from it and the final DEF's reserved-track
+# blockages, with the reserved M6 and M7 tracks and the pins' gaps open.
+ABSTRACT_TOOL_LEF := $(FLOW_DIR)/$(DESIGN_TOP)_tool_abstract.lef
+
+# Liberty of one corner in a shell loop, $$corner being slow, typical or fast
+CORNER_LIBERTY = case $$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; \
+                     fast) libs="$(FAST_LIBERTY)";; *) echo "no corner $$corner"; exit 1;; esac
+
+.PHONY: view-models model-correlation model-correlation-bad
 
 views: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 
 $(VIEW_DIR)/$(DESIGN_TOP).stamp: $(VIEW_INPUTS)
-	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_SDC_DIR) $(LOG_DIR)
-	cp $(SDC_FILES) $(VIEW_DIR)/
-	cp $(FUNC_SDC) $(VIEW_SDC_DIR)/
-	sed '/^set_driving_cell /d' constraints/verdict_engine_interfaces.sdc > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) $(LOG_DIR)
 	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
 	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
-	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$(VIEW_DIR)/$(DESIGN_TOP).spef $(EXTRACT_CMD) flow/extract.tcl \
+	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$(VIEW_SPEF) $(EXTRACT_CMD) flow/extract.tcl \
 	    > $(LOG_DIR)/extract.log 2>&1 || { tail -20 $(LOG_DIR)/extract.log; exit 1; }
 	@grep -h "^extract: " $(LOG_DIR)/extract.log
-	@for corner in slow typical fast; do \
-	    case $$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; fast) libs="$(FAST_LIBERTY)";; esac; \
-	    STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(notdir $(FUNC_SDC)) VIEW_DIR=$(VIEW_DIR) \
-	    VIEW_CORNER=$$corner PNR_LIBERTY="$$libs $(MACRO_LIBERTY)" \
-	        $(PNR_CMD) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
-	    grep -h "^views: " $(LOG_DIR)/views_$$corner.log; \
-	done
+	VIEW_NETLIST=$(FLOW_DIR)/final.v VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) \
+	SDC_WORK_DIR=$(LOG_DIR)/final_sdc MODE_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(VIEW_SDC_CMD) flow/final_sdc.tcl \
+	    > $(LOG_DIR)/final_sdc.log 2>&1 || { tail -20 $(LOG_DIR)/final_sdc.log; exit 1; }
+	@grep -h "^views: " $(LOG_DIR)/final_sdc.log
+	STAGE_INPUT=$(FLOW_DIR)/final.odb ABSTRACT_TOOL_LEF=$(ABSTRACT_TOOL_LEF) $(PNR_CMD) flow/views.tcl \
+	    > $(LOG_DIR)/views.log 2>&1 || { tail -20 $(LOG_DIR)/views.log; exit 1; }
+	@grep -h "^views: " $(LOG_DIR)/views.log
+	$(PYTHON) scripts/abstract_lef.py $(ABSTRACT_TOOL_LEF) $(FLOW_DIR)/final.def $(TECH_LEF) flow/settings.tcl \
+	    -o $(VIEW_DIR)/$(DESIGN_TOP).lef
+	@$(MAKE) --no-print-directory view-models
 	@ls $(VIEW_DIR) > $@
+
+view-models:
+	@mkdir -p $(VIEW_SDC_DIR) $(LOG_DIR)
+	@cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC_DIR)/
+	@sed '/^set_driving_cell /d' constraints/verdict_engine_interfaces.sdc > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
+	@for model in $(VIEW_MODELS); do \
+	    mode=$${model%:*}; corner=$${model#*:}; $(CORNER_LIBERTY); \
+	    STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	    VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    PNR_LIBERTY="$$libs $(MACRO_LIBERTY)" \
+	        $(PNR_CMD) flow/timing_model.tcl > $(LOG_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^timing_model: " $(LOG_DIR)/model_$${mode}_$$corner.log; \
+	done
+
+# ----------------------------------------------------------------------------
+# Correlation of the timing models with the flat routed block
+# ----------------------------------------------------------------------------
+# The flat netlist with the SPEF and a one-instance wrapper of each model are
+# timed under the same plain boundary conditions, a session each, and the
+# summary compares them port by port. It fails on a difference over the limit
+# and on a figure that one side lacks or could not time.
+CORRELATION_DIR   := $(VIEW_DIR)/correlation
+CORRELATION_LIMIT := 2.0
+
+# $(1) folder of the figures, $(2) folder of the models, $(3) the models
+define correlate_models
+	@for model in $(3); do \
+	    mode=$${model%:*}; corner=$${model#*:}; $(CORNER_LIBERTY); \
+	    for side in flat model; do \
+	        CORRELATION_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner PNR_LIBERTY="$$libs $(MACRO_LIBERTY)" \
+	        CORRELATION_NETLIST=$(FLOW_DIR)/final.v CORRELATION_SPEF=$(VIEW_SPEF) \
+	        CORRELATION_MODEL=$(2)/$(DESIGN_TOP)_$${mode}_$$corner.lib \
+	        CORRELATION_FIGURES=$(1)/$${mode}_$${corner}_$$side.txt \
+	            $(MODEL_TIMING_CMD) scripts/correlate_model.tcl > $(1)/$${mode}_$${corner}_$$side.log 2>&1; \
+	        grep -h "^correlate_model: " $(1)/$${mode}_$${corner}_$$side.log; \
+	    done; \
+	done
+endef
+
+model-correlation: $(VIEW_DIR)/$(DESIGN_TOP).stamp
+	@rm -rf $(CORRELATION_DIR) && mkdir -p $(CORRELATION_DIR)
+	$(call correlate_models,$(CORRELATION_DIR),$(VIEW_DIR),$(VIEW_MODELS))
+	@$(PYTHON) scripts/correlate_model.py --dir $(CORRELATION_DIR) --design $(DESIGN_TOP) --limit $(CORRELATION_LIMIT) \
+	    $(VIEW_MODELS) > $(VIEW_DIR)/model_correlation.txt; \
+	    status=$$?; cat $(VIEW_DIR)/model_correlation.txt; exit $$status
+
+# The correlation must fail on a model written from faulty constraints: the
+# ports keep their driving cell and the late derates are dropped.
+MODEL_BAD_CASE := tests/cases/model_correlation
+MODEL_BAD_DIR  := $(CORRELATION_DIR)/bad
+
+model-correlation-bad: $(VIEW_DIR)/$(DESIGN_TOP).stamp
+	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/constraints
+	@cp $(FUNC_SDC) $(MODEL_BAD_DIR)/constraints/
+	@sed -f $(MODEL_BAD_CASE)/bad_constraints.sed constraints/verdict_engine_interfaces.sdc \
+	    > $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc
+	@cmp -s constraints/verdict_engine_interfaces.sdc $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc \
+	    && { echo "$@: the fault no longer applies"; exit 1; } || true
+	@STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(MODEL_BAD_DIR)/constraints/$(notdir $(FUNC_SDC)) \
+	    VIEW_DIR=$(MODEL_BAD_DIR) VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE=func VIEW_CORNER=slow \
+	    PNR_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
+	    $(PNR_CMD) flow/timing_model.tcl > $(MODEL_BAD_DIR)/model.log 2>&1 || { tail -20 $(MODEL_BAD_DIR)/model.log; exit 1; }
+	$(call correlate_models,$(MODEL_BAD_DIR),$(MODEL_BAD_DIR),func:slow)
+	@$(PYTHON) scripts/correlate_model.py --dir $(MODEL_BAD_DIR) --design $(DESIGN_TOP) --limit $(CORRELATION_LIMIT) \
+	    func:slow > $(MODEL_BAD_DIR)/model_correlation.txt; \
+	    [ $$? -ne 0 ] || { echo "$@: the correlation passed"; exit 1; }
+	$(call expect_failures,$(MODEL_BAD_DIR)/model_correlation.txt,$(MODEL_BAD_CASE)/expected_failures.txt)
+
+# ----------------------------------------------------------------------------
+# Standalone SDC against the project's constraints
+# ----------------------------------------------------------------------------
+# Each mode's hand-off SDC and the project's constraints are timed at SS and
+# at FF, each in a fresh session on the final netlist and the views' SPEF. It
+# fails on a slack that differs by more than 1 ps and on a count that differs.
+SDC_CORRELATION := $(VIEW_DIR)/sdc_correlation.txt
+
+.PHONY: sdc-correlation sdc-correlation-bad
+
+sdc-correlation: $(VIEW_DIR)/$(DESIGN_TOP).stamp
+	@rm -f $(SDC_CORRELATION)
+	@COMPARE_SDC_DIR=$(VIEW_DIR) COMPARE_SUMMARY=$(SDC_CORRELATION) \
+	    $(CHECK_TIMING_CMD) scripts/compare_sdc.tcl > $(LOG_DIR)/sdc_correlation.log 2>&1; status=$$?; \
+	    [ -s $(SDC_CORRELATION) ] || { echo "sdc_correlation: FAIL no summary, see $(LOG_DIR)/sdc_correlation.log"; exit 1; }; \
+	    sed -n '/worst setup slack/,/^$$/p' $(SDC_CORRELATION); grep -h ": FAIL\|^sdc_correlation: " $(SDC_CORRELATION); \
+	    exit $$status
+
+# The comparison must fail on a standalone SDC whose hold margin is raised
+# and which sets a Tcl variable, at one mode and corner.
+SDC_BAD_CASE := tests/cases/sdc_correlation
+SDC_BAD_DIR  := $(VIEW_DIR)/sdc_correlation_bad
+
+sdc-correlation-bad: $(VIEW_DIR)/$(DESIGN_TOP).stamp
+	@rm -rf $(SDC_BAD_DIR) && mkdir -p $(SDC_BAD_DIR)
+	@sed -f $(SDC_BAD_CASE)/bad_sdc.sed $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc > $(SDC_BAD_DIR)/$(DESIGN_TOP)_func.sdc
+	@cmp -s $(VIEW_DIR)/$(DESIGN_TOP)_func.sdc $(SDC_BAD_DIR)/$(DESIGN_TOP)_func.sdc \
+	    && { echo "$@: the fault no longer applies"; exit 1; } || true
+	@COMPARE_MODES=func COMPARE_CORNERS=SS COMPARE_SDC_DIR=$(SDC_BAD_DIR) COMPARE_SUMMARY=$(SDC_BAD_DIR)/sdc_correlation.txt \
+	    $(CHECK_TIMING_CMD) scripts/compare_sdc.tcl > $(SDC_BAD_DIR)/compare.log 2>&1; \
+	    [ $$? -ne 0 ] || { echo "$@: the comparison passed"; exit 1; }
+	$(call expect_failures,$(SDC_BAD_DIR)/sdc_correlation.txt,$(SDC_BAD_CASE)/expected_failures.txt)
+
+# ----------------------------------------------------------------------------
+# Committed views and rule results of the release
+# ----------------------------------------------------------------------------
+# The abstract, the timing models and the standalone constraints are kept
+# under views/, where sign-off compares them with the ones just built. The
+# rule results are the own checks' figure lines on the same layout.
+RELEASE_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_func.sdc $(DESIGN_TOP)_shift.sdc \
+                 $(foreach model,$(subst :,_,$(VIEW_MODELS)),$(DESIGN_TOP)_$(model).lib)
+RULE_RESULTS  := runs/hand_off_rules.txt
+
+.PHONY: release-views rule-results
+
+release-views: $(VIEW_DIR)/$(DESIGN_TOP).stamp
+	@mkdir -p views
+	cp $(addprefix $(VIEW_DIR)/,$(RELEASE_VIEWS)) views/
+
+rule-results:
+	@[ -s $(CHECK_DIR)/figures.txt ] || { echo "rule-results: no $(CHECK_DIR)/figures.txt, run make checks first"; exit 1; }
+	@{ echo "# ----------------------------------------------------------------------------"; \
+	   echo "# hand_off_rules.txt  Rule-script results of the hand-off layout"; \
+	   echo "# ----------------------------------------------------------------------------"; \
+	   echo "# Generated by make rule-results from the figure lines of make checks on the"; \
+	   echo "# layout of commit $$(git rev-parse --short HEAD)."; \
+	   echo; cat $(CHECK_DIR)/figures.txt; } > $(RULE_RESULTS)
+	@echo "rule-results: wrote $(RULE_RESULTS)"
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # From a clean checkout every stage is built from the RTL to the GDS and the
 # views. The full sign-off runs first, since the clock check reads its
-# slow-corner parasitics, and then the project's own checks. The target fails
-# if either does. The sign-off status is kept in a file, so that its command
+# slow-corner parasitics, then the project's own checks and the correlation
+# of the views with the block. The target fails if any of them does. The sign-off status is kept in a file, so that its command
 # stays on a line of its own that make -n only prints.
 signoff: finish views
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/signoff_failed
 	$(SIGNOFF_CMD) run signoff/verdict_engine.toml || touch $(CHECK_DIR)/signoff_failed
 	@$(MAKE) --no-print-directory checks || { echo "signoff: the project's own checks failed, see $(CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation || { echo "signoff: a view does not time like the block"; exit 1; }
 	@if [ -e $(CHECK_DIR)/signoff_failed ]; then echo "signoff: sign-off did not pass"; exit 1; fi
 
 # Pictures of the routed block and of the demand on the global routes
@@ -272,7 +412,8 @@ LAYOUT_LEFS   := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 MACRO_MODELS  := $(foreach macro,$(MACROS),rtl/models/$(macro).sv)
 CELL_MODELS   := $(SIM_CELL_MODELS) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 GATE_MODEL    := $(filter %_SEQ_RVT_TT_220101.v,$(SIM_CELL_MODELS))
-CHECKS        := check-rules check-cell-mix check-clock-tree check-scan check-reset-x
+CHECK_LEF     ?= $(VIEW_DIR)/$(DESIGN_TOP).lef
+CHECKS        := check-rules check-cell-mix check-clock-tree check-scan check-reset-x check-abstract-lef
 CHECK_CASES   := tests/cases
 
 .PHONY: checks checks-bad $(CHECKS) $(addsuffix -bad,$(CHECKS))
@@ -322,6 +463,14 @@ check-reset-x:
 	@mkdir -p $(CHECK_DIR)
 	@$(PYTHON) scripts/check_reset_x.py tests/reset_x_tb.sv $(RTL_FILES) $(MACRO_MODELS) $(GATE_MODEL) \
 	    --simulator "$(CHECK_RESET_SIM)" --log $(CHECK_DIR)/reset_x.log > $(CHECK_DIR)/$@.txt; \
+	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
+
+# The hand-off LEF leaves every reserved M6 and M7 track open and each pin a
+# gap. The track grid is the same in every stage's DEF.
+check-abstract-lef:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_abstract_lef.py $(CHECK_LEF) $(CHECK_DEF) flow/settings.tcl $(TECH_LEF) \
+	    --details $(CHECK_DIR)/abstract_lef_details.txt > $(CHECK_DIR)/$@.txt; \
 	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -378,6 +527,15 @@ check-scan-bad:
 	@cat $(BAD_DIR)/scan_record/check-scan.txt $(BAD_DIR)/scan_netlist/check-scan.txt > $(BAD_DIR)/check-scan.txt
 	$(call expect_failures,$(BAD_DIR)/check-scan.txt,$(CHECK_CASES)/scan/expected_failures.txt)
 
+# The abstract fault is the layout tool's own abstract, which covers M6 and M7
+# whole and every pin. It is read with the floorplan's tracks, which CI builds.
+check-abstract-lef-bad: $(FLOW_DIR)/2_floorplan.odb
+	@mkdir -p $(BAD_DIR)
+	@$(MAKE) --no-print-directory -s check-abstract-lef CHECK_DIR=$(BAD_DIR) \
+	    CHECK_LEF=$(CHECK_CASES)/abstract_lef/bloat.lef CHECK_DEF=$(FLOW_DIR)/2_floorplan.def; \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	$(call expect_failures,$(BAD_DIR)/check-abstract-lef.txt,$(CHECK_CASES)/abstract_lef/expected_failures.txt)
+
 # The reset fault is an edit of a copy of the RTL: the output FIFOs lose the
 # reset of their valid flag.
 BAD_RTL_DIR := $(BAD_DIR)/reset_x_rtl
@@ -413,4 +571,5 @@ test:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad ci-checks-bad
 	$(MAKE) --no-print-directory check-reset-x check-rules-bad check-cell-mix-bad check-clock-tree-bad check-reset-x-bad
+	$(MAKE) --no-print-directory check-abstract-lef-bad
 	$(MAKE) --no-print-directory check-scan check-scan-bad $(CI_SCAN)
