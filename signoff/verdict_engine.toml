@@ -203,3 +203,20 @@ names  = [
             "cmp3_data[94]", "cmp3_data[95]"
 ]
 reason = "verdict bits 95 to 81 are reserved and ignored, and APB addresses are word aligned (interface sections 2.1 and 1.3)"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The release's abstract, timing models and standalone constraints are
+# committed. make views writes them again from the routed layout.
+[[rebuilt]]
+committed = "views/verdict_engine.lef"
+built     = "build/views/verdict_engine.lef"
+
+[[rebuilt]]
+committed = "views/verdict_engine_*.lib"
+built     = "build/views/verdict_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/verdict_engine_*.sdc"
+built     = "build/views/verdict_engine_*.sdc"
