@@ -169,3 +169,90 @@ specification was changed.
        The records leave two cycles a slot, ``FLUSH_BUSY`` reads low within
        the wait, the slots and the pipeline, and the other queues keep half
        the release slots, less eight (verification document, section 2.2).
+
+1.4 Found in implementation
+---------------------------
+
+The two findings below concern how the clock tree was measured, and were
+found once the routed block was checked against the clock targets, which are
+stated at SS with OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The clock check read skew between late arrivals only (48.5 ps), so
+       both derates were left out, while a timing path between two sinks
+       sees the late arrival of one against the early arrival of the other.
+     - medium
+     - The check takes the worst pair of ``clk`` sinks, macro clock pins
+       included, as late arrival less early arrival less the common-path
+       credit at their last shared tree pin, and fails above 80 ps
+       (specification section 11). The late spread is shown beside it.
+     - ``make check-clock-tree`` in run 009 (77.8 ps), and
+       ``check-clock-tree-bad`` on the slow-tree case.
+   * - C-2
+     - One layout gave two insertion figures, 273.1 ps on the check's own
+       extraction and 280.6 ps on sign-off's, because the check's extraction
+       gave vias no resistance. Neither the kit's LEF nor its extraction
+       rules hold any, and sign-off sets the ohms of each cut layer.
+     - medium
+     - The check times a routed layout on sign-off's slow-corner SPEF only,
+       and fails without it. The hand-off SPEF is extracted with the same
+       cut resistances and equals sign-off's apart from its header.
+     - ``make check-clock-tree`` and the SPEF comparison in run 009.
+
+1.5 Found at hand-off
+---------------------
+
+The three findings below concern the views that chip integration receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - The abstract LEF covered every occupied layer with one obstruction
+       over the whole block, the reserved M6 and M7 tracks and every pin
+       included, so a top-level router would route nothing across the block
+       on M6 and M7.
+     - high
+     - The obstructions on M6 and M7 cover the block except each reserved
+       track, left open over its wire and the layer's spacing on both sides
+       across the die, with the spacing rule of one wire. Each pin keeps a
+       gap of its layer's spacing (integration notes, section 5.1).
+     - ``make check-abstract-lef`` in ``make checks``, and
+       ``check-abstract-lef-bad`` on the LEF that
+       ``write_abstract_lef -bloat_occupied_layers`` writes.
+   * - H-2
+     - The delivered SDC sourced the sign-off command's helper from its
+       install folder, sourced its sibling file and branched on a flow
+       variable, none of which an integration timer has.
+     - medium
+     - ``make views`` writes one SDC for each mode from the routed layout,
+       with the mean-arrival reference resolved to one register's clock pin,
+       and nothing but SDC commands.
+     - ``make sdc-correlation``, and ``sdc-correlation-bad`` on an SDC with
+       a raised hold margin and a Tcl variable.
+   * - H-3
+     - The timing models held only the functional mode, so the top could
+       not time its scan chains through ``scan_in`` and ``scan_out``, and no
+       model had been compared with the block.
+     - medium
+     - Models for scan shift at SS and FF beside the functional ones at SS,
+       TT and FF, each naming its mode. Every port group of every model is
+       compared with flat timing on the SPEF (integration notes, section
+       1.2).
+     - ``make model-correlation``, and ``model-correlation-bad`` on a model
+       written with the port driver kept and the late derates dropped.

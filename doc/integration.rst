@@ -9,77 +9,250 @@ Verdict Engine Integration
 1 Block
 =======
 
-The block is delivered as one hard macro, ``verdict_engine``, with the views
-below. ``make views`` writes them under ``build/views/`` from the routed
-database, and ``make finish`` writes the GDS.
+The verdict engine is delivered as one hard macro, ``verdict_engine``, of
+185.166 x 132.300 um, with twelve SRAM macros inside. Its signals use M1 to
+M7, and its supply pins are the M9 straps.
 
-=================== ========================================================
-View                Content
-=================== ========================================================
-GDS                 merged layout with the kit's cells and macros
-Abstract LEF        outline, pins, and obstructions on M1 to M7
-Liberty             one timing model for each corner (SS, TT, FF), written
-                    in a session of its own
-Netlist             final Verilog netlist with scan stitched
-SPEF                parasitics of the routed block for each corner
-SDC                 ``constraints/verdict_engine_func.sdc`` and
-                    ``constraints/verdict_engine_shift.sdc`` with
-                    ``constraints/verdict_engine_interfaces.sdc``
-=================== ========================================================
+1.1 Views
+---------
 
-The Liberty models are written from constraints without a driving cell on
-the clock port, so that the clock driver's delay is not counted into every
-arc. Timing figures that involve the SRAM macros rest on their typical-only
-views with a 10% derate, and are estimates.
+The views are listed below. ``make views`` writes all of them under
+``build/views/`` from the routed database. The abstract, the timing models and
+the standalone constraints of the release are committed under ``views/``, and
+sign-off's rebuilt check compares them with the ones that the run builds. The
+GDS, netlist and SPEF stay build outputs.
 
-2 Clocks and resets
-===================
+================ ================================================ ===================================================
+View             File                                             Written by
+================ ================================================ ===================================================
+GDS              ``build/views/verdict_engine.gds``               ``make finish`` (``scripts/merge_gds.py``), copied
+                                                                  by ``make views``
+Abstract LEF     ``views/verdict_engine.lef``                     ``make views`` (``flow/views.tcl``, then
+                                                                  ``scripts/abstract_lef.py``)
+Liberty          ``views/verdict_engine_func_slow.lib``,          ``make views`` (``flow/timing_model.tcl``), one
+                 ``_func_typical``, ``_func_fast``,               session for each mode and corner
+                 ``_shift_slow``, ``_shift_fast``
+SDC              ``views/verdict_engine_func.sdc``,               ``make views`` (``flow/final_sdc.tcl``)
+                 ``views/verdict_engine_shift.sdc``
+Netlist          ``build/views/verdict_engine.v``                 ``make finish``, copied by ``make views``
+SPEF             ``build/views/verdict_engine.spef``              ``make views`` (``flow/extract.tcl``)
+Rule results     ``runs/hand_off_rules.txt``                      ``make rule-results``, after ``make checks``
+================ ================================================ ===================================================
 
-``clk`` enters at the centre of the north edge. The insertion delay to the
-registers and macro clock pins is at most 350 ps at SS, so that the top can
-balance the block with the execution clusters and the DMA engine. ``pclk``
-enters on the south edge and is asynchronous to ``clk``. The ``pclk`` period
-must be at least four ``clk`` periods, which the APB bridge's reset order
-needs (specification section 8.3).
+One SPEF is extracted, with the kit's one set of extraction rules and the ohms
+of each via cut, and it serves every corner. It equals sign-off's own
+extraction of the same layout apart from its header.
 
-Both resets are asynchronous and active low, and each is synchronised inside
-the block. At power-up both must be asserted for at least four cycles of
-their own clocks. After that either may be asserted alone, with the results
-given in the interface specification, section 4.3. ``test_mode`` holds both
-synchronised resets inactive and must be 0 in functional use.
+Each timing model holds one mode at one corner, named in its library name and
+its comment. The functional models (``func``) are timed with ``scan_en`` and
+``test_mode`` at 0, and the shift models (``shift``) with ``test_mode`` at 1,
+``scan_en`` free and both clocks at 10 ns. The models are written from the
+project's constraints without a driving cell on the ports, so that the driver
+is not counted into every arc. Their setup and hold checks include the 5%
+derate of the constraints, and their clock-to-output and clock tree arcs do
+not, so the top applies its own derates to them. Timing through the SRAM
+macros rests on their typical-only views with a 10% derate and is an
+estimate.
 
-3 Ports and budgets
-===================
+The standalone SDC files hold only SDC commands. Port budgets count from the
+clock pin of one register for each clock, the one nearest the mean clock
+arrival at both SS and FF, named with ``-reference_pin``.
 
-Completion ports sit on the west edge, dispatch outputs on the east edge,
-and APB, ``pclk``, ``presetn`` and scan on the south edge. Every port is
-driven from or into a register through a port buffer. The budgets in the
-interface specification, section 1.2, count from the mean clock arrival at
-the block's registers, so the top's own paths get what remains of the period
-after them.
+1.2 Model correlation
+---------------------
 
-4 Routing and power
-===================
+``make model-correlation`` times each model and the flat routed block with
+the SPEF under the same port conditions (clocks on their ports, input and
+output delays of 0, no driving cell, a 5 fF load, the constraints' derates)
+and compares every port. The table gives the largest difference, model less
+flat, in each port group at each model, from the run named in the README.
 
-The block uses M1 to M7 for signals. Every fourth track of M6 and M7 is left
-empty across the whole block, for top-level nets that cross it. The tracks
-are those of the block's own track grid, starting from the track offsets in
-``flow/settings.tcl``, and the LEF's obstructions on M6 and M7 leave them
-free.
+================================ ======== ======== ======== ======== ========
+Port group func SS func TT func  FF       shift    SS       shift    FF
+================================ ======== ======== ======== ======== ========
+Completion in (``cmp*``)         0.00     0.01     0.01     0.01     0.01
+Completion out (``cmpN_ready``)  0.04     0.39     0.33     0.04     0.33
+``free_*`` out                   0.09     0.38     0.25     0.09     0.25
+``host_*`` out                   0.38     0.43     0.33     0.38     0.33
+``tx_*`` out                     0.38     0.42     0.21     0.38     0.21
+``cpu_*`` out                    0.41     0.39     0.40     0.41     0.40
+``*_ready`` in                   0.00     0.00     0.00     0.00     0.01
+APB in                           0.01     0.01     0.01     0.01     0.01
+APB out                          0.27     0.25     0.31     0.27     0.31
+``scan_in``                      0.00     0.01     0.00     0.01     0.01
+``scan_en``                      untimed  untimed  untimed  0.00     0.00
+``scan_out``                     0.69     0.34     0.25     0.69     0.25
+``rst_n``, ``presetn``           0.00     0.00     0.00     0.01     0.00
+================================ ======== ======== ======== ======== ========
 
-Power arrives on the M9 straps, which are the block's supply pins, and M8
-carries the horizontal straps. The static IR drop limit of 2.5% of the supply
-is divided between the block and the chip's grid above it, since their drops
-add. The block's own share is the figure that sign-off measures from its M9
-pins down, given in the README, and the chip grid must hold its own drop to
-what remains of the 2.5%.
+Figures are in ps, the largest of setup and hold at inputs and of the late
+and early clock-to-output delay at outputs. ``scan_en`` is held at 0 by case
+analysis in ``func``.
 
-5 Scan
+The late clock-to-output arcs of the models read up to 0.7 ps over
+the flat timing, which is on the safe side. The models carry no bound for
+``rst_n`` and ``presetn``, which the block times against one core period with
+clock latency ignored, so the top keeps its own bound on them.
+
+1.3 Constraint correlation
+--------------------------
+
+``make sdc-correlation`` times the final netlist with the SPEF in a fresh
+session for each mode and corner, once with the standalone SDC and once with
+the project's constraints, and compares the worst slacks and the endpoint
+counts. The table gives the result of the run named in the README.
+
+====== ====== ================= ================= =============== ===============
+Mode   Corner Worst setup (ps)  Worst hold (ps)   Timed endpoints Unconstrained
+====== ====== ================= ================= =============== ===============
+func   SS     54.057 / 54.057   36.406 / 36.418   17775 / 17775   41 / 41
+func   FF     250.979 / 251.080 9.578 / 9.615     17775 / 17775   41 / 41
+shift  SS     716.658 / 716.658 36.406 / 36.418   26166 / 26166   54 / 54
+shift  FF     865.181 / 865.181 9.578 / 9.615     26166 / 26166   54 / 54
+====== ====== ================= ================= =============== ===============
+
+Each pair gives the project's constraints first and the standalone SDC
+second. The largest difference, 0.10 ps, comes from the reference register,
+whose arrival lies within 0.10 ps of the mean for ``clk`` and within 1.85 ps
+for ``pclk``.
+
+2 Pins
 ======
 
-The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, stitched
-by location, each of at most 400 flops. Chain 31 holds the ``pclk``
-registers, and the others the ``clk`` registers. Every chain inverts along
-its SDFH flops, and ``build/flow/scan_chains.txt`` gives each chain's length
-and the parity of its inversion. Shift runs at 100 MHz with ``test_mode`` at
-1 and ``scan_en`` at 1. Clock gates are opened by ``scan_en``.
+Every signal pin is on the track grid of its layer. The pins are listed by
+edge below.
+
+====== ======== ===================================================================
+Edge   Layer    Pins
+====== ======== ===================================================================
+West   M4       ``cmpN_valid``, ``cmpN_data[95:0]``, ``cmpN_ready`` for N = 0 to 3
+                (392)
+East   M4       ``free_*``, ``host_*``, ``tx_*``, ``cpu_*`` valid, data and ready
+                (328)
+South  M5       ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, ``test_mode``,
+                ``scan_in[31:0]``, ``scan_out[31:0]`` (154)
+North  M7       ``clk``, at the centre of the edge, x = 92.583 um
+North  M5       ``rst_n``
+Top    M9       ``VDD`` and ``VSS``, 183 straps each
+====== ======== ===================================================================
+
+3 Clocks and resets
+===================
+
+The requirements on the clocks and resets are listed below. Figures at SS are
+from sign-off's slow-corner parasitics, with the 5% derates.
+
+============================================ ============================================
+Requirement                                  Value
+============================================ ============================================
+``clk`` period                               1.0 ns
+``pclk`` period                              at least four ``clk`` periods (10 ns planned),
+                                             asynchronous to ``clk``
+``clk`` insertion to balance against, SS     mean 238.9 ps, midway between early and late;
+                                             latest 280.6 ps
+``clk`` insertion in the models              236.4 ps at SS, 174.5 ps at TT, 142.9 ps at
+                                             FF (``max_clock_tree_path``, no derate)
+``clk`` skew inside the block, SS with OCV   77.8 ps, limit 80 ps (48.5 ps between late
+                                             arrivals)
+Reset pulse at power-up                      both resets low for at least four cycles of
+                                             their own clocks
+Reset order                                  free; either may be asserted alone
+                                             (interface section 4.3)
+``presetn`` pulse after power-up             any width, one ``pclk`` cycle included
+``test_mode``                                0 in functional use
+============================================ ============================================
+
+Both resets are asynchronous, active low, and synchronised inside the block.
+The top balances its own sinks against the mean arrival, which is also the
+point from which the port budgets count. The models' clock tree arcs hold the
+latest and the earliest arrival at the registers and macro clock pins without
+derates, and so read 5% below the latest figure above.
+
+4 Port budgets
+==============
+
+Every port is driven from or into a register through a port buffer. The
+budgets count from the mean ``clk`` or ``pclk`` arrival at the block's
+registers. The input figure is the share of the period that the top keeps
+for its path up to the pin, and the output figure the share it keeps after
+the pin, its register's setup included. The minimum delay is 0 in every case,
+so the top's hold paths need no more than a positive delay.
+
+==================================== ======= ========= ========= =========================
+Interface                            Clock   Period    Top keeps Block keeps
+==================================== ======= ========= ========= =========================
+Completion ports (``cmp*``)          clk     1000 ps   400 ps    600 ps
+Dispatch (``free_*``, ``host_*``,    clk     1000 ps   500 ps    500 ps
+``tx_*``, ``cpu_*``)
+APB (``apb_*``)                      pclk    10 ns     5 ns      5 ns
+Scan, in ``shift``                   clk     10 ns     5 ns      5 ns
+``rst_n``, ``presetn``               none                        one core period
+==================================== ======= ========= ========= =========================
+
+The block's share carries the 30 ps setup uncertainty of the constraints.
+The resets are bounded to one core period with clock latency ignored and have
+no hold check.
+The scan ports of chain 31 count from ``pclk``, and those of the other
+chains from ``clk``.
+
+5 Routing and power
+===================
+
+5.1 Reserved tracks
+-------------------
+
+Every fourth track of M6 and M7 is left empty across the whole block for
+top-level nets that cross it. The abstract's obstructions on M6 and M7 cover
+the block except these tracks, each left open over its wire width and the
+layer's spacing on both sides, and they take the spacing rule of one wire
+(``DESIGNRULEWIDTH``), since the block's metal beside the tracks is one wire
+wide. ``make check-abstract-lef`` checks the written LEF against the track
+grid. The tracks are listed below.
+
+====== ========== =============== ========= ========= ======= ============
+Layer  Direction  First track     Pitch     Last      Count   Open width
+====== ========== =============== ========= ========= ======= ============
+M6     horizontal y = 0.144 um    0.256 um  132.240   517     0.096 um
+M7     vertical   x = 0.039 um    0.256 um  185.127   724     0.096 um
+====== ========== =============== ========= ========= ======= ============
+
+The ``clk`` pin sits on the M7 track at x = 92.583 um, which is not reserved.
+The lower layers are covered whole, except a gap of the layer's spacing
+around each pin.
+
+5.2 Power
+---------
+
+The power pins and the drop budget are listed below.
+
+=========================== =================================================
+Item                        Value
+=========================== =================================================
+Supply                      0.7 V, ``VDD`` and ``VSS``
+Pins                        M9 straps, 183 each, 0.98 um wide
+Static IR drop budget       2.5% of the supply, block and chip grid together
+Block's own drop            1.18% (8.2 mV), the worst of both rails
+Chip grid's share           what remains of the 2.5%
+=========================== =================================================
+
+The block's drop is measured by sign-off from its M9 pins down, with the
+supply ideal at every pin shape.
+
+6 Scan
+======
+
+The block has 32 scan chains, stitched by location, with the figures below.
+Shift runs at 100 MHz with ``test_mode`` at 1 and ``scan_en`` at 1. Clock
+gates are opened by ``scan_en``.
+
+============================== =============================================
+Item                           Value
+============================== =============================================
+Chains                         32, ``scan_in[i]`` to ``scan_out[i]``
+Length                         91 to 263 flops, at most 400
+Clock                          ``pclk`` for chain 31, ``clk`` for the others
+Inversion                      every SDFH flop inverts, so a chain of odd
+                               length gives ``scan_out`` inverted
+Chain record                   ``build/flow/scan_chains.txt``, each chain's
+                               length, parity, first and last flop
+============================== =============================================

@@ -382,29 +382,40 @@ next-tag path (host, transmit, both redirects, buffer free) took 10 cycles.
 ``make checks`` runs the project's own checks on the final layout, each of
 which the sign-off command does not make. ``make checks-bad`` runs each on a
 bad input kept under ``tests/cases/`` and passes only when the check fails
-there. The table gives each check and its result on the layout of sign-off
-run 007.
+there. The table gives each check and its result in run 009.
 
-==================== ========================================= =================
-Check                What it holds                              Run 007
-==================== ========================================= =================
-``check-rules``      clock trunks on M6 and M7, one site of     0, 0, 0 misses
-                     padding beside cells with five or more
-                     signal pins, every fourth M6 and M7 track
-                     empty
-``check-cell-mix``   SLVT share at most 32%, utilisation        2.2%, 58.5%
-                     reported against the 52% floorplan
-``check-clock-tree`` insertion at most 350 ps and skew at most  281 ps, 48.5 ps
-                     80 ps at SS over every register and macro
-                     clock pin, port registers against the
-                     mean reported
-``check-scan``       chain lengths at most 400, and a shift     32 chains, 0 bits
-                     through every chain on the final netlist   wrong
-                     with the kit's cell models
-``check-reset-x``    four-state run of the RTL from an unknown  0 unknown samples
-                     start, no control output unknown after
-                     either reset, the sweep or traffic
-==================== ========================================= =================
+====================== ========================================= =================
+Check                  What it holds                             Run 009
+====================== ========================================= =================
+``check-rules``        clock trunks on M6 and M7, one site of    0, 0, 0 misses
+                       padding beside cells with five or more
+                       signal pins, every fourth M6 and M7 track
+                       empty
+``check-cell-mix``     SLVT share at most 32%, utilisation       2.2%, 58.5%
+                       reported against the 52% floorplan
+``check-clock-tree``   insertion at most 350 ps and skew with    280.6 ps, 77.8 ps
+                       OCV at most 80 ps at SS over every
+                       register and macro clock pin, on
+                       sign-off's parasitics, port registers
+                       against the mean reported
+``check-scan``         chain lengths at most 400, and a shift    32 chains, 0 bits
+                       through every chain on the final netlist  wrong
+                       with the kit's cell models
+``check-reset-x``      four-state run of the RTL from an unknown 0 unknown samples
+                       start, no control output unknown after
+                       either reset, the sweep or traffic
+``check-abstract-lef`` every reserved M6 and M7 track open in    1,241 tracks
+                       the hand-off LEF, every pin with a gap,   open, 877 pins
+                       nothing past the outline
+====================== ========================================= =================
+
+The views are compared with the block by two runs that ``make signoff``
+also makes. ``make model-correlation`` times each timing model against the
+flat block and fails on a difference over 2 ps, and ``make sdc-correlation``
+times the standalone SDC against the project's constraints and fails on a
+slack difference over 1 ps or any difference in endpoint counts. Each has a
+bad input (``model-correlation-bad``, ``sdc-correlation-bad``) that needs the
+routed layout, so neither runs in CI.
 
 6 Not checked
 =============
