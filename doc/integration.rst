@@ -54,9 +54,14 @@ not, so the top applies its own derates to them. Timing through the SRAM
 macros rests on their typical-only views with a 10% derate and is an
 estimate.
 
-The standalone SDC files hold only SDC commands. Port budgets count from the
-clock pin of one register for each clock, the one nearest the mean clock
-arrival at both SS and FF, named with ``-reference_pin``.
+The standalone SDC files hold only SDC commands. The project's constraints
+count the port budgets from the register nearest the mean clock arrival,
+which sign-off picks for each corner in a session of its own, and which is a
+different register at SS and at FF. The standalone files name one register
+for each clock with ``-reference_pin``, the one whose early and late arrival
+come nearest, at both corners, to those of the register picked there. Their
+banner names the register and that distance, 0.10 ps for ``clk`` and 1.85 ps
+for ``pclk``, which has only 91 registers.
 
 1.2 Model correlation
 ---------------------
@@ -112,9 +117,12 @@ shift  FF     865.181 / 865.181 9.578 / 9.615     26166 / 26166   54 / 54
 ====== ====== ================= ================= =============== ===============
 
 Each pair gives the project's constraints first and the standalone SDC
-second. The largest difference, 0.10 ps, comes from the reference register,
-whose arrival lies within 0.10 ps of the mean for ``clk`` and within 1.85 ps
-for ``pclk``.
+second. The largest difference in the table is 0.10 ps, and 0.56 ps over
+every figure of the comparison, the worst ``pclk`` setup slack in ``func`` at
+SS, which also compares each path group and the port paths. A single path
+from or to an APB port can differ by up to 1.85 ps at FF, on the safe side,
+and by up to 0.72 ps at SS, on the optimistic side. No worst slack shows
+this on this layout.
 
 2 Pins
 ======

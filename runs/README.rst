@@ -22,3 +22,6 @@ which was not committed as such. An empty field was not measured in that run.
 ``layout.png`` is the routed block and ``congestion.png`` the demand on the
 global routes, drawn by ``make pictures`` and reduced to 64 colours with
 ImageMagick (``convert -colors 64``).
+
+``hand_off_rules.txt`` holds the figure lines of the project's own checks on
+the hand-off layout, written by ``make rule-results``.

@@ -17,3 +17,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 006_route_clock_trunks/signoff,7adaf51,signoff_slack,54.1,0,9.6,0,0,6946.7
 007_signoff/full,fab3ae5,signoff,54.1,0,9.6,0,0,6946.7
 008_release/clean_checkout,7fad052,signoff,54.1,0,9.6,0,0,6946.7
+009_release_1_0/clean_checkout,6347d4b,signoff,54.1,0,9.6,0,0,6946.7
