@@ -172,9 +172,20 @@ Reset order                                  free; either may be asserted alone
 
 Both resets are asynchronous, active low, and synchronised inside the block.
 The top balances its own sinks against the mean arrival, which is also the
-point from which the port budgets count. The models' clock tree arcs hold the
-latest and the earliest arrival at the registers and macro clock pins without
-derates, and so read 5% below the latest figure above.
+point from which the port budgets count.
+
+Skew is taken as a timing path sees it. For a pair of sinks it is the late
+arrival at one less the early arrival at the other, less the difference
+between late and early arrival at the last tree pin that both share. The
+figure is the worst over every pair of ``clk`` sinks, the macros' clock pins
+included, at SS on sign-off's parasitics.
+
+The models' clock tree arcs hold the latest and the earliest arrival at the
+registers and macro clock pins without derates. With the 5% late derate the
+SS arc gives 248.2 ps, equal to the flat block's latest arrival with an ideal
+clock input. With the constraints' ``BUFx4`` driver on ``clk`` as well, it
+gives 282.4 ps against the clock check's 280.6 ps, since the model presents
+its clock pin as one lumped load where the block has a wire.
 
 4 Port budgets
 ==============
