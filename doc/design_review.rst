@@ -236,9 +236,9 @@ The three findings below concern the views that chip integration receives.
        ``check-abstract-lef-bad`` on the LEF that
        ``write_abstract_lef -bloat_occupied_layers`` writes.
    * - H-2
-     - The delivered SDC sourced the sign-off command's helper from its
-       install folder, sourced its sibling file and branched on a flow
-       variable, none of which an integration timer has.
+     - The delivered SDC sourced the sign-off command's arrival procedures
+       from its install folder, sourced its sibling file and branched on a
+       flow variable, none of which an integration timer has.
      - medium
      - ``make views`` writes one SDC for each mode from the routed layout,
        with the mean-arrival reference resolved to one register's clock pin,

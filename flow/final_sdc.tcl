@@ -34,7 +34,7 @@ set query_commands {
 # ----------------------------------------------------------------------------
 # Each constraint command that a constraints file runs at its top level is
 # taken with its words as substituted, and the file and line it stands on.
-# The same commands inside procs, such as the mean arrival helper's, are left
+# The same commands inside procs, such as the mean arrival procedure's, are left
 # to the timer.
 set recorded      {}
 set object_text   [dict create]
@@ -103,9 +103,9 @@ proc record_call {command args} {
     }
 }
 
-# The mean arrival helper is defined by a file that the constraints source,
+# The mean arrival procedure is defined by a file that the constraints source,
 # and is traced once that file has been read.
-proc trace_helper {args} {
+proc trace_arrival_procedure {args} {
     if {[info commands ::at_mean_arrival] ne "" && ![llength [trace info execution ::at_mean_arrival]]} {
         trace add execution ::at_mean_arrival {enter leave} record_call
     }
@@ -150,7 +150,7 @@ proc sdc_word {word} {
 # ----------------------------------------------------------------------------
 # The constraints run as sign-off runs them, one corner loaded and the tree
 # built. Besides the commands, the session keeps the register that the mean
-# arrival helper picked for each clock, and the early and late arrival of
+# arrival procedure picked for each clock, and the early and late arrival of
 # every register of that clock.
 proc unit_name {quantity names} {
     set scale [sta::unit_scale $quantity]
@@ -186,7 +186,7 @@ proc run_session {mode_sdc corner data} {
             trace add execution ::$name {enter leave} record_call
         }
     }
-    trace add execution ::source leave trace_helper
+    trace add execution ::source leave trace_arrival_procedure
     set ::clock_tree_built 1
     uplevel #0 [list source $mode_sdc]
     if {![llength $::recorded]} {
@@ -250,7 +250,7 @@ unset ::env(FINAL_SDC_SESSION)
 # ----------------------------------------------------------------------------
 # Reference pins
 # ----------------------------------------------------------------------------
-# Sign-off loads one corner a session, and the helper may pick a different
+# Sign-off loads one corner a session, and the procedure may pick a different
 # register at each. One SDC serves both corners, so it names the register
 # whose early and late arrivals come nearest, at both corners, to those of
 # the register picked there.

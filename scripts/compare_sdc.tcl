@@ -47,7 +47,7 @@ proc constraints_of {mode source} {
 # ----------------------------------------------------------------------------
 # The project's constraints run as sign-off runs them, after the flag of the
 # built tree. The standalone SDC runs without it and without the mean arrival
-# helper, and each command it runs at its top level is noted.
+# procedure, and each command it runs at its top level is noted.
 proc run_session {mode corner source figures} {
     # Design at one corner
     suppress_message STA 1212
