@@ -256,3 +256,82 @@ The three findings below concern the views that chip integration receives.
        1.2).
      - ``make model-correlation``, and ``model-correlation-bad`` on a model
        written with the port driver kept and the late derates dropped.
+
+1.6 Release 1.1
+---------------
+
+The change of release 1.1, which sends a redirect whose map entry is invalid
+to host receive as a PASS (specification section 15), was reviewed before it
+was written. The review produced the four findings below. Severity low marks
+a finding in which the block behaves correctly and a document or a limit of
+the flow is at fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A map write that races a lookup has no single expected outcome. A write makes
+       device entry ``k`` invalid at core edge ``W``, and the APB
+       acknowledge returns 20 to 30 cycles later. The bench and the model
+       applied the write only then. A verdict on key ``k`` offered at
+       ``W-2`` is looked up at about ``W+6`` and correctly leaves on host
+       receive, where the bench expected egress transmit.
+     - medium
+     - While a write to key ``k`` is outstanding, either outcome is
+       accepted, and the counters follow the outcome seen. Per queue, in
+       tag order, the outcomes switch from old to new at most once
+       (interface section 4.2). The model's trace check marks the key in
+       the same way.
+     - The ``map_race`` run that release 1.1's bench adds, with the send
+       time stepped over about 40 cycles around the write.
+   * - E-2
+     - After a core reset every redirect reaches the host until the maps
+       are reloaded. ``rst_n`` pulses in traffic, the sweep clears both
+       maps, ``READY`` rises and every queue is enabled. Redirects from
+       then until software reloads the maps, tens of microseconds later,
+       leave on host receive as PASS and count as pass, where release 1.0
+       freed them as drops.
+     - medium
+     - No hardware change, since one would need new state. The reset rules
+       (interface section 4.3) and the integration notes (section 7.1) state
+       the window.
+     - A check that release 1.1's bench adds to its ``core_reset`` run, in
+       which redirects after the sweep and before the maps are loaded must
+       leave on host receive as PASS and count as pass.
+   * - E-3
+     - The descriptor table contradicted the host descriptor of release
+       1.1. A miss on the entry 0x7FFF_E008 leaves with code 2, target 0 and
+       bit 88 clear, where the table gave code 4, target 0xE008 and bit 88
+       set.
+     - low
+     - The descriptor table gives the fields of each output, with those of
+       release 1.1 for host receive (interface section 2.2).
+     - Release 1.1's bench, whose expected words are written from the
+       interface.
+   * - E-4
+     - The limits of the ECO cannot be fixed exactly before the run.
+       Incremental routing and repair rip up neighbouring nets and add
+       buffers, so the nets rerouted and the cells added exceed the edit's
+       count while the layout is correct. The comparison of the clock tree
+       with release 1.0 covers cells and sinks but not wires, and skew with
+       OCV has 2.2 ps to spare.
+     - low
+     - No cell may move (``cells_moved`` is 0). The cells added and the nets
+       rerouted are bounded by the edit's count plus an allowance stated in
+       the sign-off configuration, and every net beyond the edit is named
+       with its reason in the run record. Clock nets are kept out of rip-up
+       (specification section 15).
+     - The goals of the release 1.1 sign-off configuration, and the run
+       record of release 1.1.
+
+The same review also found the following sound: release credits with the
+host FIFO full or one entry from full, a map write in the cycles around a
+lookup (one release slot a cycle), a miss followed by a PASS of the same
+queue (the statistics bypass compares indices), and the absence of any need
+for a new flop.

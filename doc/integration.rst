@@ -16,11 +16,12 @@ M7, and its supply pins are the M9 straps.
 1.1 Views
 ---------
 
-The views are listed below. ``make views`` writes all of them under
-``build/views/`` from the routed database. The abstract, the timing models and
-the standalone constraints of the release are committed under ``views/``, and
-sign-off's rebuilt check compares them with the ones that the run builds. The
-GDS, netlist and SPEF stay build outputs.
+The views of release 1.0 are listed below. ``make views`` writes all of them
+under ``build/views/`` from the routed database. The abstract, the timing
+models and the standalone constraints of release 1.0 are committed under
+``views/``, and sign-off's rebuilt check compares them with the ones that the
+run builds. The GDS, netlist and SPEF stay build outputs. The views of
+release 1.1 are described in section 7.
 
 ================ ================================================ ===================================================
 View             File                                             Written by
@@ -275,3 +276,36 @@ Inversion                      every SDFH flop inverts, so a chain of odd
 Chain record                   ``build/flow/scan_chains.txt``, each chain's
                                length, parity, first and last flop
 ============================== =============================================
+
+7 Release 1.1
+=============
+
+7.1 Change
+----------
+
+Release 1.1 changes one dispatch rule. A redirect whose map entry is invalid
+(a miss) now leaves on host receive as a PASS descriptor (return code 2,
+target 0, bit 88 clear) and is counted as pass, where release 1.0 sent its
+buffer to buffer free and counted it as drop. Every other rule is unchanged,
+and no state is added (Verdict Engine Specification, sections 2.4 and 15).
+The change is made as an ECO on the routed layout of release 1.0, so the
+outline, the pins and the port budgets are unchanged.
+
+The top must allow for the following.
+
+* Software must load the maps after every core reset before it wants
+  redirects. The initialisation sweep leaves every entry invalid, and until
+  software writes an entry, every redirect that reads it leaves on host
+  receive as a PASS and is counted as pass (Verdict Engine Interface,
+  section 4.3). Loading the maps takes tens of microseconds over APB.
+* Host receive now also carries misses, so its load can rise above that of
+  the PASS verdicts alone, and buffer free carries fewer words. The
+  descriptor and the counters do not tell a miss from a PASS.
+
+7.2 Views
+---------
+
+The hand-off views of release 1.1 are built by ``make`` from the ECO layout
+and kept under ``views/release_1_1/``. The views directly under ``views/``
+stay those of release 1.0. The figures of sections 1.2, 1.3 and 3 are those
+of the release 1.0 layout.

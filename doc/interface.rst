@@ -119,20 +119,28 @@ Bits      Field
 -------------------
 
 Host receive, egress transmit and CPU redirect carry the 96-bit descriptor
-below. Buffer free carries the 32-bit buffer handle alone.
+below, whose upper fields depend on the output. Buffer free carries the
+32-bit buffer handle alone.
 
-========= =====================================================================
-Bits      Field
-========= =====================================================================
-31:0      buffer handle
-47:32     length in bytes
-52:48     receive queue
-68:53     sequence tag
-71:69     return code as received
-87:72     target, map entry bits 15:0 for a redirect, otherwise 0
-88        1 when a map entry chose the output
-95:89     0
-========= =====================================================================
+======= ================ ============== ======================= ==============
+Bits    Field            Host receive   Egress transmit         CPU redirect
+======= ================ ============== ======================= ==============
+31:0    buffer handle    from verdict   from verdict            from verdict
+47:32   length in bytes  from verdict   from verdict            from verdict
+52:48   receive queue    from verdict   from verdict            from verdict
+68:53   sequence tag     from verdict   from verdict            from verdict
+71:69   return code      2              3 or 4, as received     4
+87:72   target           0              map entry bits 15:0     map entry bits
+                                        for code 4, otherwise 0 15:0
+88      redirect flag    0              1 for code 4,           1
+                                        otherwise 0
+95:89   reserved         0              0                       0
+======= ================ ============== ======================= ==============
+
+The fields are the same in both releases. In release 1.1 host receive also
+carries a redirect whose map entry is invalid, with the fields of a PASS.
+For example, a redirect that reads the invalid entry 0x7FFF_E008 leaves on
+host receive with return code 2, target 0 and bit 88 clear.
 
 2.3 Map entry
 -------------
@@ -140,6 +148,32 @@ Bits      Field
 A map entry is stored as written. Bit 31 marks the entry valid and bits 15:0
 are its target. The other bits are kept and read back, and do not affect
 dispatch.
+
+2.4 Dispatch and counting
+-------------------------
+
+Every record that the block releases leaves on one output and is counted in
+one class, as the table shows. The last column gives release 1.0 where it
+differs.
+
+============================== ================ ========= ====================
+Return code and map entry      Output           Class     Release 1.0
+============================== ================ ========= ====================
+0 ABORTED, 1 DROP, 5 to 7      buffer free      drop
+2 PASS                         host receive     pass
+3 TX                           egress transmit  transmit
+4 REDIRECT, valid device entry egress transmit  redirect
+4 REDIRECT, valid CPU entry    CPU redirect     redirect
+4 REDIRECT, invalid entry      host receive     pass      buffer free, drop
+============================== ================ ========= ====================
+
+A redirect reads the map that its map select names, at its key, and the entry
+is valid when its bit 31 is set. Each record counts one packet and its length
+in bytes in ``PACKETS[n]`` and ``BYTES[n]`` of its queue and class
+(section 3.1). A record flushed by a ``HEAD_WRITE`` leaves on buffer free and
+counts as drop, whatever its return code. A discarded verdict counts only in
+``DISCARDS[q]``, and a buffer that it returns leaves on buffer free without
+being counted there.
 
 3 Registers
 ===========
@@ -226,6 +260,15 @@ resource is given below.
 * A map write and the lookup of the same entry are ordered by release slot.
   A record released before the map write's slot reads the old entry, and one
   released after reads the new entry.
+* Seen from the map write's own APB access, that slot falls at some point
+  while the access is outstanding, from its first cycle with ``apb_psel``
+  high to its cycle with ``apb_pready`` high. A record that left on an output
+  before the access started read the old entry, and a verdict accepted after
+  the access completed reads the new entry. Any other redirect on that map
+  and key may read either entry, and it leaves and is counted by the entry it
+  read. Among these redirects of one queue, taken in tag order, the outcome
+  changes from the old entry to the new entry at most once, and never back.
+  The rule holds in both releases.
 * A counter read and an update of the same counter are ordered by release
   slot in the same way.
 * ``QUEUE_ENABLE`` takes effect at the check stage of the first verdict
@@ -247,6 +290,11 @@ resource is given below.
   first cycle after ``rst_n`` rises. The first access after the sweep
   completes normally. Maps and counters read 0, the heads 0, and every queue
   is enabled.
+* After a core reset every map entry is invalid until software writes it.
+  In release 1.1 a redirect that reads such an entry leaves on host receive
+  as a PASS and counts as pass (section 2.4). In release 1.0 it left on
+  buffer free and counted as drop. Redirects therefore reach their targets
+  only after software has loaded the maps.
 * ``presetn`` alone: the APB side and the bridge are reset, and verdict
   traffic continues without loss. An access in progress is abandoned without
   a response. A write that reached the core before ``presetn`` fell may have

@@ -24,9 +24,10 @@ The window depth ``WINDOW_DEPTH`` sizes most of the area. It is 64 by plan and
 may be set from 32 to 64. At 32 the record banks become eight 128x64 macros
 and each queue holds half as many packets in flight.
 
-The ports, word formats and registers are specified in the interface
-specification (``doc/interface.rst``). This document gives the function, the
-pipeline and the implementation plan.
+The ports, word formats and registers are specified in the Verdict Engine
+Interface. This document gives the function, the pipeline and the
+implementation plan. Its rules are those of release 1.1, and section 15
+gives what release 1.0 did differently.
 
 1.1 Main figures
 ----------------
@@ -87,19 +88,24 @@ at its key.
 2.4 Action dispatch
 -------------------
 
-Every released record leaves on exactly one output. The return code decides
-which, as the table shows.
+Every released record leaves on exactly one output. The return code and, for
+a redirect, the map entry decide which, as the table shows. The last column
+gives the output and class of release 1.0 where they differ.
 
-========================== ================= ===================
-Return code                Output            Statistics class
-========================== ================= ===================
-0 ABORTED, 1 DROP, 5 to 7  buffer free       drop
-2 PASS                     host receive      pass
-3 TX                       egress transmit   transmit
-4 REDIRECT, device entry   egress transmit   redirect
-4 REDIRECT, CPU entry      CPU redirect      redirect
-4 REDIRECT, invalid entry  buffer free       drop
-========================== ================= ===================
+================================ ================= ========= =====================
+Return code                      Output            Class     Release 1.0
+================================ ================= ========= =====================
+0 ABORTED, 1 DROP, 5 to 7        buffer free       drop
+2 PASS                           host receive      pass
+3 TX                             egress transmit   transmit
+4 REDIRECT, valid device entry   egress transmit   redirect
+4 REDIRECT, valid CPU entry      CPU redirect      redirect
+4 REDIRECT, invalid entry        host receive      pass      buffer free, drop
+================================ ================= ========= =====================
+
+A redirect whose entry is invalid (bit 31 clear), in either map, leaves as a
+PASS descriptor, with return code 2, target 0 and the redirect flag clear.
+The map entry's target is not carried.
 
 Each output is an 8-entry FIFO whose head drives the port. When any output
 cannot take more entries, every release stops, because release is granted
@@ -110,7 +116,9 @@ against all four FIFOs at once (section 6).
 
 Each queue has four classes (drop, pass, transmit, redirect), so the packet
 counters and the byte counters are 128 entries of 64 bits each, at index
-``{queue, class}``. Each release adds one packet and its length in bytes.
+``{queue, class}``. Each release adds one packet and its length in bytes to
+the counters of its queue and of the class given in section 2.4, so a
+redirect whose entry is invalid counts as pass (as drop in release 1.0).
 Counters wrap. Verdicts that the intake discards are counted in the discard
 counter of their queue and not in these counters.
 
@@ -545,3 +553,33 @@ kept local by the floorplan.
 
 Standard cells use LVT and RVT freely and SLVT for at most 32% of instances.
 The plan keeps SLVT under 25%.
+
+15 Releases
+===========
+
+The releases of the block are listed below.
+
+=========== ===================================================================
+Release     Content
+=========== ===================================================================
+1.0         The design of this document with the release 1.0 dispatch rule of
+            section 2.4. Its RTL, testbench, constraints and routed layout are
+            frozen.
+1.1         A redirect whose map entry is invalid leaves on host receive as a
+            PASS and is counted as pass. Every other rule is unchanged.
+=========== ===================================================================
+
+Release 1.1 is made as an ECO on the routed database of release 1.0. No state
+is added. The host FIFO's write enable takes the term of a redirect with an
+invalid entry, the buffer free FIFO's write enable loses it, and the term
+sets bit 0 of the statistics class. The changed RTL is synthesised, and the
+difference is inserted into the routed layout as a small gate patch.
+
+Release 1.1 is signed off against the same limits as release 1.0, and its
+layout is compared with that of release 1.0. No cell may move. The cells
+added and the nets rerouted are bounded by the count of the edit plus an
+allowance that the sign-off configuration of release 1.1 states, and every
+net rerouted beyond the edit is named with its reason in the run record of
+release 1.1. Clock nets are kept out of rip-up, because the comparison of
+the clock tree covers its cells and sinks but not its wires, and skew with
+OCV has 2.2 ps left below its limit.
