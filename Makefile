@@ -106,16 +106,18 @@ finish: $(FLOW_DIR)/final.gds
 # and the GDS. Each model is written in a session of its own, one mode and one
 # corner, from copies of the mode's constraints without the ports' driving
 # cell, and reads the SPEF of the views.
+LAYOUT_DIR   := $(FLOW_DIR)
+VIEW_LOG_DIR := $(LAYOUT_DIR)/logs
 VIEW_DIR     := build/views
 VIEW_SDC_DIR := $(VIEW_DIR)/model_constraints
 VIEW_SPEF    := $(VIEW_DIR)/$(DESIGN_TOP).spef
 VIEW_MODELS  := func:slow func:typical func:fast shift:slow shift:fast
-VIEW_INPUTS  := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/views.tcl flow/extract.tcl flow/timing_model.tcl \
+VIEW_INPUTS  := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds flow/views.tcl flow/extract.tcl flow/timing_model.tcl \
                 flow/final_sdc.tcl flow/read_design.tcl $(SDC_FILES) scripts/abstract_lef.py flow/settings.tcl
 # The layout tool's abstract, which covers every occupied layer whole. The
 # hand-off LEF is written from it and the final DEF's reserved-track
 # blockages, with the reserved M6 and M7 tracks and the pins' gaps open.
-ABSTRACT_TOOL_LEF := $(FLOW_DIR)/$(DESIGN_TOP)_tool_abstract.lef
+ABSTRACT_TOOL_LEF := $(LAYOUT_DIR)/$(DESIGN_TOP)_tool_abstract.lef
 
 # Liberty of one corner in a shell loop, $$corner being slow, typical or fast
 CORNER_LIBERTY = case $$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="$(TYPICAL_LIBERTY)";; \
@@ -126,36 +128,36 @@ CORNER_LIBERTY = case $$corner in slow) libs="$(SLOW_LIBERTY)";; typical) libs="
 views: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 
 $(VIEW_DIR)/$(DESIGN_TOP).stamp: $(VIEW_INPUTS)
-	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) $(LOG_DIR)
-	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
-	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
-	EXTRACT_DEF=$(FLOW_DIR)/final.def EXTRACT_SPEF=$(VIEW_SPEF) $(EXTRACT_CMD) flow/extract.tcl \
-	    > $(LOG_DIR)/extract.log 2>&1 || { tail -20 $(LOG_DIR)/extract.log; exit 1; }
-	@grep -h "^extract: " $(LOG_DIR)/extract.log
-	VIEW_NETLIST=$(FLOW_DIR)/final.v VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) \
-	SDC_WORK_DIR=$(LOG_DIR)/final_sdc MODE_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(VIEW_SDC_CMD) flow/final_sdc.tcl \
-	    > $(LOG_DIR)/final_sdc.log 2>&1 || { tail -20 $(LOG_DIR)/final_sdc.log; exit 1; }
-	@grep -h "^views: " $(LOG_DIR)/final_sdc.log
-	STAGE_INPUT=$(FLOW_DIR)/final.odb ABSTRACT_TOOL_LEF=$(ABSTRACT_TOOL_LEF) $(PNR_CMD) flow/views.tcl \
-	    > $(LOG_DIR)/views.log 2>&1 || { tail -20 $(LOG_DIR)/views.log; exit 1; }
-	@grep -h "^views: " $(LOG_DIR)/views.log
-	$(PYTHON) scripts/abstract_lef.py $(ABSTRACT_TOOL_LEF) $(FLOW_DIR)/final.def $(TECH_LEF) flow/settings.tcl \
+	rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_DIR) $(VIEW_LOG_DIR)
+	cp $(LAYOUT_DIR)/final.v $(VIEW_DIR)/$(DESIGN_TOP).v
+	cp $(LAYOUT_DIR)/final.gds $(VIEW_DIR)/$(DESIGN_TOP).gds
+	EXTRACT_DEF=$(LAYOUT_DIR)/final.def EXTRACT_SPEF=$(VIEW_SPEF) $(EXTRACT_CMD) flow/extract.tcl \
+	    > $(VIEW_LOG_DIR)/extract.log 2>&1 || { tail -20 $(VIEW_LOG_DIR)/extract.log; exit 1; }
+	@grep -h "^extract: " $(VIEW_LOG_DIR)/extract.log
+	VIEW_NETLIST=$(LAYOUT_DIR)/final.v VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) \
+	SDC_WORK_DIR=$(VIEW_LOG_DIR)/final_sdc MODE_SDCS="$(FUNC_SDC) $(SHIFT_SDC)" $(VIEW_SDC_CMD) flow/final_sdc.tcl \
+	    > $(VIEW_LOG_DIR)/final_sdc.log 2>&1 || { tail -20 $(VIEW_LOG_DIR)/final_sdc.log; exit 1; }
+	@grep -h "^views: " $(VIEW_LOG_DIR)/final_sdc.log
+	STAGE_INPUT=$(LAYOUT_DIR)/final.odb ABSTRACT_TOOL_LEF=$(ABSTRACT_TOOL_LEF) $(PNR_CMD) flow/views.tcl \
+	    > $(VIEW_LOG_DIR)/views.log 2>&1 || { tail -20 $(VIEW_LOG_DIR)/views.log; exit 1; }
+	@grep -h "^views: " $(VIEW_LOG_DIR)/views.log
+	$(PYTHON) scripts/abstract_lef.py $(ABSTRACT_TOOL_LEF) $(LAYOUT_DIR)/final.def $(TECH_LEF) flow/settings.tcl \
 	    -o $(VIEW_DIR)/$(DESIGN_TOP).lef
 	@$(MAKE) --no-print-directory view-models
 	@ls $(VIEW_DIR) > $@
 
 view-models:
-	@mkdir -p $(VIEW_SDC_DIR) $(LOG_DIR)
+	@mkdir -p $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
 	@cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC_DIR)/
 	@sed '/^set_driving_cell /d' constraints/verdict_engine_interfaces.sdc > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
 	@for model in $(VIEW_MODELS); do \
 	    mode=$${model%:*}; corner=$${model#*:}; $(CORNER_LIBERTY); \
-	    STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(DESIGN_TOP)_$$mode.sdc \
+	    STAGE_INPUT=$(LAYOUT_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(DESIGN_TOP)_$$mode.sdc \
 	    VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	    PNR_LIBERTY="$$libs $(MACRO_LIBERTY)" \
-	        $(PNR_CMD) flow/timing_model.tcl > $(LOG_DIR)/model_$${mode}_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
-	    grep -h "^timing_model: " $(LOG_DIR)/model_$${mode}_$$corner.log; \
+	        $(PNR_CMD) flow/timing_model.tcl > $(VIEW_LOG_DIR)/model_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEW_LOG_DIR)/model_$${mode}_$$corner.log; exit 1; }; \
+	    grep -h "^timing_model: " $(VIEW_LOG_DIR)/model_$${mode}_$$corner.log; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -174,7 +176,7 @@ define correlate_models
 	    mode=$${model%:*}; corner=$${model#*:}; $(CORNER_LIBERTY); \
 	    for side in flat model; do \
 	        CORRELATION_SIDE=$$side VIEW_MODE=$$mode VIEW_CORNER=$$corner PNR_LIBERTY="$$libs $(MACRO_LIBERTY)" \
-	        CORRELATION_NETLIST=$(FLOW_DIR)/final.v CORRELATION_SPEF=$(VIEW_SPEF) \
+	        CORRELATION_NETLIST=$(LAYOUT_DIR)/final.v CORRELATION_SPEF=$(VIEW_SPEF) \
 	        CORRELATION_MODEL=$(2)/$(DESIGN_TOP)_$${mode}_$$corner.lib \
 	        CORRELATION_FIGURES=$(1)/$${mode}_$${corner}_$$side.txt \
 	            $(MODEL_TIMING_CMD) scripts/correlate_model.tcl > $(1)/$${mode}_$${corner}_$$side.log 2>&1; \
@@ -202,7 +204,7 @@ model-correlation-bad: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 	    > $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc
 	@cmp -s constraints/verdict_engine_interfaces.sdc $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc \
 	    && { echo "$@: the fault no longer applies"; exit 1; } || true
-	@STAGE_INPUT=$(FLOW_DIR)/final.odb FLOW_SDC=$(MODEL_BAD_DIR)/constraints/$(notdir $(FUNC_SDC)) \
+	@STAGE_INPUT=$(LAYOUT_DIR)/final.odb FLOW_SDC=$(MODEL_BAD_DIR)/constraints/$(notdir $(FUNC_SDC)) \
 	    VIEW_DIR=$(MODEL_BAD_DIR) VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE=func VIEW_CORNER=slow \
 	    PNR_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
 	    $(PNR_CMD) flow/timing_model.tcl > $(MODEL_BAD_DIR)/model.log 2>&1 || { tail -20 $(MODEL_BAD_DIR)/model.log; exit 1; }
@@ -224,9 +226,9 @@ SDC_CORRELATION := $(VIEW_DIR)/sdc_correlation.txt
 
 sdc-correlation: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 	@rm -f $(SDC_CORRELATION)
-	@COMPARE_SDC_DIR=$(VIEW_DIR) COMPARE_SUMMARY=$(SDC_CORRELATION) \
-	    $(CHECK_TIMING_CMD) scripts/compare_sdc.tcl > $(LOG_DIR)/sdc_correlation.log 2>&1; status=$$?; \
-	    [ -s $(SDC_CORRELATION) ] || { echo "sdc_correlation: FAIL no summary, see $(LOG_DIR)/sdc_correlation.log"; exit 1; }; \
+	@COMPARE_NETLIST=$(LAYOUT_DIR)/final.v COMPARE_SPEF=$(VIEW_SPEF) COMPARE_SDC_DIR=$(VIEW_DIR) COMPARE_SUMMARY=$(SDC_CORRELATION) \
+	    $(CHECK_TIMING_CMD) scripts/compare_sdc.tcl > $(VIEW_LOG_DIR)/sdc_correlation.log 2>&1; status=$$?; \
+	    [ -s $(SDC_CORRELATION) ] || { echo "sdc_correlation: FAIL no summary, see $(VIEW_LOG_DIR)/sdc_correlation.log"; exit 1; }; \
 	    sed -n '/worst setup slack/,/^$$/p' $(SDC_CORRELATION); grep -h ": FAIL\|^sdc_correlation: " $(SDC_CORRELATION); \
 	    exit $$status
 
@@ -264,7 +266,7 @@ release-views: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 rule-results:
 	@[ -s $(CHECK_DIR)/figures.txt ] || { echo "rule-results: no $(CHECK_DIR)/figures.txt, run make checks first"; exit 1; }
 	@{ echo "# ----------------------------------------------------------------------------"; \
-	   echo "# hand_off_rules.txt  Rule-script results of the hand-off layout"; \
+	   echo "# $(notdir $(RULE_RESULTS))  Rule-script results of the hand-off layout"; \
 	   echo "# ----------------------------------------------------------------------------"; \
 	   echo "# Generated by make rule-results from the figure lines of make checks on the"; \
 	   echo "# layout of commit $$(git rev-parse --short HEAD)."; \
@@ -279,7 +281,17 @@ rule-results:
 # slow-corner parasitics, then the project's own checks and the correlation
 # of the views with the block. The target fails if any of them does. The sign-off status is kept in a file, so that its command
 # stays on a line of its own that make -n only prints.
-signoff: finish views
+# Release 1.0 first, then each ECO on its layout; a failure of one does not
+# keep the others from running.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-1 || status=1; \
+	exit $$status
+
+.PHONY: signoff-1-0 signoff-1-1
+
+signoff-1-0: finish views
 	@mkdir -p $(CHECK_DIR) && rm -f $(CHECK_DIR)/signoff_failed
 	$(SIGNOFF_CMD) run signoff/verdict_engine.toml || touch $(CHECK_DIR)/signoff_failed
 	@$(MAKE) --no-print-directory checks || { echo "signoff: the project's own checks failed, see $(CHECK_DIR)/figures.txt"; exit 1; }
@@ -573,3 +585,122 @@ test:
 	$(MAKE) --no-print-directory check-reset-x check-rules-bad check-cell-mix-bad check-clock-tree-bad check-reset-x-bad
 	$(MAKE) --no-print-directory check-abstract-lef-bad
 	$(MAKE) --no-print-directory check-scan check-scan-bad $(CI_SCAN)
+
+# ----------------------------------------------------------------------------
+# Release 1.1: sources of the change
+# ----------------------------------------------------------------------------
+# The released RTL, bench, model and tests are copied, and the patches in
+# eco/ are applied to the copy in name order. The released files stay as
+# they are, so that the targets above still build release 1.0.
+ECO_DIR      := build/eco_1_1
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/1_1_*.patch))
+ECO_BASE     := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/*.py tests/*.sv))
+ECO_DESIGN   := eco/verdict_engine_1_1.json
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+.PHONY: eco-source
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_DIR)/source.inputs: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE) $(ECO_PATCHES)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/source.inputs
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@tar cf - $(ECO_BASE) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "$(ECO_PATCHES)" > $@
+	@echo "eco-source: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+
+# ----------------------------------------------------------------------------
+# Release 1.1: synthesis of the changed RTL
+# ----------------------------------------------------------------------------
+# The same synthesis script as the release, on the patched copy. Its netlist
+# is the reference that sign-off's equivalence check holds the patched layout
+# to, and the source of the gate patch's function.
+ECO_LOG_DIR  := $(ECO_DIR)/logs
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_DIR)/synth.v
+
+$(ECO_DIR)/synth.inputs: $(ECO_SRC)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_RTL) $(SYNTH_SCRIPT) $(FLOW_COMMON) --words $(ECO_RTL)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
+	@mkdir -p $(ECO_LOG_DIR) $(ECO_DIR)/reports
+	RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO_DIR)/synth_stages SYNTH_REPORTS=$(ECO_DIR)/reports \
+	SYNTH_SDC=$(FUNC_SDC) $(SYNTH_CMD) $(SYNTH_SCRIPT) > $(ECO_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(ECO_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(ECO_LOG_DIR)/1_synth.log || true
+
+# ----------------------------------------------------------------------------
+# Release 1.1: gate patch on the routed 1.0 layout
+# ----------------------------------------------------------------------------
+# The stage reads the release's final database, adds the gates of the change,
+# places them with every other cell locked and routes the touched nets. It
+# times the result at both corners in both modes.
+.PHONY: eco eco-picture
+
+eco: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.inputs: $(FLOW_DIR)/final.odb FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_DIR)/final.odb flow/eco_1_1.tcl $(LATE_COMMON)
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/final.inputs
+	@mkdir -p $(ECO_LOG_DIR)
+	@start=$$(date +%s); \
+	STAGE_INPUT=$(FLOW_DIR)/final.odb STAGE_OUTPUT=$(ECO_DIR)/final FLOW_SDC=$(LAYOUT_SDC) \
+	MODE_SDCS="$(SHIFT_SDC) $(FUNC_SDC)" $(PNR_CMD) flow/eco_1_1.tcl > $(ECO_LOG_DIR)/eco_1_1.log 2>&1 \
+	    || { tail -30 $(ECO_LOG_DIR)/eco_1_1.log; exit 1; }; \
+	grep -h "^[a-z_]*: " $(ECO_LOG_DIR)/eco_1_1.log; \
+	echo "eco_1_1: $$(( $$(date +%s) - start )) s"
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(ECO_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(ECO_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(ECO_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 1.1: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# The view, check and correlation targets above run on the patched layout,
+# with its own folders. The clock check reads the parasitics of the 1.1
+# sign-off run, which must come first.
+ECO_VIEW_DIR    := $(ECO_DIR)/views
+ECO_CHECK_DIR   := $(ECO_DIR)/checks
+ECO_SIGNOFF_DIR := build/signoff/verdict_engine-1_1
+ECO_LAYOUT      := LAYOUT_DIR=$(ECO_DIR) VIEW_DIR=$(ECO_VIEW_DIR) VIEW_LOG_DIR=$(ECO_LOG_DIR)
+ECO_CHECKS      := CHECK_DIR=$(ECO_CHECK_DIR) CHECK_DEF=$(ECO_DIR)/final.def CHECK_NETLIST=$(ECO_DIR)/final.v \
+                   CHECK_LEF=$(ECO_VIEW_DIR)/$(DESIGN_TOP).lef RTL_FILES="$(ECO_RTL)" \
+                   CHECK_SIGNOFF_LAYOUT=$(ECO_DIR)/final.def CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR)
+ECO_RELEASE_DIR := views/release_1_1
+
+.PHONY: eco-views eco-checks eco-correlation eco-release-views eco-rule-results
+
+eco-views: eco
+	@$(MAKE) --no-print-directory views $(ECO_LAYOUT)
+
+eco-checks:
+	@$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+eco-correlation: eco-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(ECO_LAYOUT)
+
+signoff-1-1: eco-synth eco-views
+	@mkdir -p $(ECO_CHECK_DIR) && rm -f $(ECO_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml || touch $(ECO_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory eco-checks || { echo "signoff-1-1: the project's own checks failed, see $(ECO_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory eco-correlation || { echo "signoff-1-1: a view does not time like the block"; exit 1; }
+	@if [ -e $(ECO_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-1: sign-off did not pass"; exit 1; fi
+
+eco-release-views: eco-views
+	@mkdir -p $(ECO_RELEASE_DIR)
+	cp $(addprefix $(ECO_VIEW_DIR)/,$(RELEASE_VIEWS)) $(ECO_RELEASE_DIR)/
+
+eco-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(ECO_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_1.txt

@@ -46,9 +46,15 @@ set_propagated_clock [all_clocks]
 # figure. The project's extraction with the same rules differs only where it
 # leaves out the via resistance, which neither the kit's LEF nor its rules
 # hold. A layout without wires is timed from placement, and the figures say so.
+# A layout other than the release's names its own sign-off folder.
 set signoff_layout build/flow/final.def
+set signoff_runs   build/signoff/*
+if {[info exists ::env(CHECK_SIGNOFF_LAYOUT)]} {
+    set signoff_layout $::env(CHECK_SIGNOFF_LAYOUT)
+    set signoff_runs   $::env(CHECK_SIGNOFF_DIR)
+}
 set spef ""
-foreach candidate [glob -nocomplain build/signoff/*/parasitics/SS.spef] {
+foreach candidate [glob -nocomplain $signoff_runs/parasitics/SS.spef] {
     if {[file normalize $layout] ne [file normalize $signoff_layout]} break
     if {[file mtime $candidate] <= [file mtime $layout]} continue
     if {$spef eq "" || [file mtime $candidate] > [file mtime $spef]} {
