@@ -585,6 +585,7 @@ test:
 	$(MAKE) --no-print-directory check-reset-x check-rules-bad check-cell-mix-bad check-clock-tree-bad check-reset-x-bad
 	$(MAKE) --no-print-directory check-abstract-lef-bad
 	$(MAKE) --no-print-directory check-scan check-scan-bad $(CI_SCAN)
+	$(MAKE) --no-print-directory eco-test
 
 # ----------------------------------------------------------------------------
 # Release 1.1: sources of the change
@@ -595,7 +596,7 @@ test:
 ECO_DIR      := build/eco_1_1
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/1_1_*.patch))
-ECO_BASE     := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/*.py tests/*.sv))
+ECO_BASE     := $(sort $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv model/*.py tests/*.py tests/*.sv tests/cases/*.log))
 ECO_DESIGN   := eco/verdict_engine_1_1.json
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
@@ -704,3 +705,17 @@ eco-release-views: eco-views
 
 eco-rule-results:
 	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(ECO_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_1.txt
+
+# ----------------------------------------------------------------------------
+# Release 1.1 in CI
+# ----------------------------------------------------------------------------
+# The patched bench, coverage and mutants, the patched model's tests, and the
+# early sign-off of the changed RTL's netlist, which CI does not place. The
+# gate patch itself needs the routed 1.0 layout and runs in make signoff.
+.PHONY: eco-test
+
+eco-test: eco-source eco-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/eco_bench
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/eco_mutants
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml --early $(ECO_DIR)/synth.v
