@@ -6,6 +6,10 @@
 Verdict Engine Verification
 =============================
 
+This document records the verification of release 1.0 in sections 1 to 6
+and what release 1.1 changes in section 7. Sections 1 to 6 hold for both
+releases except where a statement names one of them.
+
 1 Testbench
 ===========
 
@@ -181,6 +185,11 @@ Run                  Checks
                      own count.
 ==================== =========================================================
 
+The table gives the runs of release 1.0. In release 1.1 every run expects a
+redirect whose map entry is invalid on host receive (section 7.1), the
+``core_reset`` run adds a check after the sweep (section 7.4), and the
+testbench adds the ``map_race`` run (section 7.3).
+
 2.2 Flush under load
 --------------------
 
@@ -224,9 +233,12 @@ The bench entry of ``design.json`` lists the eleven runs as
 ``+test=workload``, ``+test=latency``, ``+test=core_reset``,
 ``+test=apb_reset``, ``+test=backpressure``, ``+test=window``,
 ``+test=duplicates``, ``+test=bank_conflict``, ``+test=counters``,
-``+test=flush`` and ``+test=registers``. ``+seed=N`` changes the random
-traffic and ``+trace`` prints one line for each accepted verdict, output
-word, APB access and reset.
+``+test=flush`` and ``+test=registers``. The testbench of release 1.1 has
+twelve runs, which its design file lists as these eleven and
+``+test=map_race``. ``+seed=N`` changes the random traffic and ``+trace``
+prints one line for each accepted verdict, output word, APB access and reset.
+In release 1.1 ``+trace`` also prints a line ``TRACE APB S`` with the address
+and data when a write access starts.
 
 3 Cross-check with the reference model
 ======================================
@@ -249,9 +261,14 @@ check on a built testbench::
 
 The ``duplicates`` run cannot be cross-checked, because the testbench does not
 see which of several copies offered in one cycle the intake granted first.
+Section 7.5 gives the changes of release 1.1 to the model and the trace
+check.
 
 4 Results
 =========
+
+The results in this section are those of release 1.0. Section 7 gives those
+of release 1.1.
 
 4.1 Runs on the RTL
 -------------------
@@ -420,17 +437,263 @@ routed layout, so neither runs in CI.
 6 Not checked
 =============
 
-The following are not checked by the testbench.
+The following are not checked by the testbench. An item that holds for one
+release only names it.
 
 * Scan: ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 * Clock ratios other than 10 ns ``pclk`` against the ``+period_ns`` core
   clock.
-* A map write that changes an entry while records using it are in flight.
-  Map writes in traffic go to entries that no verdict uses or rewrite the same
-  value, and a changed entry is looked up only after the write completes.
+* In release 1.0, a map write that changes an entry while records using it
+  are in flight. Map writes in traffic go to entries that no verdict uses or
+  rewrite the same value, and a changed entry is looked up only after the
+  write completes. In release 1.1 the ``map_race`` run checks such writes,
+  one at a time (section 7.3).
+* In release 1.1, a record in flight across two writes in a row to the same
+  key. The testbench and the model give it only the entries before and after
+  the first write as outcomes, and no run makes such writes, since
+  ``map_race`` waits for the block to be quiet between steps. Map writes in
+  the random traffic of the other runs are made as in release 1.0.
+* In release 1.1, the end of the window in the trace check. The check closes
+  the window of a map write at the write's completion line, which the
+  testbench prints up to about one core cycle after ``apb_pready``. The trace
+  check therefore accepts either entry for slightly longer than the
+  testbench does.
+* In both releases, the map entry after a map write cut off by ``presetn``.
+  The testbench's copy of the map keeps the old entry, although the block
+  may have performed the write, until the entry is read back. The
+  ``apb_reset`` run reads back the device entry that it writes in this way,
+  but not the CPU entry, and looks up neither.
 * Wrapping of the discard counters at 2^32 and of the statistics counters at
   2^64.
 * The exact cycle at which ``FLUSH_BUSY`` falls and the 4-cycle wait before
   a flush. The ``flush`` run bounds the fall from above only.
 * Structural properties (every ``ready`` a register output, no logic between
   a port and its register), which the timing checks cover.
+
+7 Release 1.1
+=============
+
+Release 1.1 changes one dispatch rule (specification, section 15). A
+redirect whose map entry is invalid leaves on host receive as a PASS
+descriptor and is counted as pass, where release 1.0 returned its buffer on
+buffer free and counted it as drop (interface specification, section 2.4).
+The RTL, the testbench and the reference model of release 1.1 are those of
+release 1.0 with the changes of the ECO applied. This section gives what
+these changes do to the verification, and the results of release 1.1.
+
+7.1 Changed expectations
+------------------------
+
+When a port accepts a redirect whose entry in the testbench's copy of the
+maps is invalid, the testbench of release 1.1 expects it on host receive
+with the descriptor of a PASS. The return code is 2, the target 0 and bit 88
+clear, and the other fields come from the verdict (interface specification,
+section 2.2). The whole 96-bit word is compared, as for every other
+descriptor, which is the check asked for by finding E-3 (Design Review
+Findings, section 1.6). The record counts one packet and its length in the
+pass class of its queue.
+
+The expected outcome of a record is worked out from the copy of the maps
+when a port accepts the verdict, so a map write acknowledged after the
+verdict was made and before it was accepted is followed. The device and CPU
+misses of the random traffic, on keys 8 to 15, and the redirects on invalid
+entries in ``registers`` follow the new rule. No other check was changed.
+
+7.2 Map writes racing with lookups
+----------------------------------
+
+A map write takes effect at some release slot while its APB access is
+outstanding, and no port shows which. A redirect on the written map and key
+that is in the block during the access may therefore read either entry, and
+it leaves and is counted by the entry it read. Among these redirects of one
+queue, taken in tag order, the outcome changes from the old entry to the new
+one at most once (interface specification, section 4.2). Finding E-1 of the
+design review asks the testbench and the model to accept either outcome
+under this rule.
+
+The testbench of release 1.1 keeps a window for each map write. The window
+opens when ``apb_psel`` rises and closes when ``apb_pready`` is sampled
+high, and the copy of the map then takes the new entry unless ``presetn``
+cut the access off or it ended with ``PSLVERR``. A redirect on that map and key that is in the block
+when the window opens, or that a port accepts while it is open, is expected
+with either entry, unless both entries give the same word on the same output.
+Its packet and byte counts are pending in both classes until it leaves, and
+then follow the outcome seen, so the counter bounds of section 1.1 hold for
+either outcome. For each queue and write, the run fails when a record reads
+the old entry after an earlier tag of the same queue read the new one.
+
+In release 1.0 the copy of the map took a new entry when the access
+completed, with no window, and no run looked up an entry while a write
+changed it (section 6).
+
+7.3 Run ``map_race``
+--------------------
+
+The ``map_race`` run steps the send time of redirects across a map write to
+their key. Key 40 of each map is written 40 times from invalid to valid with
+a new target and 40 times from valid back to invalid, a pair for each
+offset, so 160 steps in all. Each step takes the next queue in turn and does
+the following:
+
+* It stores tags ``h+1`` and ``h+2`` of the queue, redirects on key 40,
+  behind the missing head ``h`` before the write starts.
+* It sends the head, also a redirect on key 40, at the step's offset of 0 to
+  39 cycles after the access starts, which releases all three tags.
+* In the same cycle it sends a redirect on key 41 of the same map and one on
+  key 40 of the other map, both valid and unchanged, which must leave with
+  their exact words.
+* After the acknowledge it sends tag ``h+3``, which must read the new entry,
+  and it reads the entry back over APB.
+
+At the end the pass and redirect counters of all 32 queues are read, and
+every counter of every ninth queue. The run fails if no racing lookup read
+the old entry or none read the new one, so that a sweep that misses the
+write's slot cannot pass.
+
+The outcomes of the three racing tags in run 010 are given below by the
+offset of the head. They were the same for both maps and for both
+directions of the write.
+
+================== ================================================
+Offset (cycles)    Entry read by the three racing tags
+================== ================================================
+0 to 23            old
+24 and 25          old, then new in tag order
+26 to 39           new
+================== ================================================
+
+Of the racing lookups in run 010, 300 read the old entry and 180 the new.
+
+7.4 Redirects after a core reset
+--------------------------------
+
+The sweep after a core reset leaves every map entry invalid, so in release
+1.1 every redirect reaches the host until software reloads the maps
+(finding E-2, and interface specification, section 4.3). In release 1.1 the
+``core_reset`` run checks this after the sweep and before the maps are loaded
+again. It sends 8 redirects to each of queues 1, 6, 11, 16, 21, 26 and 31, on
+keys 0 to 7 of the device and CPU maps in turn, which were valid before the
+reset. Every one must leave on host receive as a PASS. Each of these queues
+must then read 8 packets and 800 bytes in the pass class, and no packet in
+the redirect or drop class. The traffic from fresh heads of section 2.1
+follows, with the maps loaded.
+
+7.5 Reference model and trace check
+-----------------------------------
+
+In release 1.1 the model's ``action()`` sends a redirect with an invalid
+entry to host receive as a PASS descriptor counted as pass. Three calls
+follow the rule of section 7.2:
+
+* ``start_map_write`` opens the window of a write, and marks the redirects on
+  its key that are released and have not yet left.
+* ``end_map_write`` closes the window of an access abandoned by ``presetn``.
+  The window of a completed write closes when the model performs the write.
+* ``settle`` keeps the outcome that the block showed for a racing record,
+  moves its counts to that class, and reports a record that read the old
+  entry after an earlier tag of its queue read the new one.
+
+``tests/check_trace.py`` marks the key of a map write from its
+``TRACE APB S`` line to its completion line. The directed tests add a miss
+on each map, a redirect after the core reset sweep, racing lookups that take
+either entry, a switch from the new entry back to the old, a write that
+marks records still in the block and an abandoned write. The trace check's
+tests add racing traces with each allowed outcome, a switch back to the old
+entry, counters that do not follow the outcome seen, and a racing trace
+without its start line.
+
+On the source of release 1.1 the 34 tests of the model and of the trace
+check pass. On the testbench that run 010 built, the trace check passes on
+the eleven runs that can be cross-checked, ``map_race`` among them. As in
+release 1.0, ``duplicates`` cannot be cross-checked. With its
+``TRACE APB S`` lines taken out, the ``map_race`` trace gives 240 problems,
+so the marking is what lets that run pass. To repeat the check from the
+source of release 1.1::
+
+    python3 tests/check_trace.py --run BENCH_BINARY workload latency core_reset apb_reset backpressure window bank_conflict counters flush registers map_race
+
+7.6 Runs on the RTL
+-------------------
+
+The results of release 1.1 are those of sign-off run 010, on the RTL,
+testbench and model of release 1.1 at ``+period_ns=1``. Every check of run
+010 that applies passed, and all twelve runs of the testbench passed. The
+table gives each run. Times are the wall-clock seconds of the built
+Verilator model from each run's log, while the rest of sign-off ran on the
+same machine. The gate-level column is run 010's gate-level check, which ran
+the twelve runs on the synthesized and on the routed netlist, each from
+three random power-up states and from all ones, and passed all 24 items.
+
+==================== ======== ============ ========== ==================
+Run                  Result   Core cycles  Verilator  Gate level
+==================== ======== ============ ========== ==================
+``workload``         pass     32,422       1.1 s      pass
+``latency``          pass     11,912       0.5 s      pass
+``core_reset``       pass     30,762       1.0 s      pass
+``apb_reset``        pass     20,602       0.5 s      pass
+``backpressure``     pass     36,822       0.9 s      pass
+``window``           pass     10,752       0.2 s      pass
+``duplicates``       pass     40,732       0.9 s      pass
+``bank_conflict``    pass     41,742       1.2 s      pass
+``counters``         pass     76,222       2.8 s      pass
+``flush``            pass     14,882       0.4 s      pass
+``registers``        pass     36,572       1.2 s      pass
+``map_race``         pass     52,582       1.5 s      pass
+All runs                      406,004      12.1 s
+==================== ======== ============ ========== ==================
+
+Sign-off's ``bench_cycles`` figure is the core cycles of ``workload``.
+Against section 4.1, ``core_reset`` takes 2,650 more cycles for the check of
+section 7.4. ``backpressure`` and ``flush``, whose misses now leave on host
+receive, take 110 fewer and 20 more. The other runs take the same cycles.
+
+Bench checks made while the changes were written, and not recorded, ran
+each release's testbench on the other release's RTL. The testbench of
+release 1.0 failed ``workload``, ``core_reset``, ``apb_reset``,
+``backpressure``, ``flush`` and ``registers`` on the RTL of release 1.1,
+each at its first miss. The testbench of release 1.1 failed those six runs
+and ``map_race`` on the RTL of release 1.0.
+
+7.7 Figures and coverage
+------------------------
+
+The figures and coverage of run 010 are given below.
+
+========================= ======================= ======== ==================
+Figure                    Run 010                 Limit    Run
+========================= ======================= ======== ==================
+``verdicts_per_kcycle``   988                     >= 900   ``workload``
+``latency_cycles``        10                      <= 12    ``latency``
+Line coverage             99.6% (523 of 525)      >= 90%   all twelve
+Branch coverage           98.6% (217 of 220)      >= 90%   all twelve
+========================= ======================= ======== ==================
+
+The two lines and three branches not covered all lie in the APB bridge's
+handling of an access that waits for a release slot (``apb_registers.sv``
+lines 348 to 350 and 381), which release 1.1 does not change.
+
+7.8 Mutants
+-----------
+
+The mutant check of run 010 ran with the twelve runs. Its results are given
+below.
+
+=================== ============= ======== ==================== ===============
+Draw                Caught        Limit    Proved to change     Survived
+                                           no output
+=================== ============= ======== ==================== ===============
+All modules         29 of 30      >= 85%   2                    9
+Control logic       19 of 20      >= 70%   2                    90
+=================== ============= ======== ==================== ===============
+
+Mutants 9 and 90 are the two survivors of section 4.2, in
+``record_bank.sv`` and ``statistics.sv``, which release 1.1 does not change.
+The reasoning given there holds for them in release 1.1, and neither can be
+seen at an output.
+
+The draw placed no mutant on the changed lines of ``action_dispatch.sv``,
+lines 145 to 158 in release 1.1. Twelve mutants of those lines were
+therefore made by hand, with conditions inverted and signals held at 0 or 1,
+and run in a scratch copy of the testbench against the twelve runs. Each was
+caught, by 7 to 12 of the runs. These mutants are not part of the committed
+flow, and sign-off does not repeat them.

@@ -15,3 +15,19 @@ verdict_engine,setup_slack_ns,0.054057
 verdict_engine,synth_cells,30382
 verdict_engine,timed_endpoints,43941
 verdict_engine,wire_length_um,383357
+verdict_engine-1_1,bench_cycles,32422
+verdict_engine-1_1,bench_latency_cycles,10
+verdict_engine-1_1,bench_verdicts_per_kcycle,988
+verdict_engine-1_1,cell_area_um2,6947.2
+verdict_engine-1_1,core_area_um2,23816.4
+verdict_engine-1_1,die_area_um2,24497.5
+verdict_engine-1_1,excepted_endpoints,340
+verdict_engine-1_1,exceptions,11
+verdict_engine-1_1,hold_slack_ns,0.009257
+verdict_engine-1_1,max_delays_ns,1
+verdict_engine-1_1,period_ns,1
+verdict_engine-1_1,power_mw,76.6462
+verdict_engine-1_1,setup_slack_ns,0.054057
+verdict_engine-1_1,synth_cells,30907
+verdict_engine-1_1,timed_endpoints,43941
+verdict_engine-1_1,wire_length_um,383384
