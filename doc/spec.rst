@@ -572,8 +572,10 @@ Release     Content
 Release 1.1 is made as an ECO on the routed database of release 1.0. No state
 is added. The host FIFO's write enable takes the term of a redirect with an
 invalid entry, the buffer free FIFO's write enable loses it, and the term
-sets bit 0 of the statistics class. The changed RTL is synthesised, and the
-difference is inserted into the routed layout as a small gate patch.
+sets bit 0 of the statistics class. The change is inserted into the routed
+layout as a patch of six gates, which rewrites the two decide registers as
+their old loads see them. The changed RTL is synthesised, and the patched
+layout is proved equal to it.
 
 Release 1.1 is signed off against the same limits as release 1.0, and its
 layout is compared with that of release 1.0. No cell may move. The cells

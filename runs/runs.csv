@@ -18,3 +18,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 007_signoff/full,fab3ae5,signoff,54.1,0,9.6,0,0,6946.7
 008_release/clean_checkout,7fad052,signoff,54.1,0,9.6,0,0,6946.7
 009_release_1_0/clean_checkout,6347d4b,signoff,54.1,0,9.6,0,0,6946.7
+010_eco_1_1/wide_fill_window,00909da+,eco,48.7,0,11.3,,0,6947.2
+010_eco_1_1/all_wires_rerouted,00909da+,eco,48.7,0,11.3,,0,6947.2
+010_eco_1_1/gaining_nets_kept,00909da,eco,48.7,0,11.3,,0,6947.2
+010_eco_1_1/signoff,93fc8ee,signoff,54.1,0,9.3,,0,6947.2
