@@ -327,8 +327,9 @@ the flow is at fault.
        the sign-off configuration, and every net beyond the edit is named
        with its reason in the run record. Clock nets are kept out of rip-up
        (specification section 15).
-     - The goals of the release 1.1 sign-off configuration, and the run
-       record of release 1.1.
+     - The goals of the release 1.1 sign-off configuration, which run 010
+       met with 6 cells added, none moved and 12 nets rerouted, no clock
+       net among them, and run record 010, which names each net.
 
 The same review also found the following sound: release credits with the
 host FIFO full or one entry from full, a map write in the cycles around a

@@ -308,4 +308,6 @@ The top must allow for the following.
 The hand-off views of release 1.1 are built by ``make`` from the ECO layout
 and kept under ``views/release_1_1/``. The views directly under ``views/``
 stay those of release 1.0. The figures of sections 1.2, 1.3 and 3 are those
-of the release 1.0 layout.
+of the release 1.0 layout. Run 010 measured the same clock insertion, skew
+and port register arrivals on the layout of release 1.1, whose clock tree is
+unchanged.
