@@ -24,4 +24,7 @@ global routes, drawn by ``make pictures`` and reduced to 64 colours with
 ImageMagick (``convert -colors 64``).
 
 ``hand_off_rules.txt`` holds the figure lines of the project's own checks on
-the hand-off layout, written by ``make rule-results``.
+the hand-off layout of release 1.0, written by ``make rule-results``, and
+``hand_off_rules_1_1.txt`` those of release 1.1, written by ``make
+eco-rule-results``. The stage ``eco`` in the table is release 1.1's gate
+patch on the routed layout of release 1.0.
