@@ -301,30 +301,80 @@ detailed_route \
     -verbose         1
 
 set antenna_nets [check_antennas -report_file $reports/eco_1_1_antennas.txt]
-puts "eco: $antenna_nets antenna violations after detailed route"
 set report     [open $reports/eco_1_1_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
 close $report
-puts "eco: $violations routing violations"
+puts "eco: $violations routing violations, $antenna_nets antenna violations"
 close $record
-
-write_stage
-set physical_only [list $tap_master {*}$fill_cells]
-write_verilog -remove_cells $physical_only $::env(STAGE_OUTPUT).v
-puts "eco: wrote $::env(STAGE_OUTPUT).v without taps and fill"
+if {$violations || $antenna_nets} {
+    error "eco: the patch's routes break the rules, nothing written"
+}
 
 # ----------------------------------------------------------------------------
-# Timing on extracted wires
+# Timing and design rules before writing
 # ----------------------------------------------------------------------------
+# Paths through the new gates are read on extracted wires at both corners, in
+# the layout constraints and then in each mode. The stage stops on a setup or
+# hold slack under the margin, or on any slew, capacitance or fanout
+# violation, since a repair would add cells beyond the patch.
+set margin_ps [expr {[info exists ::env(ECO_SLACK_MARGIN_PS)] ? $::env(ECO_SLACK_MARGIN_PS) : 0.0}]
+set patch_pins [get_pins u_eco_1_1_*/Y]
+if {[llength $patch_pins] != [llength [dict keys $new_cells]]} {
+    error "eco: [llength $patch_pins] patch outputs found"
+}
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+set misses {}
+proc check_patch_paths {label} {
+    global patch_pins margin_ps misses
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set ends [find_timing_paths -through $patch_pins -path_delay $delay -corner $corner -group_path_count 1]
+            if {![llength $ends]} {
+                lappend misses "$label $corner $delay: no path through the patch"
+                continue
+            }
+            set slack    [get_property [lindex $ends 0] slack]
+            set endpoint [get_full_name [get_property [lindex $ends 0] endpoint]]
+            puts [format "%s: %s corner, %s path through the patch %.1f ps at %s" $label $corner $delay $slack $endpoint]
+            if {$slack < $margin_ps} {
+                lappend misses [format "%s %s %s slack %.1f ps, margin %.1f ps" $label $corner $delay $slack $margin_ps]
+            }
+        }
+    }
+    set rules [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    puts "$label: slew, capacitance and fanout violations [join $rules {, }]"
+    if {[tcl::mathop::+ {*}$rules]} {
+        lappend misses "$label: slew, capacitance and fanout violations [join $rules {, }]"
+    }
+}
+
+check_patch_paths eco
 report_corner_slacks eco
 report_vt_mix eco
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/eco_1_1_setup.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/eco_1_1_hold.txt
-report_checks -through [get_pins u_eco_1_1_*/Y] -path_delay max -group_path_count 10 -digits 1 > $reports/eco_1_1_patch_setup.txt
-report_checks -through [get_pins u_eco_1_1_*/Y] -path_delay min -group_path_count 10 -digits 1 > $reports/eco_1_1_patch_hold.txt
+report_checks -through $patch_pins -path_delay max -group_path_count 10 -digits 1 > $reports/eco_1_1_patch_setup.txt
+report_checks -through $patch_pins -path_delay min -group_path_count 10 -digits 1 > $reports/eco_1_1_patch_hold.txt
+
+# Shift first, since func sets scan_en and test_mode, which shift leaves free
 foreach sdc $::env(MODE_SDCS) {
     read_sdc $sdc
     set mode [lindex [split [file rootname [file tail $sdc]] _] end]
+    check_patch_paths eco_$mode
     report_corner_slacks eco_$mode
 }
+if {[llength $misses]} {
+    foreach miss $misses {
+        puts "eco: MISS $miss"
+    }
+    error "eco: [llength $misses] timing or rule misses, nothing written"
+}
+
+# ----------------------------------------------------------------------------
+# Stage output
+# ----------------------------------------------------------------------------
+write_stage
+set physical_only [list $tap_master {*}$fill_cells]
+write_verilog -remove_cells $physical_only $::env(STAGE_OUTPUT).v
+puts "eco: wrote $::env(STAGE_OUTPUT).v without taps and fill"
