@@ -697,11 +697,38 @@ signoff-1-1: eco-synth eco-views
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml || touch $(ECO_CHECK_DIR)/signoff_failed
 	@$(MAKE) --no-print-directory eco-checks || { echo "signoff-1-1: the project's own checks failed, see $(ECO_CHECK_DIR)/figures.txt"; exit 1; }
 	@$(MAKE) --no-print-directory eco-correlation || { echo "signoff-1-1: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory map-read-paths || { echo "signoff-1-1: the map read paths could not be reported"; exit 1; }
 	@if [ -e $(ECO_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-1: sign-off did not pass"; exit 1; fi
 
+# The map valid bit's paths into the output FIFOs at SS, on each release's
+# layout with the parasitics of its sign-off run, which must come first.
+MAP_PATH_REPORTS := $(ECO_DIR)/reports/map_read_paths_1_0.txt $(ECO_DIR)/reports/map_read_paths_1_1.txt
+
+.PHONY: map-read-paths
+
+map-read-paths:
+	@mkdir -p $(ECO_DIR)/reports
+	@STAGE_INPUT=$(FLOW_DIR)/final.odb PATHS_SPEF=build/signoff/verdict_engine/parasitics/SS.spef \
+	PATHS_RELEASE=1.0 PATHS_REPORT=$(word 1,$(MAP_PATH_REPORTS)) FLOW_SDC=$(FUNC_SDC) \
+	    $(PNR_CMD) scripts/map_read_paths.tcl > $(ECO_LOG_DIR)/map_read_paths_1_0.log 2>&1 \
+	    || { grep "^map_read_paths: " $(ECO_LOG_DIR)/map_read_paths_1_0.log || tail -20 $(ECO_LOG_DIR)/map_read_paths_1_0.log; exit 1; }
+	@STAGE_INPUT=$(ECO_DIR)/final.odb PATHS_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef \
+	PATHS_RELEASE=1.1 PATHS_REPORT=$(word 2,$(MAP_PATH_REPORTS)) FLOW_SDC=$(FUNC_SDC) \
+	    $(PNR_CMD) scripts/map_read_paths.tcl > $(ECO_LOG_DIR)/map_read_paths_1_1.log 2>&1 \
+	    || { grep "^map_read_paths: " $(ECO_LOG_DIR)/map_read_paths_1_1.log || tail -20 $(ECO_LOG_DIR)/map_read_paths_1_1.log; exit 1; }
+	@grep -h "^map_read_paths: " $(ECO_LOG_DIR)/map_read_paths_1_0.log $(ECO_LOG_DIR)/map_read_paths_1_1.log
+
+# A view equal to release 1.0's is not kept again. The 1.1 sign-off compares
+# the abstract, which the patch leaves as it was, with release 1.0's.
 eco-release-views: eco-views
 	@mkdir -p $(ECO_RELEASE_DIR)
-	cp $(addprefix $(ECO_VIEW_DIR)/,$(RELEASE_VIEWS)) $(ECO_RELEASE_DIR)/
+	@for view in $(RELEASE_VIEWS); do \
+	    if cmp -s $(ECO_VIEW_DIR)/$$view views/$$view; then \
+	        rm -f $(ECO_RELEASE_DIR)/$$view; echo "eco-release-views: $$view equals release 1.0's"; \
+	    else \
+	        cp $(ECO_VIEW_DIR)/$$view $(ECO_RELEASE_DIR)/ && echo "eco-release-views: $$view kept for release 1.1"; \
+	    fi; \
+	done
 
 eco-rule-results:
 	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(ECO_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_1.txt

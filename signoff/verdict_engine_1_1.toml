@@ -232,10 +232,11 @@ reason = "verdict bits 95 to 81 are reserved and ignored, and APB addresses are 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# The abstract, timing models and standalone constraints of release 1.1 are
-# committed. make eco-views writes them again from the patched layout.
+# The timing models and standalone constraints of release 1.1 are committed.
+# make eco-views writes them again from the patched layout. The patch leaves
+# the abstract as it was, so it is held to release 1.0's.
 [[rebuilt]]
-committed = "views/release_1_1/verdict_engine.lef"
+committed = "views/verdict_engine.lef"
 built     = "build/eco_1_1/views/verdict_engine.lef"
 
 [[rebuilt]]
