@@ -666,6 +666,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb scripts/merge_gds.py
 	    > $(ECO_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/final_gds.log; exit 1; }
 	@tail -1 $(ECO_LOG_DIR)/final_gds.log
 
+# The patch's corner of the GDS, with the new gates outlined
+eco-picture: $(ECO_DIR)/patch.png
+
+$(ECO_DIR)/patch.png: $(ECO_DIR)/final.gds scripts/patch_picture.py
+	$(GDS_PYTHON) scripts/patch_picture.py $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
+	    --lef $(CELL_LEFS) --prefix u_eco_1_1_ --margin 3
+
 # ----------------------------------------------------------------------------
 # Release 1.1: views, checks and sign-off
 # ----------------------------------------------------------------------------

@@ -21,7 +21,9 @@ which was not committed as such. An empty field was not measured in that run.
 
 ``layout.png`` is the routed block and ``congestion.png`` the demand on the
 global routes, drawn by ``make pictures`` and reduced to 64 colours with
-ImageMagick (``convert -colors 64``).
+ImageMagick (``convert -colors 64``). ``patch_1_1.png`` is the corner of
+release 1.1's GDS that holds its six new gates, outlined in yellow, with M1
+to M4 and their vias, drawn by ``make eco-picture`` and reduced the same way.
 
 ``hand_off_rules.txt`` holds the figure lines of the project's own checks on
 the hand-off layout of release 1.0, written by ``make rule-results``, and
