@@ -305,9 +305,32 @@ The top must allow for the following.
 7.2 Views
 ---------
 
-The hand-off views of release 1.1 are built by ``make`` from the ECO layout
-and kept under ``views/release_1_1/``. The views directly under ``views/``
-stay those of release 1.0. The figures of sections 1.2, 1.3 and 3 are those
-of the release 1.0 layout. Run 010 measured the same clock insertion, skew
-and port register arrivals on the layout of release 1.1, whose clock tree is
-unchanged.
+The hand-off views of release 1.1 are built by ``make`` from the ECO layout.
+The views directly under ``views/`` stay those of release 1.0. The table
+below gives, for each view, whether integration must take it anew for
+release 1.1.
+
+============ =========================================== ===========================================
+View         Release 1.1                                 Integration
+============ =========================================== ===========================================
+GDS, netlist ``build/eco_1_1/views/``                    take anew, since six gates were added
+SPEF         ``build/eco_1_1/views/verdict_engine.spef`` take anew, since twelve nets changed
+Liberty      ``views/release_1_1/``, five models         take anew, since cell area and arcs changed
+SDC          ``views/release_1_1/``, both modes          take anew, since the reference pin changed
+Abstract LEF ``views/verdict_engine.lef``                keep release 1.0's, which is equal
+============ =========================================== ===========================================
+
+The patch moved no pin, blockage or obstruction, so ``make eco-views`` writes
+an abstract equal to release 1.0's, and release 1.1's sign-off compares it
+with the committed one under ``views/``. The timing models differ from
+release 1.0's in the cell area and in a few table values of their arcs. The
+standalone SDC files count the port budgets from another reference register,
+``u_intake.g_discards[17].count[8]``, whose arrivals are 0.19 ps from those of
+the register that sign-off picks. The leaf arrivals of the tree moved by less
+than a picosecond, which was enough to change the nearest register. The
+budgets themselves are unchanged.
+
+The figures of sections 1.2, 1.3 and 3 are those of the release 1.0 layout.
+Run 010 measured the same clock insertion, skew and port register arrivals
+on the layout of release 1.1, whose clock tree is unchanged, and both
+correlation runs passed on release 1.1's views.

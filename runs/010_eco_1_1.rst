@@ -177,8 +177,11 @@ run's parasitics (``make eco-checks``), with the clock figures unchanged::
 
 The views of the patched layout were written by ``make eco-views`` and
 committed under ``views/release_1_1/``. The abstract LEF equals the
-release's. The two SDC files differ only in the names of the files that
-wrote them, and the timing models in the cell area and a few table values.
+release's. The two SDC files differ in the names of the files that wrote
+them and in the reference register of the port budgets, which is now
+``u_intake.g_discards[17].count[8]``, 0.19 ps from sign-off's pick where the
+release's was 0.10 ps. The timing models differ in the cell area and a few
+table values.
 Both correlation runs passed on them::
 
     model_correlation: PASS 5 models within 2.0 ps of the flat block
