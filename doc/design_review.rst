@@ -331,8 +331,105 @@ the flow is at fault.
        met with 6 cells added, none moved and 12 nets rerouted, no clock
        net among them, and run record 010, which names each net.
 
-The same review also found the following sound: release credits with the
-host FIFO full or one entry from full, a map write in the cycles around a
-lookup (one release slot a cycle), a miss followed by a PASS of the same
-queue (the statistics bypass compares indices), and the absence of any need
-for a new flop.
+The same review worked through the cases below, in which the change meets
+logic or timing that release 1.0 did not exercise. None needed a change of
+the design, for the reason given, and each is covered as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Item
+     - Case
+     - Reason for no change
+     - Covered by
+   * - E-5
+     - The host FIFO is full when a miss reaches the decide stage.
+       Release credit is granted before the map lookup decides the output,
+       so a record granted as a redirect may turn out to need host receive.
+     - Release credit counts every token in flight against every one of
+       the four FIFOs, because the output is known only in the decide
+       stage. A slot is granted only while each FIFO has room for all
+       tokens in flight and the new one, so with the host FIFO full no slot
+       is granted, whatever the code.
+     - The host phase of the ``backpressure`` run that release 1.1's bench
+       adds, with misses only on each map and ``host_ready`` low at each of
+       12 offsets, and the overflow assertion of the output FIFO, which
+       every run checks. In each of the 24 phases at least eight host words
+       left back to back after ready rose, as only a full FIFO gives. A
+       probe of the FIFO, which the bench cannot keep since it does not
+       reach inside the block, saw it full with the credit closed and no
+       token in flight at every rise.
+   * - E-6
+     - The host FIFO is one entry from full when a miss is released.
+     - The credit grants exactly one more slot, and the miss takes the last
+       entry as a PASS would. The next grant waits until a word leaves.
+     - The same phase, in which every word written into the host FIFO is a
+       miss, so the last entry is always filled by one.
+   * - E-7
+     - A map write to the looked-up entry in the lookup's cycle, the cycle
+       before and the cycle after, from valid to invalid and from invalid to
+       valid.
+     - A map access takes a release slot of its own, which holds the record
+       stage in that cycle, so a write never shares a cycle with a lookup. A
+       write in the cycle before the lookup is in the macro when it is read,
+       and the record leaves by the new entry. A write in the cycle after
+       the lookup does not change the macro's read data, which holds until
+       the next read, so the record leaves by the old entry.
+     - The ``map_race`` run, whose send time steps by one cycle across the
+       write. At offsets 24 and 25 the write's slot falls between the
+       lookups of one queue's consecutive tags, which then read the old and
+       the new entry in tag order, on both maps and in both directions
+       (Verdict Engine Verification, section 7.3).
+   * - E-8
+     - A miss and a PASS of the same queue are released back to back, and
+       since release 1.1 update the same pass counter in consecutive
+       cycles.
+     - The statistics bypass compares the whole counter index of
+       consecutive updates, so it forwards a miss's count to the PASS that
+       follows as it does for two PASS verdicts.
+     - The directed case at the end of the ``map_race`` run, in which one
+       queue releases misses on both maps and PASS verdicts alternately in
+       consecutive slots, in both orders, and its pass packets and bytes are
+       read exactly over APB. The pass counter gained exactly 18 packets
+       and 7,650 bytes, and the other classes nothing.
+   * - E-9
+     - The map entry's valid bit decides the host FIFO's write enable at SS
+       after the change. In release 1.0 it reached only the free, transmit
+       and CPU FIFOs.
+     - The patch adds three gates after bit 31 of each map macro. Read with
+       each release's sign-off parasitics at SS, the bit's worst path into
+       the host FIFO has 255.0 ps of slack in release 1.1, where release 1.0
+       had no such path. Its worst path into any FIFO went from 258.6 ps
+       (CPU FIFO) to 174.1 ps (CPU FIFO). The host FIFO's tightest
+       endpoint in sign-off's report is still ``ring_count[2]``, set by
+       ``host_ready`` with 55.4 ps in release 1.0 and 55.3 ps in release
+       1.1, and the worst setup slack stayed at 54.1 ps, on a statistics
+       path that the change does not reach.
+     - ``make map-read-paths``, which ``make signoff`` runs after both
+       sign-offs, and the gate patch's own timing before it writes the
+       layout (run 010).
+   * - E-10
+     - The map-write race and the window after a core reset of findings E-1
+       and E-2, seen from the RTL. A write lands at one release slot while
+       its APB access is outstanding, and the sweep clears both maps.
+     - Both follow from the rules of interface sections 4.2 and 4.3, which
+       state them. No state is needed to change either.
+     - Findings E-1 and E-2, as given above.
+   * - E-11
+     - A changed register output carries a scan input. The scan input of
+       ``decide_tag[1]`` hung on a repeater of ``decide_host``'s QN net,
+       whose loads the patch moves, so moving them all would have put the
+       new host term into the chain.
+     - The gate patch moves functional loads only, and puts that scan input
+       back on the QN net, so the chains shift the registers as before.
+       Hold in shift at FF on that input fell from 34.3 ps to 19.7 ps.
+     - The scan shift check on release 1.1's layout (32 of 32 chains), the
+       equivalence proof with ``scan_en`` at 0, and sign-off's hold check
+       in shift mode (run 010).
+   * - E-12
+     - The padding of cells with five or more signal pins is a setting of
+       the layout session, so a new session starts without it.
+     - The gate patch sets the padding again before it places a gate. None
+       of the six gates has five signal pins.
+     - The padding rule of the own checks on release 1.1's layout.

@@ -187,7 +187,7 @@ Run                  Checks
 
 The table gives the runs of release 1.0. In release 1.1 every run expects a
 redirect whose map entry is invalid on host receive (section 7.1), the
-``core_reset`` run adds a check after the sweep (section 7.4), and the
+``core_reset`` run adds a check after the sweep (section 7.5), and the
 testbench adds the ``map_race`` run (section 7.3).
 
 2.2 Flush under load
@@ -453,6 +453,12 @@ release only names it.
   the first write as outcomes, and no run makes such writes, since
   ``map_race`` waits for the block to be quiet between steps. Map writes in
   the random traffic of the other runs are made as in release 1.0.
+* In release 1.1, the host FIFO's fill as such. The ``backpressure`` run
+  shows a full FIFO at the port as eight host words back to back after
+  ``host_ready`` rises, which a FIFO with fewer words and more on their way
+  to it would also give. The 40 cycles for which ready stays low leave no
+  word on its way, which only a probe inside the block, not kept in the
+  testbench, confirmed (section 7.4).
 * In release 1.1, the end of the window in the trace check. The check closes
   the window of a map write at the write's completion line, which the
   testbench prints up to about one core cycle after ``apb_pready``. The trace
@@ -564,7 +570,50 @@ Offset (cycles)    Entry read by the three racing tags
 
 Of the racing lookups in run 010, 300 read the old entry and 180 the new.
 
-7.4 Redirects after a core reset
+The run ends with misses and PASS verdicts back to back on one queue, which
+since release 1.1 update the same pass counter in consecutive cycles
+(finding E-8 of the design review). Eight tags of queue 13 wait behind its
+missing head, alternately PASS and a miss on key 8 of the device and the CPU
+map, and the head then releases all nine in consecutive slots. Each tag must
+leave one cycle after the one before it. This is done twice, once with a
+PASS at the head and once with a miss, and the queue's counters of all four
+classes are read over APB before and after. The pass class must gain exactly
+the 18 packets and their 7,650 bytes, and the other classes nothing.
+
+7.4 Host receive full of misses
+-------------------------------
+
+Release credit is granted before the map lookup decides a redirect's
+output, so it counts every token in flight against all four FIFOs (finding
+E-5 of the design review). Release 1.1's ``backpressure`` run adds a phase
+in which the host FIFO fills with misses alone. For each map in turn, the
+traffic is misses on that map to queues 0, 8, 16 and 24 at full rate, and
+``host_ready`` falls at each of 12 offsets after the traffic starts and
+stays low for 40 cycles. When ready rises, the testbench counts the host
+words that leave on consecutive edges. The credit returns a cycle after the
+first word leaves and a new release takes six edges to reach the port, so
+the first eight words can only be words that waited when ready rose. The run
+fails unless at least eight leave back to back, the depth of the FIFO with
+its output register (specification, sections 2.4 and 6.2). The pass packet and byte
+counters of the four queues are then read over APB.
+
+=================== =========================================================
+Map                 Host words back to back after ready rose, 12 offsets
+=================== =========================================================
+Device              87 to 98
+CPU                 79 to 99
+=================== =========================================================
+
+The figures exceed eight because the stored misses leave right after the
+words that waited. With the credit limit one entry short, every count is 7
+and all 24 phases fail. A probe of the FIFO occupancy, made in a copy of the
+testbench and not kept since the testbench does not reach inside the block,
+saw eight words in the FIFO, the credit closed and no token in flight at all
+24 rises, 8 to 11 cycles after ready fell. Every word written into the host
+FIFO in this phase is a miss, so the entry that fills it is always a miss
+released one entry from full (finding E-6).
+
+7.5 Redirects after a core reset
 --------------------------------
 
 The sweep after a core reset leaves every map entry invalid, so in release
@@ -578,7 +627,7 @@ must then read 8 packets and 800 bytes in the pass class, and no packet in
 the redirect or drop class. The traffic from fresh heads of section 2.1
 follows, with the maps loaded.
 
-7.5 Reference model and trace check
+7.6 Reference model and trace check
 -----------------------------------
 
 In release 1.1 the model's ``action()`` sends a redirect with an invalid
@@ -612,7 +661,7 @@ source of release 1.1::
 
     python3 tests/check_trace.py --run BENCH_BINARY workload latency core_reset apb_reset backpressure window bank_conflict counters flush registers map_race
 
-7.6 Runs on the RTL
+7.7 Runs on the RTL
 -------------------
 
 The results of release 1.1 are those of sign-off run 010, on the RTL,
@@ -644,7 +693,7 @@ All runs                      406,004      12.1 s
 
 Sign-off's ``bench_cycles`` figure is the core cycles of ``workload``.
 Against section 4.1, ``core_reset`` takes 2,650 more cycles for the check of
-section 7.4. ``backpressure`` and ``flush``, whose misses now leave on host
+section 7.5. ``backpressure`` and ``flush``, whose misses now leave on host
 receive, take 110 fewer and 20 more. The other runs take the same cycles.
 
 Bench checks made while the changes were written, and not recorded, ran
@@ -654,7 +703,7 @@ release 1.0 failed ``workload``, ``core_reset``, ``apb_reset``,
 each at its first miss. The testbench of release 1.1 failed those six runs
 and ``map_race`` on the RTL of release 1.0.
 
-7.7 Figures and coverage
+7.8 Figures and coverage
 ------------------------
 
 The figures and coverage of run 010 are given below.
@@ -672,7 +721,7 @@ The two lines and three branches not covered all lie in the APB bridge's
 handling of an access that waits for a release slot (``apb_registers.sv``
 lines 348 to 350 and 381), which release 1.1 does not change.
 
-7.8 Mutants
+7.9 Mutants
 -----------
 
 The mutant check of run 010 ran with the twelve runs. Its results are given
