@@ -652,11 +652,12 @@ entry, counters that do not follow the outcome seen, and a racing trace
 without its start line.
 
 On the source of release 1.1 the 34 tests of the model and of the trace
-check pass. On the testbench that run 010 built, the trace check passes on
-the eleven runs that can be cross-checked, ``map_race`` among them. As in
-release 1.0, ``duplicates`` cannot be cross-checked. With its
-``TRACE APB S`` lines taken out, the ``map_race`` trace gives 240 problems,
-so the marking is what lets that run pass. To repeat the check from the
+check pass. On the testbench that run 012 built, the trace check passes on
+the eleven runs that can be cross-checked, ``map_race`` and the host phase
+of ``backpressure`` among them. As in release 1.0, ``duplicates`` cannot be
+cross-checked. With its ``TRACE APB S`` lines taken out, the ``map_race``
+trace of run 010's testbench gave 240 problems, so the marking is what lets
+that run pass. To repeat the check from the
 source of release 1.1::
 
     python3 tests/check_trace.py --run BENCH_BINARY workload latency core_reset apb_reset backpressure window bank_conflict counters flush registers map_race
@@ -664,37 +665,39 @@ source of release 1.1::
 7.7 Runs on the RTL
 -------------------
 
-The results of release 1.1 are those of sign-off run 010, on the RTL,
+The results of release 1.1 are those of sign-off run 012, on the RTL,
 testbench and model of release 1.1 at ``+period_ns=1``. Every check of run
-010 that applies passed, and all twelve runs of the testbench passed. The
+012 that applies passed, and all twelve runs of the testbench passed. The
 table gives each run. Times are the wall-clock seconds of the built
 Verilator model from each run's log, while the rest of sign-off ran on the
-same machine. The gate-level column is run 010's gate-level check, which ran
+same machine. The gate-level column is run 012's gate-level check, which ran
 the twelve runs on the synthesized and on the routed netlist, each from
 three random power-up states and from all ones, and passed all 24 items.
 
 ==================== ======== ============ ========== ==================
 Run                  Result   Core cycles  Verilator  Gate level
 ==================== ======== ============ ========== ==================
-``workload``         pass     32,422       1.1 s      pass
-``latency``          pass     11,912       0.5 s      pass
-``core_reset``       pass     30,762       1.0 s      pass
-``apb_reset``        pass     20,602       0.5 s      pass
-``backpressure``     pass     36,822       0.9 s      pass
-``window``           pass     10,752       0.2 s      pass
+``workload``         pass     32,422       1.2 s      pass
+``latency``          pass     11,912       0.4 s      pass
+``core_reset``       pass     30,762       0.8 s      pass
+``apb_reset``        pass     20,602       0.6 s      pass
+``backpressure``     pass     42,392       1.5 s      pass
+``window``           pass     10,752       0.4 s      pass
 ``duplicates``       pass     40,732       0.9 s      pass
-``bank_conflict``    pass     41,742       1.2 s      pass
-``counters``         pass     76,222       2.8 s      pass
+``bank_conflict``    pass     41,742       1.0 s      pass
+``counters``         pass     76,222       2.1 s      pass
 ``flush``            pass     14,882       0.4 s      pass
-``registers``        pass     36,572       1.2 s      pass
-``map_race``         pass     52,582       1.5 s      pass
-All runs                      406,004      12.1 s
+``registers``        pass     36,572       0.8 s      pass
+``map_race``         pass     57,092       1.3 s      pass
+All runs                      416,084      11.5 s
 ==================== ======== ============ ========== ==================
 
 Sign-off's ``bench_cycles`` figure is the core cycles of ``workload``.
 Against section 4.1, ``core_reset`` takes 2,650 more cycles for the check of
-section 7.5. ``backpressure`` and ``flush``, whose misses now leave on host
-receive, take 110 fewer and 20 more. The other runs take the same cycles.
+section 7.5. ``flush``, whose misses now leave on host receive, takes 20
+more. ``backpressure`` takes 5,570 more for the host phase of section 7.4,
+and ``map_race`` 4,510 more than in run 010 for the back-to-back case of
+section 7.3. The other runs take the same cycles.
 
 Bench checks made while the changes were written, and not recorded, ran
 each release's testbench on the other release's RTL. The testbench of
@@ -706,10 +709,10 @@ and ``map_race`` on the RTL of release 1.0.
 7.8 Figures and coverage
 ------------------------
 
-The figures and coverage of run 010 are given below.
+The figures and coverage of run 012 are given below.
 
 ========================= ======================= ======== ==================
-Figure                    Run 010                 Limit    Run
+Figure                    Run 012                 Limit    Run
 ========================= ======================= ======== ==================
 ``verdicts_per_kcycle``   988                     >= 900   ``workload``
 ``latency_cycles``        10                      <= 12    ``latency``
@@ -724,8 +727,8 @@ lines 348 to 350 and 381), which release 1.1 does not change.
 7.9 Mutants
 -----------
 
-The mutant check of run 010 ran with the twelve runs. Its results are given
-below.
+The mutant check of run 012 ran with the twelve runs and drew the same
+mutants as that of run 010, with the same results, which are given below.
 
 =================== ============= ======== ==================== ===============
 Draw                Caught        Limit    Proved to change     Survived

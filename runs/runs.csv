@@ -24,3 +24,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 010_eco_1_1/signoff,93fc8ee,signoff,54.1,0,9.3,,0,6947.2
 011_release_1_1/clean_checkout_1_0,4e21683,signoff,54.1,0,9.6,,0,6946.7
 011_release_1_1/clean_checkout_1_1,4e21683,signoff,54.1,0,9.3,,0,6947.2
+012_release_1_1_cases/signoff,40035cd,signoff,54.1,0,9.3,,0,6947.2
