@@ -25,3 +25,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 011_release_1_1/clean_checkout_1_0,4e21683,signoff,54.1,0,9.6,,0,6946.7
 011_release_1_1/clean_checkout_1_1,4e21683,signoff,54.1,0,9.3,,0,6947.2
 012_release_1_1_cases/signoff,40035cd,signoff,54.1,0,9.3,,0,6947.2
+013_release_1_1_clean/clean_checkout_1_0,0d22e43,signoff,54.1,0,9.6,,0,6946.7
+013_release_1_1_clean/clean_checkout_1_1,0d22e43,signoff,54.1,0,9.3,,0,6947.2
