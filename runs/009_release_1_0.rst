@@ -35,9 +35,10 @@ SDC correlation                             379 s
 Sign-off with ``--release``                 641 s
 =========================================== ========
 
-The verdict lines of the release run are::
+The verdict lines of the release run are given below. The lock check read
+N/A, since the clone did not lie beside the specification's limits, and
+run 011 repeated the release where it could compare them::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      8 of 8 items passed, 3 s
     N/A   antenna      the kit has no antenna rules
