@@ -323,8 +323,9 @@ the flow is at fault.
        OCV has 2.2 ps to spare.
      - low
      - No cell may move (``cells_moved`` is 0). The cells added and the nets
-       rerouted are bounded by the edit's count plus an allowance stated in
-       the sign-off configuration, and every net beyond the edit is named
+       rerouted are bounded by the edit's count plus an allowance stated,
+       with its reasons, in the sign-off configuration and in the run record
+       of the patch, and every net beyond the edit is named
        with its reason in the run record. Clock nets are kept out of rip-up
        (specification section 15).
      - The goals of the release 1.1 sign-off configuration, which run 010

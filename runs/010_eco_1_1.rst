@@ -52,6 +52,31 @@ The three loads of ``decide_redirect``'s QN and the repeater on
 has five signal pins, so none needs padding. The padding of the release is
 applied again in the session, and its check passed on the patched layout.
 
+Goals set before the run
+========================
+
+The goals on the ``[frozen]`` figures were committed with the patch and its
+sign-off configuration (commit 00909da), before the first sign-off run:
+
+=================== ======= =====================================================
+Figure              Maximum Reason
+=================== ======= =====================================================
+``cells_moved``     0       No cell of the release may move.
+``cells_added``     8       The edit's six gates, and two more for a hold or slew
+                            buffer on each map's bit 31, should a repair need one.
+``nets_rerouted``   16      The edit's twelve nets (its six new nets and the six
+                            whose pins it changes, named under Sign-off below),
+                            and four more: the output net of each of those two
+                            buffers, since the net that a buffer splits keeps
+                            its name and is counted already, and two for the
+                            router, should it move a neighbour's wire to lay a
+                            branch.
+=================== ======= =====================================================
+
+No exception is listed under ``except``: every item that the table keeps
+(ports, pins, pin order, outline, placement and clock tree) was to stay as
+it was, and the comparison found it so.
+
 Runs
 ====
 
@@ -129,7 +154,8 @@ changed RTL. The frozen comparison with the release's final DEF found no
 change of ports, pins, pin order, outline, placement or clock tree, and gave
 ``cells_added=6 cells_removed=0 cells_resized=0 cells_moved=0
 nets_rerouted=12``. The goals bound them at 8, 0 and 16. The twelve nets are
-the six new nets and the six below, each for the reason given.
+the edit's own, the six new nets and the six below, each for the reason
+given. The router rerouted no net beyond the edit's.
 
 ========================== ==============================================
 Net                        Reason

@@ -22,9 +22,12 @@ keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # The edit adds six gates and six nets, and changes the pins of six more: the
 # two decide registers' QN nets, the repeater net that carried a scan input,
-# the select register's QN and bit 31 of both maps. Two cells and four nets
-# are allowed beyond it for a hold or slew buffer on each map's bit 31, which
-# would split its net. No start cell may move.
+# the select register's QN and bit 31 of both maps. Two cells are allowed
+# beyond it for a hold or slew buffer on each map's bit 31, and four nets for
+# those buffers' output nets (the net that a buffer splits keeps its name and
+# is counted already) and for two that the router may move to lay a branch.
+# No start cell may move. The reasons are in the run record of release 1.1's
+# patch.
 [[goal]]
 figure = "cells_moved"
 max    = 0
