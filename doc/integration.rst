@@ -298,6 +298,10 @@ The top must allow for the following.
   software writes an entry, every redirect that reads it leaves on host
   receive as a PASS and is counted as pass (Verdict Engine Interface,
   section 4.3). Loading the maps takes tens of microseconds over APB.
+  Software cannot close this window through the block, since verdicts are
+  taken from the end of the sweep and every queue is then enabled. A top
+  that must not pass such redirects to the host holds its completion ports
+  until the maps are loaded.
 * Host receive now also carries misses, so its load can rise above that of
   the PASS verdicts alone, and buffer free carries fewer words. The
   descriptor and the counters do not tell a miss from a PASS.

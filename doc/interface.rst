@@ -294,7 +294,14 @@ resource is given below.
   In release 1.1 a redirect that reads such an entry leaves on host receive
   as a PASS and counts as pass (section 2.4). In release 1.0 it left on
   buffer free and counted as drop. Redirects therefore reach their targets
-  only after software has loaded the maps.
+  only after software has loaded the maps. Software cannot close this
+  window: the completion ports take verdicts from the end of the sweep,
+  every queue is then enabled, and each map entry takes an APB access of
+  its own, so a redirect that arrives before its entry is written leaves on
+  host receive. Disabling the queues first does not help, since that too is
+  an APB write, and a disabled queue discards its verdicts. Only the
+  system, by holding its completion ports until the maps are loaded, can
+  keep such redirects from the host.
 * ``presetn`` alone: the APB side and the bridge are reset, and verdict
   traffic continues without loss. An access in progress is abandoned without
   a response. A write that reached the core before ``presetn`` fell may have
