@@ -398,7 +398,8 @@ the design, for the reason given, and each is covered as stated.
      - The map entry's valid bit decides the host FIFO's write enable at SS
        after the change. In release 1.0 it reached only the free, transmit
        and CPU FIFOs.
-     - The patch adds three gates after bit 31 of each map macro. Read with
+     - The patch puts three gates after the device map's bit 31 and four
+       after the CPU map's, ahead of the decide logic. Read with
        each release's sign-off parasitics at SS, the bit's worst path into
        the host FIFO has 255.0 ps of slack in release 1.1, where release 1.0
        had no such path. Its worst path into any FIFO went from 258.6 ps
@@ -409,7 +410,7 @@ the design, for the reason given, and each is covered as stated.
        path that the change does not reach.
      - ``make map-read-paths``, which ``make signoff`` runs after both
        sign-offs, and the gate patch's own timing before it writes the
-       layout (run 010).
+       layout (run 012).
    * - E-10
      - The map-write race and the window after a core reset of findings E-1
        and E-2, seen from the RTL. A write lands at one release slot while

@@ -609,7 +609,7 @@ words that waited. With the credit limit one entry short, every count is 7
 and all 24 phases fail. A probe of the FIFO occupancy, made in a copy of the
 testbench and not kept since the testbench does not reach inside the block,
 saw eight words in the FIFO, the credit closed and no token in flight at all
-24 rises, 8 to 11 cycles after ready fell. Every word written into the host
+24 rises of ready. The FIFO had filled 8 to 11 cycles after ready fell. Every word written into the host
 FIFO in this phase is a miss, so the entry that fills it is always a miss
 released one entry from full (finding E-6).
 
@@ -695,9 +695,9 @@ All runs                      416,084      11.5 s
 Sign-off's ``bench_cycles`` figure is the core cycles of ``workload``.
 Against section 4.1, ``core_reset`` takes 2,650 more cycles for the check of
 section 7.5. ``flush``, whose misses now leave on host receive, takes 20
-more. ``backpressure`` takes 5,570 more for the host phase of section 7.4,
-and ``map_race`` 4,510 more than in run 010 for the back-to-back case of
-section 7.3. The other runs take the same cycles.
+more. ``backpressure`` takes 5,460 more (5,570 more than in run 010) for
+the host phase of section 7.4, and ``map_race`` 4,510 more than in run 010
+for the back-to-back case of section 7.3. The other runs take the same cycles.
 
 Bench checks made while the changes were written, and not recorded, ran
 each release's testbench on the other release's RTL. The testbench of

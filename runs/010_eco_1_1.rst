@@ -96,7 +96,7 @@ The first frozen comparison stopped before it compared anything::
 Each gate had the name of its output net. The gates were renamed
 ``u_eco_1_1_*`` and the nets kept ``eco_1_1_*``.
 
-The second run destroyed the wires of all five nets whose pins changed. The
+The second run destroyed the wires of all six nets whose pins changed. The
 third kept the wires of the three nets that only gained a pin (the select
 register's QN and bit 31 of each map) and let the router add a branch, and
 destroyed only the two QN nets and the repeater net that lost a pin. The
@@ -110,7 +110,7 @@ Net                              Release 1.0 All wires rerouted Gaining kept
 ``_08934_`` (device map bit 31)  15          1                  14
 ================================ =========== ================== ==============
 
-The third run is the one kept. Both gave the same slack. The router reported
+The third run is the one kept. The router reported
 no violation and no antenna violation after the patch, in 13 s for the whole
 stage.
 
@@ -119,17 +119,25 @@ Timing through the patch
 
 The worst setup path through the new gates runs from the CPU map macro
 through four of them into a ring entry's clock gate of the CPU FIFO, and
-meets the period at SS with 166.2 ps to spare (flow timing). The worst hold
-path through them, at FF, ends on ``u_statistics.read_index[0]`` with 73.4 ps::
+meets the period at SS with 168.5 ps to spare (flow timing on the kept
+layout)::
 
    239.8  471.2 ^ u_map_lookup.u_cpu_map.u_macro/rd_out[31] (fakeram7_256x32)
-    33.4  504.6 ^ u_eco_1_1_cpu_entry_valid/Y (AND2x2_ASAP7_75t_R)
-    30.6  535.2 ^ u_eco_1_1_entry_valid/Y (AO21x1_ASAP7_75t_R)
-    17.4  552.6 v u_eco_1_1_entry_invalid/Y (INVx1_ASAP7_75t_R)
-    43.3  595.9 v u_eco_1_1_redirect_hit_n/Y (OR2x2_ASAP7_75t_R)
+    32.0  503.1 ^ u_eco_1_1_cpu_entry_valid/Y (AND2x2_ASAP7_75t_R)
+    29.4  532.5 ^ u_eco_1_1_entry_valid/Y (AO21x1_ASAP7_75t_R)
+    17.4  549.9 v u_eco_1_1_entry_invalid/Y (INVx1_ASAP7_75t_R)
+    43.3  593.2 v u_eco_1_1_redirect_hit_n/Y (OR2x2_ASAP7_75t_R)
    ...
-   859.2   data arrival time
-   166.2   slack (MET)
+   856.8   data arrival time
+   168.5   slack (MET)
+
+This record first gave 166.2 ps, with an arrival of 859.2 ps. The script of
+commit 00909da, run again on the release's database in a scratch folder,
+wrote the same final DEF and reported 168.5 ps, as does the script of run
+012. The first figures were not traced to a run, and may have come from the
+second run, whose wires were all rerouted; they are replaced here. The
+worst hold path through the new gates, at FF, ends on
+``u_statistics.read_index[0]`` with 73.4 ps.
 
 The moved scan input now hangs on the QN net without the repeater. In
 ``shift`` at FF its hold slack fell from 34.3 ps to 19.7 ps, timed by
@@ -139,8 +147,8 @@ both modes and corners equal those of the release to 0.1 ps.
 Sign-off
 ========
 
-The run passed 30 checks, with antenna, levels and faults not applicable,
-and wrote the ``verdict_engine-1_1`` rows of ``runs/signoff.csv``::
+The run passed 30 checks, with antenna, levels, faults and record not
+applicable, and wrote the ``verdict_engine-1_1`` rows of ``runs/signoff.csv``::
 
     PASS  frozen       6 of 6 items passed, 194 s
     PASS  equiv        6 of 6 items passed, 180 s

@@ -9,8 +9,9 @@
 Stage: ``make signoff``, then
 ``signoff run signoff/verdict_engine.toml --release`` and
 ``signoff run signoff/verdict_engine_1_1.toml --release``, in a fresh clone
-of commit 4e21683, the release commit of 1.1, with an empty ``HOME`` and an empty ``build`` folder, at 8
-threads for the layout stages. The clone lay beside the specification's
+of commit 4e21683, then the release commit of 1.1 (re-cut as 0d22e43 and
+built again in run 013), with an empty ``HOME`` and an empty ``build``
+folder, at 8 threads for the layout stages. The clone lay beside the specification's
 limits, so the lock check compared them. ``make signoff`` built and signed
 off release 1.0 and then release 1.1 on its gate patch. CI (``make test``)
 ran from a second clone of the same commit at the same time, and passed in

@@ -77,7 +77,7 @@ Transmit    +265.9 ps             +185.7 ps             ``u_tx_fifo.ring_count[2
 CPU         +258.6 ps             +174.1 ps             ``u_cpu_fifo.ring_entry[2]`` clock gate
 =========== ===================== ===================== ========================================
 
-The worst changed path runs from the CPU map through three of the new gates
+The worst changed path runs from the CPU map through four of the new gates
 into a clock gate of the CPU FIFO, 84.5 ps tighter than before. The path to
 buffer free remains in the netlist, although after the patch the map bit
 can no longer change the free FIFO's write enable. Sign-off's worst setup slack, on a statistics path
