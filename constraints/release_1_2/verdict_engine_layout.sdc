@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# verdict_engine_layout.sdc  Layout constraints of the 1,100 MHz grade
+#                            (release 1.2) from the clock tree on
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+set core_period 909
+create_clock -name clk  -period $core_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional clocks with scan_en left free. Repair after the tree then also
+# pads the short QN to SI paths of the chains, which sign-off checks for hold
+# in shift mode, and buffers scan_en within one core period.
+set_case_analysis 0 [get_ports test_mode]
+
+# The scan ports carry data only in shift mode, at a tenth of the core clock.
+# Functional sign-off still times them at the dispatch figure, which a chain's
+# last flop far from the south edge misses at 909 ps unless the flow repairs
+# it, so they take that figure here too.
+set scan_budget 500
+
+source [file join [file dirname [info script]] verdict_engine_interfaces.sdc]
+
+# ----------------------------------------------------------------------------
+# scan_en between the clocks
+# ----------------------------------------------------------------------------
+# scan_en has a delay on clk and one on pclk. At the grade's 909 ps against
+# pclk's 10 ns the two clocks' edges come within 1 ps of each other, so the
+# delay on one clock leaves no window at the registers of the other. These
+# constraints serve the flow alone: in shift both clocks run at 10 ns and
+# sign-off times scan_en on each, and in func scan_en is held at 0. Each
+# register is therefore timed here against the delay on its own clock.
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
