@@ -10,7 +10,8 @@ LOG_DIR      := $(FLOW_DIR)/logs
 RTL_FILES    ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC     := constraints/verdict_engine_func.sdc
 SHIFT_SDC    := constraints/verdict_engine_shift.sdc
-SDC_FILES    := $(FUNC_SDC) $(SHIFT_SDC) constraints/verdict_engine_interfaces.sdc
+INTERFACES_SDC := constraints/verdict_engine_interfaces.sdc
+SDC_FILES    := $(FUNC_SDC) $(SHIFT_SDC) $(INTERFACES_SDC)
 FLOW_COMMON  := flow/settings.tcl flow/read_design.tcl flow/padding.tcl tools/flow.mk tools/layout_hooks.tcl $(SDC_FILES)
 
 export FLOW_THREADS PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS DESIGN_TOP RTL_FILES LAYOUT_HOOKS
@@ -149,7 +150,7 @@ $(VIEW_DIR)/$(DESIGN_TOP).stamp: $(VIEW_INPUTS)
 view-models:
 	@mkdir -p $(VIEW_SDC_DIR) $(VIEW_LOG_DIR)
 	@cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_SDC_DIR)/
-	@sed '/^set_driving_cell /d' constraints/verdict_engine_interfaces.sdc > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
+	@sed '/^set_driving_cell /d' $(INTERFACES_SDC) > $(VIEW_SDC_DIR)/verdict_engine_interfaces.sdc
 	@for model in $(VIEW_MODELS); do \
 	    mode=$${model%:*}; corner=$${model#*:}; $(CORNER_LIBERTY); \
 	    STAGE_INPUT=$(LAYOUT_DIR)/final.odb FLOW_SDC=$(VIEW_SDC_DIR)/$(DESIGN_TOP)_$$mode.sdc \
@@ -200,9 +201,9 @@ MODEL_BAD_DIR  := $(CORRELATION_DIR)/bad
 model-correlation-bad: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)/constraints
 	@cp $(FUNC_SDC) $(MODEL_BAD_DIR)/constraints/
-	@sed -f $(MODEL_BAD_CASE)/bad_constraints.sed constraints/verdict_engine_interfaces.sdc \
+	@sed -f $(MODEL_BAD_CASE)/bad_constraints.sed $(INTERFACES_SDC) \
 	    > $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc
-	@cmp -s constraints/verdict_engine_interfaces.sdc $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc \
+	@cmp -s $(INTERFACES_SDC) $(MODEL_BAD_DIR)/constraints/verdict_engine_interfaces.sdc \
 	    && { echo "$@: the fault no longer applies"; exit 1; } || true
 	@STAGE_INPUT=$(LAYOUT_DIR)/final.odb FLOW_SDC=$(MODEL_BAD_DIR)/constraints/$(notdir $(FUNC_SDC)) \
 	    VIEW_DIR=$(MODEL_BAD_DIR) VIEW_SPEF=$(VIEW_SPEF) VIEW_MODE=func VIEW_CORNER=slow \
@@ -227,6 +228,7 @@ SDC_CORRELATION := $(VIEW_DIR)/sdc_correlation.txt
 sdc-correlation: $(VIEW_DIR)/$(DESIGN_TOP).stamp
 	@rm -f $(SDC_CORRELATION)
 	@COMPARE_NETLIST=$(LAYOUT_DIR)/final.v COMPARE_SPEF=$(VIEW_SPEF) COMPARE_SDC_DIR=$(VIEW_DIR) COMPARE_SUMMARY=$(SDC_CORRELATION) \
+	COMPARE_PROJECT_SDC_DIR=$(dir $(FUNC_SDC)) \
 	    $(CHECK_TIMING_CMD) scripts/compare_sdc.tcl > $(VIEW_LOG_DIR)/sdc_correlation.log 2>&1; status=$$?; \
 	    [ -s $(SDC_CORRELATION) ] || { echo "sdc_correlation: FAIL no summary, see $(VIEW_LOG_DIR)/sdc_correlation.log"; exit 1; }; \
 	    sed -n '/worst setup slack/,/^$$/p' $(SDC_CORRELATION); grep -h ": FAIL\|^sdc_correlation: " $(SDC_CORRELATION); \
@@ -456,9 +458,10 @@ check-cell-mix:
 check-clock-tree:
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DEF=$(CHECK_DEF) CHECK_REPORT=$(CHECK_DIR)/clock_arrivals.txt FLOW_SDC=$(FUNC_SDC) \
+	    $(if $(CHECK_PORT_REFERENCE_PS),CHECK_PORT_REFERENCE_PS=$(CHECK_PORT_REFERENCE_PS)) \
 	    $(CHECK_TIMING_CMD) scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree.log 2>&1; run=$$?; status=$$run; \
 	    grep "^[a-z_]*: \(PASS\|FAIL\|REPORT\) " $(CHECK_DIR)/clock_tree.log > $(CHECK_DIR)/$@.txt; \
-	    for figure in clock_insertion clock_skew port_arrival; do \
+	    for figure in clock_insertion clock_skew port_arrival $(if $(CHECK_PORT_REFERENCE_PS),port_reference); do \
 	        grep -q "^$$figure: " $(CHECK_DIR)/$@.txt || { status=1; \
 	            echo "$$figure: FAIL no figure, the timing run exited $$run, see $(CHECK_DIR)/clock_tree.log" >> $(CHECK_DIR)/$@.txt; }; \
 	    done; \
@@ -753,3 +756,184 @@ eco-test: eco-source eco-synth
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/eco_mutants
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1_1.toml --early $(ECO_DIR)/synth.v
+
+# ----------------------------------------------------------------------------
+# Release 1.2: the 1,100 MHz grade of release 1.1
+# ----------------------------------------------------------------------------
+# The grade lays out release 1.1's RTL (the patched copy of eco-source) anew
+# at a core period of 909 ps, on release 1.0's die with its pins. Its
+# constraints stand in constraints/release_1_2/, its settings in
+# flow/grade_1_2/settings.tcl, which every stage reads after flow/settings.tcl,
+# and its stage scripts in flow/grade_1_2/ where a stage differs from 1.0's.
+# Releases 1.0 and 1.1 keep their own files and builds.
+GRADE_DIR        := build/grade_1_2
+GRADE_LOG_DIR    := $(GRADE_DIR)/logs
+GRADE_SDC_DIR    := constraints/release_1_2
+GRADE_FUNC_SDC   := $(GRADE_SDC_DIR)/verdict_engine_func.sdc
+GRADE_SHIFT_SDC  := $(GRADE_SDC_DIR)/verdict_engine_shift.sdc
+GRADE_LAYOUT_SDC := $(GRADE_SDC_DIR)/verdict_engine_layout.sdc
+GRADE_SDC_FILES  := $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) $(GRADE_SDC_DIR)/verdict_engine_interfaces.sdc
+GRADE_SETTINGS   := flow/grade_1_2/settings.tcl
+GRADE_COMMON     := flow/settings.tcl $(GRADE_SETTINGS) flow/read_design.tcl flow/padding.tcl tools/flow.mk \
+                    tools/layout_hooks.tcl $(GRADE_HOOKS) $(GRADE_SDC_FILES)
+GRADE_LATE       := $(GRADE_COMMON) $(GRADE_LAYOUT_SDC) flow/reports.tcl
+# The settings that the floorplan check reads: 1.0's with the grade's after
+# them, the later line winning.
+GRADE_ALL_SETTINGS := $(GRADE_DIR)/settings.tcl
+GRADE_ENV        = LAYOUT_HOOKS=$(GRADE_HOOKS)
+
+.PHONY: grade-synth grade-early grade-place grade-cts grade-global-route grade-route grade-finish
+
+# ----------------------------------------------------------------------------
+# Release 1.2: synthesis at 909 ps
+# ----------------------------------------------------------------------------
+grade-synth: $(GRADE_DIR)/synth.v
+
+$(GRADE_DIR)/synth.inputs: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(GRADE_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_RTL) $(GRADE_SYNTH_SCRIPT) $(GRADE_COMMON) --words $(ECO_RTL)
+
+$(GRADE_DIR)/synth.v: $(GRADE_DIR)/synth.inputs
+	@mkdir -p $(GRADE_LOG_DIR) $(GRADE_DIR)/reports
+	RTL_FILES="$(ECO_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(GRADE_DIR)/synth_stages SYNTH_REPORTS=$(GRADE_DIR)/reports \
+	SYNTH_SDC=$(GRADE_FUNC_SDC) $(SYNTH_CMD) $(GRADE_SYNTH_SCRIPT) > $(GRADE_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(GRADE_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(GRADE_LOG_DIR)/1_synth.log || true
+
+$(GRADE_ALL_SETTINGS): flow/settings.tcl $(GRADE_SETTINGS)
+	@mkdir -p $(GRADE_DIR)
+	cat flow/settings.tcl $(GRADE_SETTINGS) > $@
+
+# ----------------------------------------------------------------------------
+# Release 1.2: layout stages
+# ----------------------------------------------------------------------------
+# $(1) stage, $(2) its input, $(3) its script, $(4) the files that every
+# stage of its kind reads, $(5) the constraints it times. Late stages time
+# the layout constraints and the modes, as 1.0's do.
+define grade_stage
+$(GRADE_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(GRADE_DIR)
+	@$(PYTHON) scripts/stamp.py $$@ $(2) $(3) $(4) $(GRADE_DROP_IN)
+
+$(GRADE_DIR)/$(1).odb: $(GRADE_DIR)/$(1).inputs
+	@mkdir -p $(GRADE_LOG_DIR)
+	@start=$$$$(date +%s); \
+	$(GRADE_ENV) GRADE_DROP_IN=$(GRADE_DROP_IN) STAGE_INPUT=$(2) STAGE_OUTPUT=$(GRADE_DIR)/$(1) FLOW_SDC=$(5) \
+	MODE_SDCS="$(GRADE_SHIFT_SDC) $(GRADE_FUNC_SDC)" $(PNR_CMD) $(3) > $(GRADE_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(GRADE_LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_0-9]*: " $(GRADE_LOG_DIR)/$(1).log; \
+	echo "grade $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Stages whose script is 1.0's take it as it is; the others are the grade's.
+GRADE_GLOBAL_PLACE  := flow/global_place.tcl
+GRADE_REPAIR_DESIGN := flow/repair_design.tcl
+GRADE_DETAIL_PLACE  := flow/detail_place.tcl
+GRADE_CTS           := flow/cts.tcl
+GRADE_GLOBAL_ROUTE  := flow/global_route.tcl
+GRADE_ROUTE         := flow/route.tcl
+
+# The die and the pins come from release 1.0's floorplan.
+GRADE_DROP_IN := $(FLOW_DIR)/2_1_floorplan.def
+$(GRADE_DROP_IN): $(FLOW_DIR)/2_1_floorplan.odb
+
+$(eval $(call grade_stage,2_1_floorplan,$(GRADE_DIR)/synth.v,flow/grade_1_2/floorplan.tcl,$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,2_2_scan_swap,$(GRADE_DIR)/2_1_floorplan.odb,flow/scan_swap.tcl,$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,2_floorplan,$(GRADE_DIR)/2_2_scan_swap.odb,flow/pdn.tcl,$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,3_1_global_place,$(GRADE_DIR)/2_floorplan.odb,$(GRADE_GLOBAL_PLACE),$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,3_2_scan_stitch,$(GRADE_DIR)/3_1_global_place.odb,flow/scan_stitch.tcl,$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,3_3_repair_design,$(GRADE_DIR)/3_2_scan_stitch.odb,$(GRADE_REPAIR_DESIGN),$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,3_place,$(GRADE_DIR)/3_3_repair_design.odb,$(GRADE_DETAIL_PLACE),$(GRADE_COMMON),$(GRADE_FUNC_SDC)))
+$(eval $(call grade_stage,4_cts,$(GRADE_DIR)/3_place.odb,$(GRADE_CTS),$(GRADE_LATE),$(GRADE_LAYOUT_SDC)))
+$(eval $(call grade_stage,5_1_global_route,$(GRADE_DIR)/4_cts.odb,$(GRADE_GLOBAL_ROUTE),$(GRADE_LATE),$(GRADE_LAYOUT_SDC)))
+$(eval $(call grade_stage,5_route,$(GRADE_DIR)/5_1_global_route.odb,$(GRADE_ROUTE),$(GRADE_LATE),$(GRADE_LAYOUT_SDC)))
+$(eval $(call grade_stage,final,$(GRADE_DIR)/5_route.odb,flow/finish.tcl,$(GRADE_LATE),$(GRADE_LAYOUT_SDC)))
+
+grade-place: $(GRADE_DIR)/3_place.odb
+grade-cts: $(GRADE_DIR)/4_cts.odb
+grade-global-route: $(GRADE_DIR)/5_1_global_route.odb
+grade-route: $(GRADE_DIR)/5_route.odb
+grade-finish: $(GRADE_DIR)/final.gds
+
+$(GRADE_DIR)/final.gds: $(GRADE_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(GRADE_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(GRADE_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(GRADE_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(GRADE_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 1.2: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# The view, check and correlation targets above run on the grade's layout,
+# with its constraints and folders. The clock check reads the parasitics of
+# the grade's sign-off run, which must come first, and holds every port
+# register to release 1.0's mean arrival at SS, against which the chip
+# balances (run 009's clock check: 238.9 ps).
+GRADE_VIEW_DIR    := $(GRADE_DIR)/views
+GRADE_CHECK_DIR   := $(GRADE_DIR)/checks
+GRADE_SIGNOFF_DIR := build/signoff/verdict_engine_1100
+GRADE_RELEASE_DIR := views/release_1_2
+GRADE_REFERENCE_PS := 238.9
+GRADE_SDCS        := FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+                     INTERFACES_SDC=$(GRADE_SDC_DIR)/verdict_engine_interfaces.sdc
+GRADE_LAYOUT      := LAYOUT_DIR=$(GRADE_DIR) VIEW_DIR=$(GRADE_VIEW_DIR) VIEW_LOG_DIR=$(GRADE_LOG_DIR) $(GRADE_SDCS)
+GRADE_CHECKS      := CHECK_DIR=$(GRADE_CHECK_DIR) CHECK_DEF=$(GRADE_DIR)/final.def CHECK_NETLIST=$(GRADE_DIR)/final.v \
+                     CHECK_CHAINS=$(GRADE_DIR)/scan_chains.txt CHECK_LEF=$(GRADE_VIEW_DIR)/$(DESIGN_TOP).lef \
+                     RTL_FILES="$(ECO_RTL)" CHECK_SIGNOFF_LAYOUT=$(GRADE_DIR)/final.def \
+                     CHECK_SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(GRADE_REFERENCE_PS) $(GRADE_SDCS)
+
+.PHONY: grade-views grade-checks grade-correlation grade-release-views grade-rule-results signoff-1-2 \
+        grade-check-floorplan grade-clock-reference-bad grade-pictures
+
+grade-views: grade-finish
+	@$(MAKE) --no-print-directory views $(GRADE_LAYOUT)
+
+grade-checks:
+	@$(MAKE) --no-print-directory checks $(GRADE_CHECKS)
+
+grade-correlation: grade-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(GRADE_LAYOUT)
+
+# The floorplan check on the grade's placed layout, with 1.0's settings and
+# the grade's after them: the starting utilization on the fixed die.
+grade-check-floorplan: $(GRADE_DIR)/3_place.odb $(GRADE_ALL_SETTINGS)
+	$(CHECK_FLOORPLAN) $(GRADE_DIR)/2_floorplan.def $(GRADE_DIR)/3_place.def $(GRADE_ALL_SETTINGS) \
+	    $(GRADE_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The reference arrival check must fail on the grade's own layout when the
+# reference lies 60 ps before release 1.0's.
+grade-clock-reference-bad:
+	@mkdir -p $(GRADE_CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -s check-clock-tree $(GRADE_CHECKS) CHECK_DIR=$(GRADE_CHECK_DIR)/bad \
+	    CHECK_PORT_REFERENCE_PS=$$(awk "BEGIN { print $(GRADE_REFERENCE_PS) - 60 }"); \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	@grep -q "^port_reference: FAIL [-+][0-9]" $(GRADE_CHECK_DIR)/bad/check-clock-tree.txt \
+	    || { echo "$@: no port_reference failure with a figure"; exit 1; }
+	@echo "$@: the check failed on its bad input, as it must"
+
+signoff-1-2: grade-synth grade-views
+	@mkdir -p $(GRADE_CHECK_DIR) && rm -f $(GRADE_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1100.toml || touch $(GRADE_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory grade-checks || { echo "signoff-1-2: the project's own checks failed, see $(GRADE_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory grade-clock-reference-bad || exit 1
+	@$(MAKE) --no-print-directory grade-check-floorplan || { echo "signoff-1-2: the floorplan check failed"; exit 1; }
+	@$(MAKE) --no-print-directory grade-correlation || { echo "signoff-1-2: a view does not time like the block"; exit 1; }
+	@if [ -e $(GRADE_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-2: sign-off did not pass"; exit 1; fi
+
+# A view equal to release 1.0's is not kept again.
+grade-release-views: grade-views
+	@mkdir -p $(GRADE_RELEASE_DIR)
+	@for view in $(RELEASE_VIEWS); do \
+	    if cmp -s $(GRADE_VIEW_DIR)/$$view views/$$view; then \
+	        rm -f $(GRADE_RELEASE_DIR)/$$view; echo "grade-release-views: $$view equals release 1.0's"; \
+	    else \
+	        cp $(GRADE_VIEW_DIR)/$$view $(GRADE_RELEASE_DIR)/ && echo "grade-release-views: $$view kept for release 1.2"; \
+	    fi; \
+	done
+
+grade-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(GRADE_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_2.txt
+
+grade-pictures: grade-finish
+	PICTURE_DEF=$(GRADE_DIR)/final.def PICTURE_PNG=$(GRADE_DIR)/final.png PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
+	    > $(GRADE_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(GRADE_LOG_DIR)/final_picture.log; exit 1; }

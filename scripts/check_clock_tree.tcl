@@ -379,6 +379,41 @@ if {![llength $port_lines]} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers against a reference arrival
+# ----------------------------------------------------------------------------
+# A layout that drops in for an earlier release is held to that release's
+# mean arrival, against which the chip balances its own sinks, and not only
+# to its own mean. CHECK_PORT_REFERENCE_PS gives that arrival; every port
+# register must lie within the plan's 30 ps of it.
+if {[info exists ::env(CHECK_PORT_REFERENCE_PS)]} {
+    set reference $::env(CHECK_PORT_REFERENCE_PS)
+    if {![string is double -strict $reference]} {
+        puts "port_reference: FAIL cannot check: reference arrival '$reference' is not a number"
+        set status [expr {max($status, 2)}]
+    } elseif {![llength $port_lines]} {
+        puts "port_reference: FAIL cannot check: no register on a port path of $clock_name"
+        set status [expr {max($status, 2)}]
+    } else {
+        set worst_reference 0.0
+        set worst_reference_pin ""
+        foreach line $port_lines {
+            lassign $line distance pin arrival gap
+            set off [expr {$arrival - $reference}]
+            if {$worst_reference_pin eq "" || abs($off) > abs($worst_reference)} {
+                set worst_reference     $off
+                set worst_reference_pin $pin
+            }
+        }
+        set verdict [expr {abs($worst_reference) <= $port_plan_ps ? "PASS" : "FAIL"}]
+        puts [format "port_reference: %s %+.1f ps worst of %d port registers from the reference arrival %.1f ps, at %s, limit %.0f ps (own mean %.1f ps)" \
+            $verdict $worst_reference [llength $port_lines] $reference $worst_reference_pin $port_plan_ps $mean]
+        if {$verdict eq "FAIL"} {
+            set status 1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Report of every port register and macro clock pin
 # ----------------------------------------------------------------------------
 set report [open $report_path w]

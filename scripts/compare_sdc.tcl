@@ -15,6 +15,7 @@ set spef        [setting COMPARE_SPEF build/views/$design.spef]
 set sdc_folder  [setting COMPARE_SDC_DIR build/views]
 set summary     [setting COMPARE_SUMMARY build/views/sdc_correlation.txt]
 set modes       [setting COMPARE_MODES {func shift}]
+set project_sdc [setting COMPARE_PROJECT_SDC_DIR constraints]
 set corners     [setting COMPARE_CORNERS {SS FF}]
 set tolerance   1.0
 set sessions    [file rootname $summary]
@@ -37,7 +38,7 @@ set sdc_commands {
 
 proc constraints_of {mode source} {
     if {$source eq "project"} {
-        return constraints/$::design\_$mode.sdc
+        return [file join $::project_sdc $::design\_$mode.sdc]
     }
     return $::sdc_folder/$::design\_$mode.sdc
 }
