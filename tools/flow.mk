@@ -46,9 +46,6 @@ SYNTH_SCRIPT    := tools/synth.tcl
 # flops themselves, which come in by the swap after the floorplan.
 SYNTH_DONT_USE  := *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFLQx4_* \
                    DFFLQN*_ASAP7_75t_* DFFASRHQNx1_* SDF*
-# The 1,100 MHz grade (release 1.2): the same script, with the grade's
-# constraints at 909 ps
-GRADE_SYNTH_SCRIPT := $(SYNTH_SCRIPT)
 
 # ----------------------------------------------------------------------------
 # Place and route: laypnr
@@ -56,8 +53,6 @@ GRADE_SYNTH_SCRIPT := $(SYNTH_SCRIPT)
 PNR_CMD         := laypnr -exit -no_init -no_splash -threads $(FLOW_THREADS)
 # Procs for what the stages ask beyond OpenROAD's commands
 LAYOUT_HOOKS    := tools/layout_hooks.tcl
-# The 1,100 MHz grade's stages read 1.0's hooks and then the grade's settings
-GRADE_HOOKS     := tools/layout_hooks_1_2.tcl
 
 # ----------------------------------------------------------------------------
 # Pictures: openroad, which cannot read laypnr's databases but reads DEF
