@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include tools/flow.mk
+include tools/grade_1_2.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -775,7 +776,7 @@ GRADE_LAYOUT_SDC := $(GRADE_SDC_DIR)/verdict_engine_layout.sdc
 GRADE_SDC_FILES  := $(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC) $(GRADE_SDC_DIR)/verdict_engine_interfaces.sdc
 GRADE_SETTINGS   := flow/grade_1_2/settings.tcl
 GRADE_COMMON     := flow/settings.tcl $(GRADE_SETTINGS) flow/read_design.tcl flow/padding.tcl tools/flow.mk \
-                    tools/layout_hooks.tcl $(GRADE_HOOKS) $(GRADE_SDC_FILES)
+                    tools/grade_1_2.mk tools/layout_hooks.tcl $(GRADE_HOOKS) $(GRADE_SDC_FILES)
 GRADE_LATE       := $(GRADE_COMMON) $(GRADE_LAYOUT_SDC) flow/reports.tcl
 # The settings that the floorplan check reads: 1.0's with the grade's after
 # them, the later line winning.
