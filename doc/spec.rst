@@ -567,6 +567,9 @@ Release     Content
             frozen.
 1.1         A redirect whose map entry is invalid leaves on host receive as a
             PASS and is counted as pass. Every other rule is unchanged.
+1.2         The 1,100 MHz grade of release 1.1: the same function and ports,
+            laid out anew at a core period of 909 ps as a drop-in for release
+            1.1 on release 1.0's die (section 16).
 =========== ===================================================================
 
 Release 1.1 is made as an ECO on the routed database of release 1.0. No state
@@ -585,3 +588,107 @@ net rerouted beyond the edit is named with its reason in the run record of
 release 1.1. Clock nets are kept out of rip-up, because the comparison of
 the clock tree covers its cells and sinks but not its wires, and skew with
 OCV has 2.2 ps left below its limit.
+
+16 The 1,100 MHz grade
+======================
+
+Release 1.2 is a faster speed grade of release 1.1 for the chip's upper bin.
+Its core clock is 1,100 MHz, a period of 909 ps. Every other target of this
+document stands as it is: 30 ps of setup and 8 ps of hold uncertainty, 5%
+OCV, hold at SS and FF, insertion delay at most 350 ps, skew with OCV within
+80 ps, SLVT on at most 32% of instances, the port budgets in absolute time
+(400 ps in, 500 ps out, APB 5 ns), the three manufacturability rules, scan
+chains of at most 400 flops shifted at 100 MHz, at least 900 verdicts per
+1,000 cycles and at most 12 cycles of next-tag latency. The macros' power for
+the drop analysis scales with the clock, to 3.3 mW for each 256x64 bank and
+2.2 mW for each 256x32 and 128x64 macro.
+
+16.1 Drop-in
+------------
+
+The grade takes release 1.1's place in the chip floorplan. Its die
+(185.166 x 132.300 um), its pins (places, layers and order) and its reserved
+M6 and M7 tracks are those of release 1.0, so the chip keeps release 1.0's
+abstract. The chip balances its clock against release 1.0's mean arrival at
+SS, 238.9 ps, so every port register of the grade is clocked within 30 ps of
+that arrival, not only of the grade's own mean. Its source is release 1.1's
+RTL, unchanged, and its testbench is release 1.1's. The constraints that
+this document ties to the core period, the bounds on the reset inputs and on
+the APB bridge's crossings (section 8.4), follow the grade's period.
+
+The die is fixed, and release 1.0 starts at 51.93% of its core. The start is
+held at 52% within one point, so the grade's netlist may grow by about 4% of
+release 1.0's cell area. The speed therefore comes from threshold voltage,
+which keeps a cell's footprint in this kit, from sizing after placement and
+from the clock tree, and faster structures only where a path needs them.
+
+16.2 Budget at 909 ps
+---------------------
+
+Uncertainty, OCV and the macros' figures do not shrink with the period, so
+the 91 ps that the grade takes from the period come out of logic and wire.
+A path launched at a macro pays the macro's clock-to-output of 218 ps, 240 ps
+with the 10% derate that its single typical view takes; a path captured at a
+macro pays the macro's setup of 50 ps, 55 ps derated. Those figures rest on
+the macros' single-corner models and are estimates, as in release 1.0.
+
+================================ ========== ========== ========== ==========
+Item, ps                         Flop to    Macro to   Flop to    Macro to
+                                 flop       flop       macro      macro
+================================ ========== ========== ========== ==========
+Period                           909        909        909        909
+Setup uncertainty                30         30         30         30
+OCV on a 300 ps clock path       15         15         15         15
+Clock-to-output                  about 55   240 (est.) about 55   240 (est.)
+Setup                            about 35   about 35   55 (est.)  55 (est.)
+Logic and wire                   about 775  about 590  about 755  about 570
+================================ ========== ========== ========== ==========
+
+The release 1.0 column of section 14 left about 865 ps between flops. Every
+path with less than 91 ps of slack in release 1.0 misses at 909 ps on the
+same layout, and these paths are the grade's work list.
+
+16.3 Paths at risk
+------------------
+
+The figures below are release 1.0's routed layout, timed at SS with its
+sign-off parasitics and the grade's constraints (run 014 gives the whole
+list, 98 endpoints below zero).
+
+- The statistics add with its bypass: the packet counter macro's read data
+  through the bypass mux and the 64-bit increment into the bypass register
+  ``packets_last``. Release 1.0's sign-off has +54.1 ps at 1,000 ps, so
+  -36.9 ps at 909 ps (-39.7 ps by the project's timer). In release 1.0 the
+  increment is a ripple chain of about 20 SLVT AND gates, a 42 ps hold buffer
+  sits on it, and the macro's clock pin is clocked about 52 ps after the
+  capturing register. The byte counter's add into its macro's write data
+  follows at -30.5 ps.
+- The ready inputs into the output FIFOs' count and clock gate enables, with
+  400 ps of the dispatch budget spent outside: down to -38.9 ps.
+- The bank read into the record register: about 590 ps for the 8:1 mux and
+  the wire from the farthest bank, +170.8 ps at 909 ps in release 1.0.
+- The head select and release arbiter loop, the tightest path between flops
+  (about 550 ps in release 1.0): the head increment at -3.8 ps and the grant
+  into the granted queue register at +44.4 ps.
+- Scan outputs at the dispatch figure in the functional mode, from chains
+  whose last flop lies far from the south edge: down to -25.7 ps.
+
+16.4 Means
+----------
+
+The netlist is synthesised again from release 1.1's RTL at 909 ps, which
+builds the increments and adds on the work list with a faster carry
+structure than the ripple chain of release 1.0, without a change to the RTL.
+After placement the layout is sized and its threshold voltages chosen by
+slack, with LVT and SLVT on the critical cones within the 32% ceiling
+(release 1.0: RVT 91.0%, LVT 6.9%, SLVT 2.2%). Hold at FF, which faster cells
+shrink (release 1.0: +9.6 ps), is repaired with delay cells on branches that
+are not critical for setup, never at the counter macros' write data, where a
+delay would sit on the carry path. The tree clocks the counter macros no
+later than their bypass registers, within the 80 ps skew. SLVT raises
+leakage, so the grade's power is reported beside release 1.1's at the
+workload's activity.
+
+If a path cannot close without a change to the RTL after three different,
+well-founded attempts, the grade stays open with that path's best figure and
+cause, and the RTL is not changed in this release.

@@ -30,10 +30,12 @@ source [file join [file dirname [info script]] verdict_engine_interfaces.sdc]
 # scan_en between the clocks
 # ----------------------------------------------------------------------------
 # scan_en has a delay on clk and one on pclk. At the grade's 909 ps against
-# pclk's 10 ns the two clocks' edges come within 1 ps of each other, so the
-# delay on one clock leaves no window at the registers of the other. These
-# constraints serve the flow alone: in shift both clocks run at 10 ns and
-# sign-off times scan_en on each, and in func scan_en is held at 0. Each
-# register is therefore timed here against the delay on its own clock.
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+# pclk's 10 ns the two clocks' edges come within 1 ps of each other, so for
+# setup the delay on one clock leaves no window at the registers of the
+# other. These constraints serve the flow alone: in shift both clocks run at
+# 10 ns and sign-off times scan_en on each, and in func scan_en is held at 0.
+# Setup is therefore timed here against the delay on the register's own
+# clock. Hold keeps both delays, as in shift, where the delay on pclk, whose
+# registers are clocked about 150 ps before clk's, reaches the clk registers.
+set_false_path -setup -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -setup -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
