@@ -590,6 +590,7 @@ test:
 	$(MAKE) --no-print-directory check-abstract-lef-bad
 	$(MAKE) --no-print-directory check-scan check-scan-bad $(CI_SCAN)
 	$(MAKE) --no-print-directory eco-test
+	$(MAKE) --no-print-directory grade-test
 
 # ----------------------------------------------------------------------------
 # Release 1.1: sources of the change
@@ -938,3 +939,16 @@ grade-rule-results:
 grade-pictures: grade-finish
 	PICTURE_DEF=$(GRADE_DIR)/final.def PICTURE_PNG=$(GRADE_DIR)/final.png PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
 	    > $(GRADE_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(GRADE_LOG_DIR)/final_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Release 1.2 in CI
+# ----------------------------------------------------------------------------
+# The grade's lock, design and bench checks (the bench is release 1.1's), its
+# flow through placement with the floorplan check on the fixed die, and the
+# early sign-off of its placed layout at 909 ps.
+.PHONY: grade-test
+
+grade-test: eco-source grade-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1100.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/grade_bench
+	$(MAKE) --no-print-directory grade-check-floorplan
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1100.toml --early $(GRADE_DIR)/3_place.def
