@@ -18,13 +18,22 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # in shift mode, and buffers scan_en within one core period.
 set_case_analysis 0 [get_ports test_mode]
 
-# The scan ports carry data only in shift mode, at a tenth of the core clock.
-# Functional sign-off still times them at the dispatch figure, which a chain's
-# last flop far from the south edge misses at 909 ps unless the flow repairs
-# it, so they take that figure here too.
-set scan_budget 500
+# The scan ports carry data only in shift mode, at a tenth of the core clock,
+# so they take the whole core period here.
+set scan_budget 0
 
 source [file join [file dirname [info script]] verdict_engine_interfaces.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan outputs at the dispatch figure
+# ----------------------------------------------------------------------------
+# Functional sign-off times the scan outputs at the dispatch figure, which a
+# chain's last flop far from the south edge misses at 909 ps unless the flow
+# repairs it. They take that figure here too. scan_en and the scan inputs
+# keep the whole period: functional sign-off holds them at 0, and a budget
+# on scan_en would make its tree fast against the hold that shift needs.
+set_output_delay {*}$core_arrival -max 500 $core_scan_outputs
+set_output_delay {*}$apb_arrival  -max 500 $apb_scan_outputs
 
 # ----------------------------------------------------------------------------
 # scan_en between the clocks
