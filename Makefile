@@ -284,12 +284,13 @@ rule-results:
 # slow-corner parasitics, then the project's own checks and the correlation
 # of the views with the block. The target fails if any of them does. The sign-off status is kept in a file, so that its command
 # stays on a line of its own that make -n only prints.
-# Release 1.0 first, then each ECO on its layout; a failure of one does not
-# keep the others from running.
+# Release 1.0 first, then each ECO on its layout, then the 1,100 MHz grade
+# (release 1.2); a failure of one does not keep the others from running.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-2 || status=1; \
 	exit $$status
 
 .PHONY: signoff-1-0 signoff-1-1
@@ -920,7 +921,40 @@ signoff-1-2: grade-synth grade-views
 	@$(MAKE) --no-print-directory grade-clock-reference-bad || exit 1
 	@$(MAKE) --no-print-directory grade-check-floorplan || { echo "signoff-1-2: the floorplan check failed"; exit 1; }
 	@$(MAKE) --no-print-directory grade-correlation || { echo "signoff-1-2: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory grade-work-list grade-statistics-paths || { echo "signoff-1-2: the work list could not be reported"; exit 1; }
 	@if [ -e $(GRADE_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-2: sign-off did not pass"; exit 1; fi
+
+# The grade's work list: every setup endpoint of release 1.0's layout under
+# 0 ps at 909 ps (under 91 ps at 1.0 GHz), with 1.0's sign-off parasitics,
+# and the same endpoints on the grade's layout with its own. The statistics
+# paths of both layouts at 909 ps, with their clock arrivals and cells. Both
+# sign-off runs must come first.
+GRADE_REPORT_DIR := $(GRADE_DIR)/reports
+GRADE_WORK_1_0   := $(GRADE_REPORT_DIR)/work_list_1_0.tsv
+GRADE_WORK_1_2   := $(GRADE_REPORT_DIR)/work_list_1_2.tsv
+
+.PHONY: grade-work-list grade-statistics-paths
+
+grade-work-list:
+	@mkdir -p $(GRADE_REPORT_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/final.odb WORK_SPEF=build/signoff/verdict_engine/parasitics/SS.spef WORK_SLACK_BOUND_PS=0 \
+	WORK_REPORT=$(GRADE_WORK_1_0) FLOW_SDC=$(GRADE_FUNC_SDC) $(PNR_CMD) scripts/work_list.tcl \
+	    > $(GRADE_LOG_DIR)/work_list_1_0.log 2>&1 || { grep "^work_list: " $(GRADE_LOG_DIR)/work_list_1_0.log || tail -20 $(GRADE_LOG_DIR)/work_list_1_0.log; exit 1; }
+	@STAGE_INPUT=$(GRADE_DIR)/final.odb WORK_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef WORK_SLACK_BOUND_PS=1000 \
+	WORK_REPORT=$(GRADE_WORK_1_2) FLOW_SDC=$(GRADE_FUNC_SDC) $(PNR_CMD) scripts/work_list.tcl \
+	    > $(GRADE_LOG_DIR)/work_list_1_2.log 2>&1 || { grep "^work_list: " $(GRADE_LOG_DIR)/work_list_1_2.log || tail -20 $(GRADE_LOG_DIR)/work_list_1_2.log; exit 1; }
+	@grep -h "^work_list: " $(GRADE_LOG_DIR)/work_list_1_0.log $(GRADE_LOG_DIR)/work_list_1_2.log
+	@$(PYTHON) scripts/work_list_table.py $(GRADE_WORK_1_0) $(GRADE_WORK_1_2) --shift 91 | tee $(GRADE_REPORT_DIR)/work_list.txt
+
+grade-statistics-paths:
+	@mkdir -p $(GRADE_REPORT_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/final.odb PATHS_SPEF=build/signoff/verdict_engine/parasitics/SS.spef PATHS_LABEL=1.0_at_909 \
+	PATHS_REPORT=$(GRADE_REPORT_DIR)/statistics_paths_1_0.txt FLOW_SDC=$(GRADE_FUNC_SDC) $(PNR_CMD) scripts/statistics_paths.tcl \
+	    > $(GRADE_LOG_DIR)/statistics_paths_1_0.log 2>&1 || { grep "^statistics_paths: " $(GRADE_LOG_DIR)/statistics_paths_1_0.log || tail -20 $(GRADE_LOG_DIR)/statistics_paths_1_0.log; exit 1; }
+	@STAGE_INPUT=$(GRADE_DIR)/final.odb PATHS_SPEF=$(GRADE_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.2 \
+	PATHS_REPORT=$(GRADE_REPORT_DIR)/statistics_paths_1_2.txt FLOW_SDC=$(GRADE_FUNC_SDC) $(PNR_CMD) scripts/statistics_paths.tcl \
+	    > $(GRADE_LOG_DIR)/statistics_paths_1_2.log 2>&1 || { grep "^statistics_paths: " $(GRADE_LOG_DIR)/statistics_paths_1_2.log || tail -20 $(GRADE_LOG_DIR)/statistics_paths_1_2.log; exit 1; }
+	@grep -h "^statistics_paths: " $(GRADE_LOG_DIR)/statistics_paths_1_0.log $(GRADE_LOG_DIR)/statistics_paths_1_2.log
 
 # A view equal to release 1.0's is not kept again.
 grade-release-views: grade-views
