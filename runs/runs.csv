@@ -27,3 +27,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 012_release_1_1_cases/signoff,40035cd,signoff,54.1,0,9.3,,0,6947.2
 013_release_1_1_clean/clean_checkout_1_0,0d22e43,signoff,54.1,0,9.6,,0,6946.7
 013_release_1_1_clean/clean_checkout_1_1,0d22e43,signoff,54.1,0,9.3,,0,6947.2
+014_grade_1_2_first/release_1_0_at_909,e10701d,signoff_slack,-39.7,,,,,
+014_grade_1_2_first/a_layout_constraints_of_1_0,82663f2+,final,-6.7,-6.7,15.7,,0,
+014_grade_1_2_first/b_scan_en_between_clocks_cut,82663f2+,final,-37.2,-95.0,18.2,,0,
+014_grade_1_2_first/c_scan_outputs_at_500,e10701d,final,18.2,0,19.5,,0,
+014_grade_1_2_first/first_signoff,e10701d,signoff,18.9,,-56.1,,0,7033.9
