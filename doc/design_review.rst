@@ -435,3 +435,77 @@ the design, for the reason given, and each is covered as stated.
      - The gate patch sets the padding again before it places a gate. None
        of the six gates has five signal pins.
      - The padding rule of the own checks on release 1.1's layout.
+
+1.7 Release 1.2, the 1,100 MHz grade
+------------------------------------
+
+The plan of the grade (specification section 16) was reviewed with its
+limits and the measured figures of releases 1.0 and 1.1 before the work
+began. The review gave three findings, and the limits were changed before
+the work as its last row says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The 909 ps budget used flop figures for macro paths. A macro pays
+       240 ps of clock-to-output and 55 ps of setup with the 10% derate.
+       The worst path of release 1.0, from the packet counter macro through
+       the bypass mux and the 64-bit increment into ``packets_last``, has
+       +54.1 ps at 1,000 ps and so -36.9 ps at 909 ps on the same layout:
+       its increment is a chain of about 20 SLVT AND gates, a 42 ps hold
+       buffer sits on it, and the macro is clocked about 52 ps after the
+       register (late against early).
+     - high
+     - Macro paths are budgeted at 240 ps and 55 ps (specification section
+       16.2). Every 1.0 path under 91 ps of slack is the work list. The
+       netlist is synthesised again at 909 ps. The RTL is not changed. The
+       grade's hold repair and tree are release 1.0's flow; where they put
+       hold delay and the counter macros' clocks is measured, not steered.
+     - The early sign-off at 909 ps and the work list (run 014: 98
+       endpoints), the statistics paths before and after (runs 014 and
+       015: -39.7 ps before, +77.8 ps after on the packet bypass, +48.9 ps
+       worst of the four), and the grade's sign-off (run 015). The
+       increment came out as a chain of 3- and 4-input AND gates, not a
+       prefix tree; the packet macro is clocked 5.4 ps before its bypass
+       register (midway, 37.1 ps after it late against early); and 5 of the
+       packet macro's 64 write data pins and 1 of the byte macro's are
+       still driven by a hold buffer (release 1.0: 39 and 4).
+   * - G-2
+     - A netlist synthesised at a tighter period can outgrow the fixed
+       die's starting utilisation, which the floorplan check holds at 52%
+       within one point.
+     - medium
+     - The grade's netlist stays within the floorplan check on the fixed
+       die. The speed comes from threshold voltage, sizing after placement
+       and the tree.
+     - The floorplan check on the grade's layout: 51.91% after the scan
+       swap against release 1.0's 51.93%, with 11,513 um2 of synthesised
+       area against 11,517 um2 (runs 014 and 015, and CI).
+   * - G-3
+     - The new tree is not held to the arrival that the chip balances
+       against. A grade whose port registers sit within 30 ps of its own
+       mean passes every block check, yet with a later mean it clocks a
+       port register late against the chip, taking time from each dispatch
+       output and hold margin from each completion input.
+     - high
+     - Every port register is held within 30 ps of release 1.0's mean
+       arrival at SS, 238.9 ps, and the integration notes and timing models
+       give the grade's figures (integration notes, section 8).
+     - The project's clock check, whose ``port_reference`` line holds every
+       port register to 238.9 ps on the grade's layout (run 015), and its
+       bad case with the reference 60 ps early, which must fail.
+   * - Limits
+     - The die area goal bounded only the maximum, so a smaller die of the
+       same ratio would pass while breaking the drop-in.
+     - medium
+     - The grade's limits hold the die between 24,497 and 24,498 um2.
+     - Sign-off's ``goals`` check on the grade (24,497 um2, run 015), and
+       the ``[frozen]`` comparison of ports, pins, pin order and outline
+       with release 1.0's layout.

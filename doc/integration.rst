@@ -338,3 +338,81 @@ The figures of sections 1.2, 1.3 and 3 are those of the release 1.0 layout.
 Run 010 measured the same clock insertion, skew and port register arrivals
 on the layout of release 1.1, whose clock tree is unchanged, and both
 correlation runs passed on release 1.1's views.
+
+8 Release 1.2, the 1,100 MHz grade
+==================================
+
+8.1 Drop-in
+-----------
+
+Release 1.2 is the 1,100 MHz grade of release 1.1: the same function and
+ports, laid out anew at a core period of 909 ps (Verdict Engine
+Specification, section 16). It takes release 1.1's place in the chip
+floorplan. Its die, its pins (places, layers and order), its reserved M6 and
+M7 tracks and its supply pins are those of release 1.0: sign-off compares
+the ports, pins, pin order and outline with release 1.0's layout and finds
+no change, and ``make grade-views`` writes an abstract equal to release
+1.0's byte for byte. The rules of section 7.1 hold for the grade as they do
+for release 1.1. Figures below are from run 015.
+
+8.2 What integration takes anew
+-------------------------------
+
+============ ============================================= ==============================================
+View         Release 1.2                                   Integration
+============ ============================================= ==============================================
+GDS, netlist ``build/grade_1_2/views/``                    take anew: a new netlist, placement and routing
+SPEF         ``build/grade_1_2/views/verdict_engine.spef`` take anew
+Liberty      ``views/release_1_2/``, five models           take anew: arcs at the grade's layout
+SDC          ``views/release_1_2/``, both modes            take anew: ``clk`` at 909 ps, and the bounds
+                                                           of the resets and the APB crossings at 909 ps
+Abstract LEF ``views/verdict_engine.lef``                  keep release 1.0's, which is equal
+============ ============================================= ==============================================
+
+The top's own constraints take ``clk`` at 909 ps. The port budgets stay in
+absolute time: 400 ps on the completion inputs, 500 ps on the dispatch
+outputs, 5 ns on APB.
+
+8.3 Clock
+---------
+
+============================================ ============================================
+Figure at SS, sign-off's parasitics          Release 1.2
+============================================ ============================================
+``clk`` period                               909 ps
+Mean arrival, midway between early and late  246.9 ps (release 1.0: 238.9 ps)
+Latest arrival                               285.1 ps (release 1.0: 280.6 ps)
+Port registers from 238.9 ps                 +23.0 ps at worst, limit 30 ps
+Skew with OCV                                66.0 ps, limit 80 ps (release 1.0: 77.8 ps)
+Clock tree arc in the models                 240.9 ps at SS, 180.3 ps at TT, 151.0 ps at
+                                             FF (release 1.0: 236.4, 174.5 and 142.9 ps)
+============================================ ============================================
+
+The chip balances its clock against release 1.0's mean arrival, 238.9 ps.
+The grade's port registers are clocked at most 23.0 ps after it, within the
+30 ps that the plan allows, so a dispatch output of the grade can leave up
+to 23.0 ps later than at that point and a completion input can lose up to
+23.0 ps of hold margin at the top. The models and the standalone SDC give
+the grade's own arrivals, so a top that times the grade by them sees both.
+
+8.4 Power
+---------
+
+At the workload's activity (sign-off's ``power`` check, at TT, with the
+same workload run at each release's period; run 015):
+
+=============================== ============= =============
+Figure                          Release 1.1   Release 1.2
+=============================== ============= =============
+Total                           76.6 mW       84.3 mW
+Macros                          71.2 mW       78.2 mW
+Logic and clock tree            5.4 mW        6.1 mW
+Leakage                         1.58 mW       1.58 mW
+SLVT share of logic cells       2.2%          2.8%
+=============================== ============= =============
+
+Power rises with the clock: the macros by 9.7%, close to the ratio of the
+clocks, and the logic by 12.6%. Leakage is unchanged, since the grade's SLVT
+share is close to release 1.1's. Static IR drop, with the macros taken at
+3.3 mW for each 256x64 bank and 2.2 mW for each 256x32 and 128x64 macro,
+is 1.29% (9.0 mV) against the 2.5% limit.

@@ -749,3 +749,29 @@ therefore made by hand, with conditions inverted and signals held at 0 or 1,
 and run in a scratch copy of the testbench against the twelve runs. Each was
 caught, by 7 to 12 of the runs. These mutants are not part of the committed
 flow, and sign-off does not repeat them.
+
+8 Release 1.2, the 1,100 MHz grade
+==================================
+
+Release 1.2 is release 1.1's RTL laid out at 909 ps, and its testbench is
+release 1.1's, unchanged: the released testbench with the 1.1 patch, which
+the specification's limits of the grade lock as well. No test was added.
+The grade's sign-off (run 015) ran the bench and its checks on the grade's
+configuration, with the core clock at 909 ps:
+
+* ``bench``: the twelve runs passed, with 989 verdicts per 1,000 cycles and
+  10 cycles of next-tag latency. The workload run took 33,989 cycles, where
+  release 1.1 took 32,422. The bench's APB clock stays at 10 ns, so each APB
+  access spans about 11 core cycles in place of 10; that reading of the
+  difference was not traced further.
+* ``coverage``: 523 of 525 lines and 217 of 220 branches, as release 1.1.
+* ``mutants``: 29 of 30 and 19 of 20, the survivors those of release 1.1.
+* ``gatesim``: the twelve runs on the grade's synthesised netlist passed from
+  each of the four start states.
+* ``equiv`` and ``rtl``: the grade's routed netlist is proved equal to its
+  synthesised netlist and to release 1.1's RTL, 8,230 of 8,230 registers
+  and 362 of 362 outputs, with ``scan_en`` at 0.
+
+The project's scan shift and reset checks passed on the grade's layout
+(``runs/hand_off_rules_1_2.txt``). CI runs the grade's lock, design and
+bench checks on every landing.

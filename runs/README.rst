@@ -26,7 +26,11 @@ release 1.1's GDS that holds its six new gates, outlined in yellow, with M1
 to M4 and their vias, drawn by ``make eco-picture`` and reduced the same way.
 
 ``hand_off_rules.txt`` holds the figure lines of the project's own checks on
-the hand-off layout of release 1.0, written by ``make rule-results``, and
+the hand-off layout of release 1.0, written by ``make rule-results``,
 ``hand_off_rules_1_1.txt`` those of release 1.1, written by ``make
-eco-rule-results``. The stage ``eco`` in the table is release 1.1's gate
+eco-rule-results``, and ``hand_off_rules_1_2.txt`` those of release 1.2, the
+1,100 MHz grade, written by ``make grade-rule-results``. ``layout_1_2.png``
+is the grade's routed block, drawn by ``make grade-pictures`` and reduced
+the same way. Runs 014 and 015 are the grade's; their stage ``final`` is the
+grade's own flow, at 909 ps. The stage ``eco`` in the table is release 1.1's gate
 patch on the routed layout of release 1.0.

@@ -32,3 +32,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014_grade_1_2_first/b_scan_en_between_clocks_cut,82663f2+,final,-37.2,-95.0,18.2,,0,
 014_grade_1_2_first/c_scan_outputs_at_500,e10701d,final,18.2,0,19.5,,0,
 014_grade_1_2_first/first_signoff,e10701d,signoff,18.9,,-56.1,,0,7033.9
+015_grade_1_2_signoff/flow,61ffaa2,final,20.2,0,19.9,,0,
+015_grade_1_2_signoff/signoff,61ffaa2,signoff,22.0,,18.0,,0,6978.9

@@ -31,3 +31,19 @@ verdict_engine-1_1,setup_slack_ns,0.054057
 verdict_engine-1_1,synth_cells,30907
 verdict_engine-1_1,timed_endpoints,43941
 verdict_engine-1_1,wire_length_um,383384
+verdict_engine_1100,bench_cycles,33989
+verdict_engine_1100,bench_latency_cycles,10
+verdict_engine_1100,bench_verdicts_per_kcycle,989
+verdict_engine_1100,cell_area_um2,6978.92
+verdict_engine_1100,core_area_um2,23816.4
+verdict_engine_1100,die_area_um2,24497.5
+verdict_engine_1100,excepted_endpoints,340
+verdict_engine_1100,exceptions,11
+verdict_engine_1100,hold_slack_ns,0.017998
+verdict_engine_1100,max_delays_ns,0.909
+verdict_engine_1100,period_ns,0.909
+verdict_engine_1100,power_mw,84.2522
+verdict_engine_1100,setup_slack_ns,0.021994
+verdict_engine_1100,synth_cells,30617
+verdict_engine_1100,timed_endpoints,43941
+verdict_engine_1100,wire_length_um,371611
