@@ -676,18 +676,19 @@ list, 98 endpoints below zero).
 16.4 Means
 ----------
 
-The netlist is synthesised again from release 1.1's RTL at 909 ps, which
-builds the increments and adds on the work list with a faster carry
-structure than the ripple chain of release 1.0, without a change to the RTL.
-After placement the layout is sized and its threshold voltages chosen by
-slack, with LVT and SLVT on the critical cones within the 32% ceiling
-(release 1.0: RVT 91.0%, LVT 6.9%, SLVT 2.2%). Hold at FF, which faster cells
-shrink (release 1.0: +9.6 ps), is repaired with delay cells on branches that
-are not critical for setup, never at the counter macros' write data, where a
-delay would sit on the carry path. The tree clocks the counter macros no
-later than their bypass registers, within the 80 ps skew. SLVT raises
-leakage, so the grade's power is reported beside release 1.1's at the
-workload's activity.
+The plan closes the grade by these means. The netlist is synthesised again
+from release 1.1's RTL at 909 ps, so that the increments and adds on the
+work list get a faster carry structure than release 1.0's chain, without a
+change to the RTL. After placement the layout is sized and its threshold
+voltages chosen by slack, with LVT and SLVT on the critical cones within the
+32% ceiling (release 1.0: RVT 91.0%, LVT 6.9%, SLVT 2.2%). Hold at FF, which
+faster cells shrink (release 1.0: +9.6 ps), is to be repaired with delay
+cells on branches that are not critical for setup rather than at the counter
+macros' write data, where a delay sits on the carry path. The tree is to
+clock the counter macros no later than their bypass registers, within the
+80 ps skew. SLVT raises leakage, so the grade's power is reported beside
+release 1.1's at the workload's activity. What each means came to on the
+grade's layout is recorded with its sign-off.
 
 If a path cannot close without a change to the RTL after three different,
 well-founded attempts, the grade stays open with that path's best figure and

@@ -23,7 +23,10 @@ Synthesis estimated the clock met with 0 ps to spare. ``signoff run
 signoff/verdict_engine_1100.toml --early build/grade_1_2/synth.v`` ended
 ``SIGNOFF PARTIAL`` with lock, exceptions, constrained and sdc passing:
 19,187 timed endpoints, 11 exceptions on 340 endpoints, and the bounds of the
-resets and the APB crossings at 0.909 ns.
+resets and the APB crossings at 0.909 ns. It ran after the first layout
+(variant a below) had been built, not before any layout as the plan asked;
+it reads only the netlist and the constraints, which that layout did not
+change.
 
 Work list
 =========
