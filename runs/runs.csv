@@ -34,3 +34,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014_grade_1_2_first/first_signoff,e10701d,signoff,18.9,,-56.1,,0,7033.9
 015_grade_1_2_signoff/flow,61ffaa2,final,20.2,0,19.9,,0,
 015_grade_1_2_signoff/signoff,61ffaa2,signoff,22.0,,18.0,,0,6978.9
+016_release_1_2_clean/clean_checkout_1_0,16a5b91,signoff,54.1,0,9.6,,0,6946.7
+016_release_1_2_clean/clean_checkout_1_1,16a5b91,signoff,54.1,0,9.3,,0,6947.2
+016_release_1_2_clean/clean_checkout_1_2,16a5b91,signoff,22.0,0,18.0,,0,6978.9
