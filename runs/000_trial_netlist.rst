@@ -16,16 +16,16 @@ Cell count and window depth
 The first synthesis of the full RTL at ``WINDOW_DEPTH`` 64 gave the counts
 below.
 
-===========================  ============  ============
+===========================  ===============  ============
 Figure                       First (04cf236)  292ccaa
-===========================  ============  ============
-Cells                        28,373        30,532
-Flops                        7,905         8,230
-Buffers                      636           650
-Inverters                    4,048         4,725
-Clock gates                  162           162
-SLVT share                   3.4%          3.1%
-===========================  ============  ============
+===========================  ===============  ============
+Cells                        28,373           30,532
+Flops                        7,905            8,230
+Buffers                      636              650
+Inverters                    4,048            4,725
+Clock gates                  162              162
+SLVT share                   3.4%             3.1%
+===========================  ===============  ============
 
 The plan estimated about 50,000 cells. A depth of 64 is the largest the
 specification allows, so ``WINDOW_DEPTH`` stays at 64 and the block is
@@ -63,11 +63,11 @@ Before and after
 
 The table gives the placed worst setup slack at SS with ideal clocks.
 
-=====================  ===========  ===========
-Figure                 04cf236      292ccaa
-=====================  ===========  ===========
-Worst setup (ps)       +44.2        +45.1
-TNS (ps)               0            0
-Worst hold (ps)        not repaired -6.7
-Utilisation placed     54.2%        54.2%
-=====================  ===========  ===========
+=====================  ============  ===========
+Figure                 04cf236       292ccaa
+=====================  ============  ===========
+Worst setup (ps)       +44.2         +45.1
+TNS (ps)               0             0
+Worst hold (ps)        not repaired  -6.7
+Utilisation placed     54.2%         54.2%
+=====================  ============  ===========

@@ -39,14 +39,14 @@ Before and after
 
 The table below compares the two runs at SS after the tree, before repair.
 
-=====================================  ===========  ==========
+=====================================  ============  ==========
 Figure                                 Hung on leaf  Own buffer
-=====================================  ===========  ==========
-Insertion, latest flop (ps)            337          274
-Skew over flops (ps)                   117          52
-Worst macro clock pin from mean (ps)   +123         +23
-Worst port register from mean (ps)     42           22
-=====================================  ===========  ==========
+=====================================  ============  ==========
+Insertion, latest flop (ps)            337           274
+Skew over flops (ps)                   117           52
+Worst macro clock pin from mean (ps)   +123          +23
+Worst port register from mean (ps)     42            22
+=====================================  ============  ==========
 
 The first run's report counted the macro pins among the flops, so its own
 figures read 371 and 151 ps; the flop figures above are taken from its arrival
