@@ -4,6 +4,7 @@
 
 include tools/flow.mk
 include tools/grade_1_2.mk
+include tools/release_2_0.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -986,3 +987,193 @@ grade-test: eco-source grade-synth
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1100.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/grade_bench
 	$(MAKE) --no-print-directory grade-check-floorplan
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1100.toml --early $(GRADE_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Release 2.0: the derivative with a 32-entry window
+# ----------------------------------------------------------------------------
+# The derivative lays out release 1.1's RTL with the top's window depth set to
+# 32 (eco/2_0_rtl.patch on a copy of eco-source), at 1.0 GHz, on its own
+# outline. Its constraints stand in constraints/release_2_0/, its settings in
+# flow/release_2_0/settings.tcl, which every stage reads after
+# flow/settings.tcl, its floorplan script in flow/release_2_0/, and its tool
+# lines and macro views in tools/release_2_0.mk. The other stages take 1.0's
+# scripts. Releases 1.0 to 1.2 keep their own files and builds.
+W32_DIR          := build/release_2_0
+W32_LOG_DIR      := $(W32_DIR)/logs
+W32_SRC          := $(W32_DIR)/src
+W32_PATCHES      := eco/2_0_rtl.patch
+W32_RTL          := $(addprefix $(W32_SRC)/,$(RTL_FILES))
+W32_SDC_DIR      := constraints/release_2_0
+W32_FUNC_SDC     := $(W32_SDC_DIR)/verdict_engine_func.sdc
+W32_SHIFT_SDC    := $(W32_SDC_DIR)/verdict_engine_shift.sdc
+W32_LAYOUT_SDC   := $(W32_SDC_DIR)/verdict_engine_layout.sdc
+W32_SDC_FILES    := $(W32_FUNC_SDC) $(W32_SHIFT_SDC) $(W32_SDC_DIR)/verdict_engine_interfaces.sdc
+W32_SETTINGS     := flow/release_2_0/settings.tcl
+W32_COMMON       := flow/settings.tcl $(W32_SETTINGS) flow/read_design.tcl flow/padding.tcl tools/flow.mk \
+                    tools/release_2_0.mk tools/layout_hooks.tcl $(W32_HOOKS) $(W32_SDC_FILES)
+W32_LATE         := $(W32_COMMON) $(W32_LAYOUT_SDC) flow/reports.tcl
+# The settings that the floorplan check reads: 1.0's with the derivative's
+# after them, the later line winning.
+W32_ALL_SETTINGS := $(W32_DIR)/settings.tcl
+# The derivative's macros, for its stages and for the view and check targets
+W32_MACRO_VARS   := MACROS="$(W32_MACROS)" MACRO_LEFS="$(W32_MACRO_LEFS)" MACRO_LIBERTY="$(W32_MACRO_LIBERTY)"
+W32_ENV          = LAYOUT_HOOKS=$(W32_HOOKS) MACRO_LEFS="$(W32_MACRO_LEFS)" \
+                   PNR_LIBERTY="$(SLOW_LIBERTY) $(W32_MACRO_LIBERTY)" FAST_PNR_LIBERTY="$(FAST_LIBERTY) $(W32_MACRO_LIBERTY)"
+
+.PHONY: w32-source w32-synth w32-floorplan w32-place w32-cts w32-global-route w32-route w32-finish
+
+# ----------------------------------------------------------------------------
+# Release 2.0: sources
+# ----------------------------------------------------------------------------
+# Release 1.1's sources as eco-source writes them, copied, with the
+# derivative's patch applied to the copy.
+w32-source: $(W32_SRC)/applied
+
+$(W32_DIR)/source.inputs: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(W32_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE) $(ECO_PATCHES) $(W32_PATCHES)
+
+$(W32_SRC)/applied: $(W32_DIR)/source.inputs
+	@rm -rf $(W32_SRC) && mkdir -p $(W32_SRC)
+	@cd $(ECO_SRC) && tar cf - --exclude=./applied . | tar xf - -C $(CURDIR)/$(W32_SRC)
+	@for patch in $(W32_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(W32_SRC) < $$patch || { echo "w32-source: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "$(ECO_PATCHES) $(W32_PATCHES)" > $@
+	@echo "w32-source: $(words $(W32_PATCHES)) patch applied on release 1.1's sources in $(W32_SRC)"
+
+# ----------------------------------------------------------------------------
+# Release 2.0: synthesis
+# ----------------------------------------------------------------------------
+w32-synth: $(W32_DIR)/synth.v
+
+$(W32_DIR)/synth.inputs: $(W32_SRC)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(W32_RTL) $(W32_SYNTH_SCRIPT) $(W32_COMMON) --words $(W32_RTL) $(W32_MACRO_LIBERTY)
+
+$(W32_DIR)/synth.v: $(W32_DIR)/synth.inputs
+	@mkdir -p $(W32_LOG_DIR) $(W32_DIR)/reports
+	RTL_FILES="$(W32_RTL)" MACRO_LIBERTY="$(W32_MACRO_LIBERTY)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(W32_DIR)/synth_stages \
+	SYNTH_REPORTS=$(W32_DIR)/reports SYNTH_SDC=$(W32_FUNC_SDC) $(SYNTH_CMD) $(W32_SYNTH_SCRIPT) > $(W32_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(W32_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(W32_LOG_DIR)/1_synth.log || true
+
+$(W32_ALL_SETTINGS): flow/settings.tcl $(W32_SETTINGS)
+	@mkdir -p $(W32_DIR)
+	cat flow/settings.tcl $(W32_SETTINGS) > $@
+
+# ----------------------------------------------------------------------------
+# Release 2.0: layout stages
+# ----------------------------------------------------------------------------
+# $(1) stage, $(2) its input, $(3) its script, $(4) the files that every
+# stage of its kind reads, $(5) the constraints it times. Late stages time
+# the layout constraints and the modes, as 1.0's do.
+define w32_stage
+$(W32_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(W32_DIR)
+	@$(PYTHON) scripts/stamp.py $$@ $(2) $(3) $(4) --words $(W32_MACRO_LEFS) $(W32_MACRO_LIBERTY)
+
+$(W32_DIR)/$(1).odb: $(W32_DIR)/$(1).inputs
+	@mkdir -p $(W32_LOG_DIR)
+	@start=$$$$(date +%s); \
+	$(W32_ENV) STAGE_INPUT=$(2) STAGE_OUTPUT=$(W32_DIR)/$(1) FLOW_SDC=$(5) \
+	MODE_SDCS="$(W32_SHIFT_SDC) $(W32_FUNC_SDC)" $(PNR_CMD) $(3) > $(W32_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(W32_LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_0-9]*: " $(W32_LOG_DIR)/$(1).log; \
+	echo "w32 $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Stages whose script is 1.0's take it as it is; the others are the
+# derivative's.
+W32_FLOORPLAN     := flow/release_2_0/floorplan.tcl
+W32_GLOBAL_PLACE  := flow/global_place.tcl
+W32_REPAIR_DESIGN := flow/repair_design.tcl
+W32_DETAIL_PLACE  := flow/detail_place.tcl
+W32_CTS           := flow/cts.tcl
+W32_GLOBAL_ROUTE  := flow/global_route.tcl
+W32_ROUTE         := flow/route.tcl
+W32_FINISH        := flow/finish.tcl
+
+$(eval $(call w32_stage,2_1_floorplan,$(W32_DIR)/synth.v,$(W32_FLOORPLAN),$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,2_2_scan_swap,$(W32_DIR)/2_1_floorplan.odb,flow/scan_swap.tcl,$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,2_floorplan,$(W32_DIR)/2_2_scan_swap.odb,flow/pdn.tcl,$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,3_1_global_place,$(W32_DIR)/2_floorplan.odb,$(W32_GLOBAL_PLACE),$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,3_2_scan_stitch,$(W32_DIR)/3_1_global_place.odb,flow/scan_stitch.tcl,$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,3_3_repair_design,$(W32_DIR)/3_2_scan_stitch.odb,$(W32_REPAIR_DESIGN),$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,3_place,$(W32_DIR)/3_3_repair_design.odb,$(W32_DETAIL_PLACE),$(W32_COMMON),$(W32_FUNC_SDC)))
+$(eval $(call w32_stage,4_cts,$(W32_DIR)/3_place.odb,$(W32_CTS),$(W32_LATE),$(W32_LAYOUT_SDC)))
+$(eval $(call w32_stage,5_1_global_route,$(W32_DIR)/4_cts.odb,$(W32_GLOBAL_ROUTE),$(W32_LATE),$(W32_LAYOUT_SDC)))
+$(eval $(call w32_stage,5_route,$(W32_DIR)/5_1_global_route.odb,$(W32_ROUTE),$(W32_LATE),$(W32_LAYOUT_SDC)))
+$(eval $(call w32_stage,final,$(W32_DIR)/5_route.odb,$(W32_FINISH),$(W32_LATE),$(W32_LAYOUT_SDC)))
+
+w32-floorplan: $(W32_DIR)/2_floorplan.odb
+w32-place: $(W32_DIR)/3_place.odb
+w32-cts: $(W32_DIR)/4_cts.odb
+w32-global-route: $(W32_DIR)/5_1_global_route.odb
+w32-route: $(W32_DIR)/5_route.odb
+w32-finish: $(W32_DIR)/final.gds
+
+$(W32_DIR)/final.gds: $(W32_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(W32_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(W32_MACRO_LEFS) --gds $(CELL_GDS) --black-box $(W32_MACROS) \
+	    > $(W32_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(W32_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(W32_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 2.0: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# The view, check and correlation targets above run on the derivative's
+# layout, with its constraints, macros and folders. The clock check reads the
+# parasitics of the derivative's sign-off run, which must come first, and
+# holds the port registers to the derivative's own mean arrival.
+W32_VIEW_DIR    := $(W32_DIR)/views
+W32_CHECK_DIR   := $(W32_DIR)/checks
+W32_SIGNOFF_DIR := build/signoff/verdict_engine_w32
+W32_RELEASE_DIR := views/release_2_0
+W32_SDCS        := FUNC_SDC=$(W32_FUNC_SDC) SHIFT_SDC=$(W32_SHIFT_SDC) \
+                   INTERFACES_SDC=$(W32_SDC_DIR)/verdict_engine_interfaces.sdc
+W32_LAYOUT      := LAYOUT_DIR=$(W32_DIR) VIEW_DIR=$(W32_VIEW_DIR) VIEW_LOG_DIR=$(W32_LOG_DIR) $(W32_SDCS) \
+                   $(W32_MACRO_VARS) LAYOUT_HOOKS=$(W32_HOOKS) CORRELATION_MACROS="$(W32_MACROS)"
+W32_CHECKS      := CHECK_DIR=$(W32_CHECK_DIR) CHECK_DEF=$(W32_DIR)/final.def CHECK_NETLIST=$(W32_DIR)/final.v \
+                   CHECK_CHAINS=$(W32_DIR)/scan_chains.txt CHECK_LEF=$(W32_VIEW_DIR)/$(DESIGN_TOP).lef \
+                   RTL_FILES="$(W32_RTL)" CHECK_SIGNOFF_LAYOUT=$(W32_DIR)/final.def \
+                   CHECK_SIGNOFF_DIR=$(W32_SIGNOFF_DIR) $(W32_SDCS) $(W32_MACRO_VARS)
+
+.PHONY: w32-views w32-checks w32-correlation w32-release-views w32-rule-results signoff-2-0 \
+        w32-check-floorplan w32-pictures w32-test
+
+w32-views: w32-finish
+	@$(MAKE) --no-print-directory views $(W32_LAYOUT)
+
+w32-checks:
+	@$(MAKE) --no-print-directory checks $(W32_CHECKS)
+
+w32-correlation: w32-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(W32_LAYOUT)
+
+# The floorplan check on the derivative's placed layout, with 1.0's settings
+# and the derivative's after them: the outline and the start at 52%.
+w32-check-floorplan: $(W32_DIR)/3_place.odb $(W32_ALL_SETTINGS)
+	$(CHECK_FLOORPLAN) $(W32_DIR)/2_floorplan.def $(W32_DIR)/3_place.def $(W32_ALL_SETTINGS) \
+	    $(W32_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(W32_MACRO_LEFS)
+
+signoff-2-0: w32-synth w32-views
+	@mkdir -p $(W32_CHECK_DIR) && rm -f $(W32_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_w32.toml || touch $(W32_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory w32-checks || { echo "signoff-2-0: the project's own checks failed, see $(W32_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory w32-check-floorplan || { echo "signoff-2-0: the floorplan check failed"; exit 1; }
+	@$(MAKE) --no-print-directory w32-correlation || { echo "signoff-2-0: a view does not time like the block"; exit 1; }
+	@if [ -e $(W32_CHECK_DIR)/signoff_failed ]; then echo "signoff-2-0: sign-off did not pass"; exit 1; fi
+
+# The derivative's views are its own, so all of them are kept.
+w32-release-views: w32-views
+	@mkdir -p $(W32_RELEASE_DIR)
+	cp $(addprefix $(W32_VIEW_DIR)/,$(RELEASE_VIEWS)) $(W32_RELEASE_DIR)/
+
+w32-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(W32_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_2_0.txt
+
+w32-pictures: w32-finish
+	PICTURE_DEF=$(W32_DIR)/final.def PICTURE_PNG=$(W32_DIR)/final.png PICTURE_WIDTH=640 MACRO_LEFS="$(W32_MACRO_LEFS)" \
+	    $(PICTURE_CMD) flow/picture.tcl > $(W32_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(W32_LOG_DIR)/final_picture.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(W32_DIR)/5_1_global_route.def $(W32_DIR)/5_1_global_route.guide \
+	    $(W32_DIR)/congestion.png $(W32_MACRO_LEFS)
