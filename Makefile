@@ -287,7 +287,14 @@ rule-results:
 # stays on a line of its own that make -n only prints.
 # Release 1.0 first, then each ECO on its layout, then the 1,100 MHz grade
 # (release 1.2); a failure of one does not keep the others from running.
-signoff:
+# The derivative (release 2.0) has a layout of its own and runs beside them.
+# Both read release 1.0's final layout, which is built first.
+.PHONY: signoff-1-x
+
+signoff: $(FLOW_DIR)/final.gds
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1-x signoff-2-0
+
+signoff-1-x:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1-0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-1 || status=1; \
@@ -579,8 +586,19 @@ check-reset-x-bad:
 CI_SIGNOFF_DIR := build/signoff/ci
 CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
-.PHONY: test
+# The levels' independent parts run side by side: release 1.0 and then the
+# grade, which starts from 1.0's floorplan, beside release 1.1 and beside
+# the derivative. Their shared sources come first.
+.PHONY: test test-1-0 test-1-0-1-2
 test:
+	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=target test-1-0-1-2 eco-test w32-test
+
+test-1-0-1-2:
+	$(MAKE) --no-print-directory test-1-0
+	$(MAKE) --no-print-directory grade-test
+
+test-1-0:
 	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/bench
 	$(SIGNOFF_CMD) run signoff/verdict_engine.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/mutants
 	$(PYTHON) -m pytest -q tests
@@ -591,8 +609,6 @@ test:
 	$(MAKE) --no-print-directory check-reset-x check-rules-bad check-cell-mix-bad check-clock-tree-bad check-reset-x-bad
 	$(MAKE) --no-print-directory check-abstract-lef-bad
 	$(MAKE) --no-print-directory check-scan check-scan-bad $(CI_SCAN)
-	$(MAKE) --no-print-directory eco-test
-	$(MAKE) --no-print-directory grade-test
 
 # ----------------------------------------------------------------------------
 # Release 1.1: sources of the change
@@ -1088,7 +1104,7 @@ W32_FLOORPLAN     := flow/release_2_0/floorplan.tcl
 W32_GLOBAL_PLACE  := flow/global_place.tcl
 W32_REPAIR_DESIGN := flow/repair_design.tcl
 W32_DETAIL_PLACE  := flow/detail_place.tcl
-W32_CTS           := flow/cts.tcl
+W32_CTS           := flow/release_2_0/cts.tcl
 W32_GLOBAL_ROUTE  := flow/global_route.tcl
 W32_ROUTE         := flow/route.tcl
 W32_FINISH        := flow/finish.tcl
@@ -1156,13 +1172,43 @@ w32-check-floorplan: $(W32_DIR)/3_place.odb $(W32_ALL_SETTINGS)
 	$(CHECK_FLOORPLAN) $(W32_DIR)/2_floorplan.def $(W32_DIR)/3_place.def $(W32_ALL_SETTINGS) \
 	    $(W32_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(W32_MACRO_LEFS)
 
-signoff-2-0: w32-synth w32-views
+signoff-2-0: w32-synth w32-views w32-pin-plan
 	@mkdir -p $(W32_CHECK_DIR) && rm -f $(W32_CHECK_DIR)/signoff_failed
 	$(SIGNOFF_CMD) run signoff/verdict_engine_w32.toml || touch $(W32_CHECK_DIR)/signoff_failed
 	@$(MAKE) --no-print-directory w32-checks || { echo "signoff-2-0: the project's own checks failed, see $(W32_CHECK_DIR)/figures.txt"; exit 1; }
 	@$(MAKE) --no-print-directory w32-check-floorplan || { echo "signoff-2-0: the floorplan check failed"; exit 1; }
 	@$(MAKE) --no-print-directory w32-correlation || { echo "signoff-2-0: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory w32-tight-paths || { echo "signoff-2-0: the tight paths could not be reported"; exit 1; }
 	@if [ -e $(W32_CHECK_DIR)/signoff_failed ]; then echo "signoff-2-0: sign-off did not pass"; exit 1; fi
+
+# Release 1.0's final layout without its wires and its record banks, the
+# start that sign-off holds the derivative's ports and pin order to.
+W32_PIN_PLAN := $(W32_DIR)/pin_plan_1_0.def
+
+.PHONY: w32-pin-plan
+
+w32-pin-plan: $(W32_PIN_PLAN)
+
+$(W32_PIN_PLAN): $(FLOW_DIR)/final.odb scripts/pin_plan_def.py
+	@mkdir -p $(W32_DIR)
+	$(PYTHON) scripts/pin_plan_def.py $(FLOW_DIR)/final.def $@ --drop-master $(filter-out $(W32_MACROS),$(MACROS))
+
+# The plan's three tight paths on release 1.0's layout and on the
+# derivative's, each with the parasitics of its sign-off run, which must
+# come first.
+W32_REPORT_DIR := $(W32_DIR)/reports
+
+.PHONY: w32-tight-paths
+
+w32-tight-paths:
+	@mkdir -p $(W32_REPORT_DIR) $(W32_LOG_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/final.odb PATHS_SPEF=build/signoff/verdict_engine/parasitics/SS.spef PATHS_LABEL=1.0 \
+	PATHS_REPORT=$(W32_REPORT_DIR)/tight_paths_1_0.txt FLOW_SDC=$(FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(W32_LOG_DIR)/tight_paths_1_0.log 2>&1 || { grep "^tight_paths: " $(W32_LOG_DIR)/tight_paths_1_0.log || tail -20 $(W32_LOG_DIR)/tight_paths_1_0.log; exit 1; }
+	@$(W32_ENV) STAGE_INPUT=$(W32_DIR)/final.odb PATHS_SPEF=$(W32_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=2.0 \
+	PATHS_REPORT=$(W32_REPORT_DIR)/tight_paths_2_0.txt FLOW_SDC=$(W32_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(W32_LOG_DIR)/tight_paths_2_0.log 2>&1 || { grep "^tight_paths: " $(W32_LOG_DIR)/tight_paths_2_0.log || tail -20 $(W32_LOG_DIR)/tight_paths_2_0.log; exit 1; }
+	@grep -h "^tight_paths: " $(W32_LOG_DIR)/tight_paths_1_0.log $(W32_LOG_DIR)/tight_paths_2_0.log
 
 # The derivative's views are its own, so all of them are kept.
 w32-release-views: w32-views
@@ -1172,8 +1218,40 @@ w32-release-views: w32-views
 w32-rule-results:
 	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(W32_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_2_0.txt
 
+# ----------------------------------------------------------------------------
+# Release 2.0: bench runs over seeds
+# ----------------------------------------------------------------------------
+# The locked bench, built once on the derivative's RTL with the kit's clock
+# gate and the derivative's macro models, runs each run of its design file
+# with seeds 1 to 6, four at a time. Each trace that the model can follow is
+# compared with it, and CONFIG must give a window depth of 32.
+W32_SEEDS_DESIGN := verdict_engine_w32.json
+W32_SEEDS_DIR    := $(W32_DIR)/bench_seeds
+W32_SEEDS_MODELS := $(GATE_MODEL) $(foreach macro,$(W32_MACROS),rtl/models/$(macro).sv)
+
+.PHONY: w32-bench-seeds
+
+w32-bench-seeds: w32-source
+	$(PYTHON) scripts/bench_seeds.py --design $(W32_SEEDS_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
+	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(W32_SRC)/tests/check_trace.py --work $(W32_SEEDS_DIR) \
+	    --depth 32 --seeds 6 --jobs $(CHECK_THREADS) $(W32_SEEDS_MODELS)
+
 w32-pictures: w32-finish
 	PICTURE_DEF=$(W32_DIR)/final.def PICTURE_PNG=$(W32_DIR)/final.png PICTURE_WIDTH=640 MACRO_LEFS="$(W32_MACRO_LEFS)" \
 	    $(PICTURE_CMD) flow/picture.tcl > $(W32_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(W32_LOG_DIR)/final_picture.log; exit 1; }
 	$(PYTHON) scripts/congestion_map.py $(W32_DIR)/5_1_global_route.def $(W32_DIR)/5_1_global_route.guide \
 	    $(W32_DIR)/congestion.png $(W32_MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Release 2.0 in CI
+# ----------------------------------------------------------------------------
+# The derivative's lock, design and bench checks at a depth of 32, the model
+# tests of its sources, the twelve runs with seeds 1 to 6 and the model
+# cross-check on their traces, its flow through placement with the floorplan
+# check, and the early sign-off of its placed layout.
+w32-test: w32-source w32-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_w32.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/w32_bench
+	cd $(W32_SRC) && $(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory w32-bench-seeds
+	$(MAKE) --no-print-directory w32-check-floorplan
+	$(SIGNOFF_CMD) run signoff/verdict_engine_w32.toml --early $(W32_DIR)/3_place.def

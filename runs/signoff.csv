@@ -47,3 +47,20 @@ verdict_engine_1100,setup_slack_ns,0.021994
 verdict_engine_1100,synth_cells,30617
 verdict_engine_1100,timed_endpoints,43941
 verdict_engine_1100,wire_length_um,371611
+verdict_engine_w32,bench_cycles,32472
+verdict_engine_w32,bench_latency_cycles,10
+verdict_engine_w32,bench_verdicts_per_kcycle,988
+verdict_engine_w32,cell_area_um2,5806.5
+verdict_engine_w32,core_area_um2,16852.6
+verdict_engine_w32,die_area_um2,17426.3
+verdict_engine_w32,die_aspect,1.40145
+verdict_engine_w32,excepted_endpoints,340
+verdict_engine_w32,exceptions,11
+verdict_engine_w32,hold_slack_ns,0.004038
+verdict_engine_w32,max_delays_ns,1
+verdict_engine_w32,period_ns,1
+verdict_engine_w32,power_mw,68.5095
+verdict_engine_w32,setup_slack_ns,0.072247
+verdict_engine_w32,synth_cells,25304
+verdict_engine_w32,timed_endpoints,38580
+verdict_engine_w32,wire_length_um,306413

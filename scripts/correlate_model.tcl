@@ -41,6 +41,9 @@ set early_derate     0.95
 set macro_late       1.10
 set macro_early      0.90
 set macro_cells      {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}
+if {[info exists ::env(CORRELATION_MACROS)]} {
+    set macro_cells [lmap macro $::env(CORRELATION_MACROS) {string cat */ $macro}]
+}
 set clock_driver     BUFx4_ASAP7_75t_R
 
 if {![dict exists $modes $mode]} {

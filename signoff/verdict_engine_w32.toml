@@ -24,10 +24,23 @@ gds   = "build/release_2_0/final.gds"
 # ----------------------------------------------------------------------------
 # The derivative has its own outline, so its pin shapes and places are new,
 # but it keeps release 1.0's ports and each pin's edge and order along it.
+# The start is release 1.0's final layout without its cells (make
+# w32-pin-plan), since the derivative's views do not hold 1.0's banks.
 [frozen]
-start  = "build/flow/final.def"
+start  = "build/release_2_0/pin_plan_1_0.def"
 keep   = ["ports", "pin_order"]
 reason = "the derivative keeps release 1.0's ports, edges and pin order on its own outline"
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The die that the floorplan derived from the derivative's first netlist
+# (run 017), 156.276 x 111.510 um, held from then on as a goal beside the
+# locked limits' macro area and aspect.
+[[goal]]
+figure = "die_area_um2"
+min    = 17426
+max    = 17427
 
 # ----------------------------------------------------------------------------
 # Modes

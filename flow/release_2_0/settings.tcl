@@ -39,3 +39,10 @@ set pin_corner_um            5.0
 # not move it; the floorplan check holds the start at 52% within one point.
 set die_width_um             156.276
 set die_height_um            111.510
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# A net of the tree drives at most this many pins, the constraints' fanout
+# limit, when the macros' clock buffers join it.
+set clock_net_max_fanout     24
