@@ -509,3 +509,87 @@ the work as its last row says.
      - Sign-off's ``goals`` check on the grade (24,497 um2, run 015), and
        the ``[frozen]`` comparison of ports, pins, pin order and outline
        with release 1.0's layout.
+
+1.8 Release 2.0, the derivative with a 32-entry window
+------------------------------------------------------
+
+The plan of the derivative (specification section 17) was reviewed with its
+limits beside release 1.0's, the specification, the interface, the RTL's
+depth parameter, release 1.0's floorplan script, the testbench, the model
+and the kit's views of both bank macros before the work began. The review
+gave five findings, and the plan, the limits and the lock's pending list
+were changed before the work as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - The integration rule counted outstanding verdicts, where the window
+       counts from the head. With head 100 slow to complete and tags 101 to
+       131 waiting in the block, one verdict is outstanding, so such a rule
+       lets the chip send 132 to 162. Each is ahead of the window and its
+       buffer is freed: 31 packets lost with nothing faulty. A full output,
+       which holds every head, does the same without any reordering.
+     - high
+     - A verdict for tag t of queue q may be sent only after tag t - 32 of
+       q has left the block; the chip's credit comes from the release or
+       from ``HEAD[q]`` (integration notes, section 9.2).
+     - ``tests/test_window_slow_head.py``: at depths of 32 and 64, and
+       across the 16-bit wrap, the tag one window ahead of a held head is
+       discarded, counted and its buffer returned, and is accepted once the
+       head has left. It runs on release 1.0's model and, in ``make
+       w32-test``, on release 1.1's. The locked testbench's ``window`` run
+       at a depth of 32 in sign-off's bench check (run 018) and with seeds 1
+       to 6 (``make w32-bench-seeds``). Section 9.2 of the integration notes
+       was read against the interface's window rule (section 4.1) and the
+       specification's classes of section 5.
+   * - W-2
+     - The derivative's limits held no outline, and nothing tied the build
+       to a depth of 32. A build that elaborated the top's default depth of
+       64 would read ``CONFIG`` as 64, which the testbench accepts, and pass
+       on release 1.0's die: sign-off would pass the wrong design.
+     - medium
+     - The locked limits hold the macro area at 4,153 to 4,154 um2 and the
+       die's ratio at 1.39 to 1.41. The die follows from the derivative's
+       first netlist, its settings hold it from then on, the floorplan
+       check holds the start at 52% within one point, and the die area is a
+       goal of the derivative's sign-off configuration.
+     - Sign-off's ``goals`` check on every run of the derivative (4,153.2
+       um2, ratio 1.4015, run 018; the die goal of 17,426 to 17,427 um2 from
+       run 019). Run 017 gives the derived die, and the floorplan check
+       passed at 51.90% (runs 017 and 018, and CI).
+   * - W-3
+     - One floorplan script for both depths edits release 1.0's build:
+       release 1.0's script looks up the 256x64 banks and places the maps at
+       the bank row's height, which with 21.6 um banks puts them outside the
+       core. Release 1.0's frozen constraints give the typical-only derate by
+       master name and would time every path launched at a 128x64 bank about
+       11 ps early.
+     - medium
+     - The derivative has its own floorplan script (macros found by master
+       and size, maps and counters at their own heights), tree stage,
+       constraints with the 128x64 bank in the derate list, design file,
+       settings and make include. Release 1.0's files stay as released.
+     - ``make signoff`` with releases 1.0, 1.1 and 1.2 rebuilt byte for
+       byte and their release runs (run 019), and the derivative's sign-off
+       ``sdc`` check (21 of 21 items, run 018).
+   * - W-4
+     - CI with a fourth level, run serially, passes its 20-minute bound.
+     - medium
+     - CI's bound is 30 minutes, and ``make test`` runs release 1.0 and the
+       grade, release 1.1 and the derivative side by side.
+     - CI's wall time in run 019.
+   * - W-5
+     - The locked pending row ``*`` matched any item of any level, so a
+       regression of release 1.0, 1.1 or 1.2 could end ``SIGNOFF OPEN``
+       with exit 0.
+     - medium
+     - The row is keyed ``verdict_engine_w32:*``.
+     - The lock check in CI and in every sign-off run. No item of any level
+       is pending.

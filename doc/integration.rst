@@ -416,3 +416,122 @@ clocks, and the logic by 12.6%. Leakage is unchanged, since the grade's SLVT
 share is close to release 1.1's. Static IR drop, with the macros taken at
 3.3 mW for each 256x64 bank and 2.2 mW for each 256x32 and 128x64 macro,
 is 1.29% (9.0 mV) against the 2.5% limit.
+
+9 Release 2.0, the derivative with a 32-entry window
+====================================================
+
+9.1 Block
+---------
+
+Release 2.0 is release 1.1's function at a window depth of 32, for a chip
+that keeps at most 32 packets of a receive queue in flight (Verdict Engine
+Specification, section 17). It is a hard macro of its own, not a drop-in for
+releases 1.0 to 1.2: its die is 156.276 x 111.510 um (17,426 um2, 71% of
+release 1.0's), with eight 128x64 record banks, two maps and two counter
+macros inside. Its signals use M1 to M7 and its supply pins are the M9
+straps, as in release 1.0. ``CONFIG`` reads 32 in bits 7:0. Figures below
+are from run 018.
+
+9.2 Window rule
+---------------
+
+The block accepts tag t of a queue only while t is less than 32 ahead of
+that queue's head, the oldest tag not yet released (Verdict Engine
+Interface, section 4.1). The head moves only when its record leaves on an
+output, and a full output holds the heads of all queues. A verdict for tag
+t of queue q must therefore be sent only after tag t - 32 of q has left the
+block. The chip's credit for a queue comes from the release of its records
+or from ``HEAD[q]``, never from the completion of verdicts. With head 100
+slow to complete and tags 101 to 131 waiting in the block, only one verdict
+is outstanding, yet tag 132 is ahead of the window until tag 100 has left:
+a verdict sent earlier is discarded, counted in the queue's discard counter,
+and its buffer is returned on buffer free.
+
+9.3 Pins
+--------
+
+Every pin keeps release 1.0's edge and its order along that edge, and
+sign-off compares both with release 1.0's layout. The pins are spread evenly
+over each edge, so their places differ from release 1.0's.
+
+====== ======== ================================================================
+Edge   Layer    Pins
+====== ======== ================================================================
+West   M4       completion ports, 392 pins from 8.844 to 102.684 um, 0.240 um
+                apart
+East   M4       dispatch outputs, 328 pins from 8.652 to 102.828 um, 0.288 um
+                apart
+South  M5       APB, ``pclk``, ``presetn`` and scan, 153 pins from 8.796 to
+                147.420 um, 0.912 um apart
+North  M7       ``clk``, at the centre of the edge, x = 78.138 um
+North  M5       ``rst_n``, x = 83.148 um
+Top    M9       ``VDD`` and ``VSS``, 156 and 153 straps
+====== ======== ================================================================
+
+Every fourth M6 and M7 track is reserved across the die as in release 1.0
+(435 of 1,742 M6 and 610 of 2,441 M7 tracks), the M7 count starting from the
+clock pin's track.
+
+9.4 Views
+---------
+
+``make w32-views`` writes every view under ``build/release_2_0/views/``
+from the routed database, each timing model in a session of its own for one
+mode and one corner. The abstract, the five models and the two standalone
+SDC files are committed under ``views/release_2_0/``, and sign-off's rebuilt
+check compares them with those that the run builds.
+
+============ =============================================== ================================================
+View         Release 2.0                                     Against release 1.1
+============ =============================================== ================================================
+GDS, netlist ``build/release_2_0/views/``                    new block: new die, netlist, placement, routing
+SPEF         ``build/release_2_0/views/verdict_engine.spef`` new
+Liberty      ``views/release_2_0/``, five models             new, the same ports and modes
+SDC          ``views/release_2_0/``, both modes              release 1.0's constraints, with the 128x64
+                                                             bank in the typical-only derate
+Abstract LEF ``views/release_2_0/verdict_engine.lef``        new outline and pins, reserved tracks open
+============ =============================================== ================================================
+
+The models lie within 2.0 ps of the flat block in every mode and corner,
+and the standalone SDC files time the block as its constraints do at SS and
+FF (``make w32-correlation``, run 018).
+
+9.5 Clock
+---------
+
+============================================ ============================================
+Figure at SS, sign-off's parasitics          Release 2.0
+============================================ ============================================
+``clk`` period                               1,000 ps
+Mean arrival, midway between early and late  246.4 ps (release 1.0: 238.9 ps)
+Latest arrival                               286.3 ps (release 1.0: 280.6 ps)
+Port registers from the mean                 18.1 ps at worst, limit 30 ps
+Skew with OCV                                69.8 ps, limit 80 ps (release 1.0: 77.8 ps)
+Clock tree arc in the models                 242.9 ps at SS, 178.2 ps at TT, 144.6 ps at
+                                             FF
+============================================ ============================================
+
+The chip balances its clock against the derivative's own mean arrival, which
+the models and the standalone SDC give. The thinnest hold margin of the block
+is +4.0 ps at FF, from ``scan_in[1]`` to the first flop of its chain, whose
+clock arrives 23 ps after the mean. The timing models carry it as the port's
+hold requirement, and a top that drives ``scan_in`` straight from a register
+should check it with its own clock arrival.
+
+9.6 Power
+---------
+
+At the workload's activity (sign-off's ``power`` check at TT; release 1.1
+from run 015, release 2.0 from run 018):
+
+=============================== ============= =============
+Figure                          Release 1.1   Release 2.0
+=============================== ============= =============
+Total                           76.6 mW       68.5 mW
+Macros                          71.2 mW       63.2 mW
+Logic and clock tree            5.4 mW        5.3 mW
+Leakage                         1.58 mW       1.56 mW
+=============================== ============= =============
+
+Static IR drop, with each of the twelve macros taken at 2 mW, is 0.99%
+(7.0 mV) against the 2.5% limit, the worst point at the byte counter macro.

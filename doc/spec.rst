@@ -570,6 +570,9 @@ Release     Content
 1.2         The 1,100 MHz grade of release 1.1: the same function and ports,
             laid out anew at a core period of 909 ps as a drop-in for release
             1.1 on release 1.0's die (section 16).
+2.0         The derivative with a 32-entry window: release 1.1's function and
+            ports at a ``WINDOW_DEPTH`` of 32, laid out at 1.0 GHz on its own
+            outline (section 17).
 =========== ===================================================================
 
 Release 1.1 is made as an ECO on the routed database of release 1.0. No state
@@ -693,3 +696,121 @@ grade's layout is recorded with its sign-off.
 If a path cannot close without a change to the RTL after three different,
 well-founded attempts, the grade stays open with that path's best figure and
 cause, and the RTL is not changed in this release.
+
+17 The derivative with a 32-entry window
+========================================
+
+Release 2.0 is a smaller derivative of release 1.1 for a chip that keeps at
+most 32 packets of a receive queue in flight, counted from the queue's head.
+Its RTL is release 1.1's with the top's ``WINDOW_DEPTH`` set to 32 and no
+other change, so ``CONFIG`` reads 32 and each queue's window is 32 tags. The
+ports, their names and their budgets are release 1.0's, and every target of
+this document holds as it does for release 1.0: ``clk`` at 1.0 GHz with 30 ps
+of setup and 8 ps of hold uncertainty and 5% OCV, hold at SS and FF,
+insertion delay at most 350 ps, skew with OCV within 80 ps, SLVT on at most
+32% of instances, the three manufacturability rules, chains of at most 400
+flops at 100 MHz shift, at least 900 verdicts per 1,000 cycles and at most
+12 cycles of next-tag latency. Port registers are held within 30 ps of the
+derivative's own mean arrival, since it is not a drop-in. Its size limit is
+54,000 cells, twice the estimate of 27,000.
+
+17.1 Memories
+-------------
+
+At a depth of 32 a bank row is ``{queue, tag[4:3]}``, 128 rows, so the record
+banks are eight ``fakeram7_128x64`` macros. The valid array halves to 1,024
+bits.
+
+====== ====================== ============== ====== ==========================
+Count  Macro                  Size (um)      Ports  Use
+====== ====================== ============== ====== ==========================
+8      ``fakeram7_128x64``    16.72 x 21.60  1RW    record banks
+2      ``fakeram7_256x32``    8.36 x 42.00   1RW    device map, CPU map
+2      ``fakeregfile_128x64`` 8.36 x 33.60   1R1W   packet and byte counters
+====== ====================== ============== ====== ==========================
+
+The macros' area is 8 x 361.2 + 2 x 351.1 + 2 x 280.9 = 4,153.2 um2, against
+6,881 um2 in release 1.0. The 128x64 bank has 138 signal pins on its west
+edge on M4, at a pitch of 0.144 um where the 256x64 bank has 0.288 um, so a
+channel beside a bank's pin edge takes nearly the same wires in half the
+length. Its view gives the 256x64 bank's timing (218 ps clock-to-output,
+50 ps setup and hold) and is typical only, so the derivative's constraints
+give it the 10% derate of the other macros. For the drop analysis each bank
+is taken at 2 mW, the figure of the other 8,192-bit macros, 24 mW of macros
+in all.
+
+17.2 Outline
+------------
+
+The outline is sized by release 1.0's rule from the derivative's own first
+netlist: cells, taps and macros fill 52% of the core after the scan swap, in
+a rectangle 1.4 wide to 1 tall. From then on the derivative's settings hold
+the die as a figure, and sign-off holds its area as a goal.
+
+============================== ===============
+Item                           Area (um2)
+============================== ===============
+Standard cells (synthesis)     3,990.3
+Scan-flop swap (7,161 flops)   522.0
+Taps (estimate)                106.3
+Macros                         4,153.2
+Core, 154.116 x 109.350 um     16,852.6
+Die, 156.276 x 111.510 um      17,426.3
+============================== ===============
+
+The die is 71% of release 1.0's, with a ratio of 1.4015. With the 2,765 taps
+placed the start is 51.90% of the core.
+
+17.3 Floorplan
+--------------
+
+The floorplan is release 1.0's arrangement on the smaller die. Four banks
+stand against the north edge and four against the south edge in back-to-back
+pairs, the maps north and the counters south, east of the banks, each kind
+at its own height against its edge. The band between the bank rows, which
+holds the valid array, the head selects and the release arbiter, is about
+66 um of the 111.5 um die (release 1.0: 48 of 132). Channels are sized to
+the pins that face them at 0.04 um a pin: 11.07 um between the bank pairs,
+8.53 um before the maps and 13.93 um before the counters.
+
+Each edge keeps release 1.0's pins and their order along it. The pins are
+spread evenly over the edge, 5 um from each corner, on a whole number of
+tracks: the 392 completion pins five M4 tracks apart, the 328 dispatch pins
+six apart and the 153 south pins nineteen M5 tracks apart. ``clk`` stands on
+M7 at the centre of the north edge and ``rst_n`` east of it.
+
+17.4 Clock and power
+--------------------
+
+The tree is release 1.0's design: root at the die centre, trunks on M6 and
+M7 off the reserved tracks, and the macros' clock pins on buffers of their
+own, fed from the nets that drive the nearest leaf buffers. On the smaller
+die the macros' nearest leaves share driving nets that the tree builder has
+filled to the fanout limit of 24, so before the macro buffers join, two
+leaf buffers on such a net whose flops fit one cluster are merged into one,
+as often as the net needs.
+
+The grid is release 1.0's on the new outline, with M8 and M9 straps reaching
+the rails and the macro pins through via stacks off the reserved tracks.
+
+17.5 Timing budget
+------------------
+
+The budget is release 1.0's (section 14). The known tight paths are the
+same three. The figures below are release 1.0's layout and the derivative's,
+each at SS with its sign-off parasitics (``make w32-tight-paths``, run 018).
+
+==================================== ============ ============ ==================
+Path                                 Release 1.0  Release 2.0  Data arrival, 2.0
+==================================== ============ ============ ==================
+Statistics add with its bypass       +51.3 ps     +74.4 ps     1,083.8 ps
+Bank read into the record register   +261.8 ps    +306.0 ps    878.8 ps
+Head select and release arbiter loop +87.2 ps     +81.4 ps     1,116.5 ps
+==================================== ============ ============ ==================
+
+The statistics path's worst endpoint is the byte counter's write data. The
+bank read gains about 44 ps from the shorter rows and the smaller die. The
+head select and arbiter loop depends on the queue count and the 16-bit head
+increment more than on the depth, and stays within 6 ps of release 1.0's.
+The derivative's worst path is a ready input into an output FIFO's clock
+gate, as in release 1.2.

@@ -34,3 +34,10 @@ is the grade's routed block, drawn by ``make grade-pictures`` and reduced
 the same way. Runs 014 and 015 are the grade's; their stage ``final`` is the
 grade's own flow, at 909 ps. The stage ``eco`` in the table is release 1.1's gate
 patch on the routed layout of release 1.0.
+
+``hand_off_rules_2_0.txt`` holds the figure lines of the project's own
+checks on the layout of release 2.0, the derivative with a 32-entry window,
+written by ``make w32-rule-results``, and ``layout_2_0.png`` is its routed
+block, drawn by ``make w32-pictures`` and reduced the same way. Runs 017 to
+019 are the derivative's; their stage ``final`` is its own flow, on its own
+outline.

@@ -37,3 +37,12 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016_release_1_2_clean/clean_checkout_1_0,16a5b91,signoff,54.1,0,9.6,,0,6946.7
 016_release_1_2_clean/clean_checkout_1_1,16a5b91,signoff,54.1,0,9.3,,0,6947.2
 016_release_1_2_clean/clean_checkout_1_2,16a5b91,signoff,22.0,0,18.0,,0,6978.9
+017_release_2_0_first/first_layout,5d1b540,final,32.8,0,14.5,2,0,
+017_release_2_0_first/first_signoff,5d1b540,signoff,41.1,,18.1,,0,5811.7
+018_release_2_0_signoff/b_copy_beside_driver,5d1b540+,5_1_global_route,15.2,0,25.0,,,
+018_release_2_0_signoff/c_copy_among_macros,5d1b540+,5_1_global_route,31.0,0,25.0,,,
+018_release_2_0_signoff/d_siblings,5d1b540+,5_1_global_route,42.4,0,25.0,,,
+018_release_2_0_signoff/e_split,5d1b540+,5_1_global_route,44.7,0,25.0,,,
+018_release_2_0_signoff/f_merge,6cc9469,5_1_global_route,54.3,0,25.0,,,
+018_release_2_0_signoff/f_merge_route,6cc9469,final,64.5,0,9.2,,0,
+018_release_2_0_signoff/signoff,6cc9469,signoff,72.2,,4.0,,0,5806.5
