@@ -8,7 +8,9 @@ Verdict Engine Verification
 
 This document records the verification of release 1.0 in sections 1 to 6
 and what release 1.1 changes in section 7. Sections 1 to 6 hold for both
-releases except where a statement names one of them.
+releases except where a statement names one of them. Section 8 gives the
+1,100 MHz grade (release 1.2) and section 9 the derivative with a 32-entry
+window (release 2.0).
 
 1 Testbench
 ===========
@@ -775,3 +777,92 @@ configuration, with the core clock at 909 ps:
 The project's scan shift and reset checks passed on the grade's layout
 (``runs/hand_off_rules_1_2.txt``). CI runs the grade's lock, design and
 bench checks on every landing.
+
+9 Release 2.0, the derivative with a 32-entry window
+====================================================
+
+Release 2.0 is release 1.1's RTL with the top's ``WINDOW_DEPTH`` at 32, and
+its testbench is release 1.1's, unchanged and locked. The testbench takes
+the depth from ``CONFIG`` and the trace check takes it from the trace, so
+both run at a depth of 32 without a change. One test was added, to the
+model's tests.
+
+9.1 Window rule
+---------------
+
+``tests/test_window_slow_head.py`` covers the window rule of the integration
+notes (section 9.2) on the model. At depths of 32 and 64, and at heads of 300
+and 65520 (across the 16-bit wrap), tags t + 1 to t + W - 1 of a queue wait
+behind a head t that has not arrived. A verdict for t + W is then ahead of
+the window: it is discarded, its buffer is returned on buffer free, the
+queue's discard counter reads 1 and the head is unchanged. Once t arrives
+the whole window leaves in order, and the same tag sent again is the head
+and leaves at once. The test passes on release 1.0's model (28 model tests
+in all) and on release 1.1's in the derivative's sources (38). On a copy of
+release 1.1's model whose window compare was off by one (``>`` for ``>=``)
+it failed in all four cases, with ``assert 'accepted' == 'ahead'``.
+
+9.2 Runs with seeds 1 to 6
+--------------------------
+
+``make w32-bench-seeds`` builds the locked testbench once with the
+derivative's RTL and runs each of its twelve runs with seeds 1 to 6 and
+``+trace``, four at a time. A run passes when it ends with ``BENCH PASS``,
+its trace gives a window of 32 and it prints its cycle count. Every trace but
+those of ``duplicates`` (section 3) is then checked against release 1.1's
+model with ``tests/check_trace.py``.
+
+.. code-block:: text
+
+   bench_seeds: PASS 72 runs at a window depth of 32, 66 traces match the model, 37 s
+
+On a copy of the RTL with the intake's window compare off by one (``<=``
+for ``<``) the six ``window`` runs failed (``BENCH FAIL handle 0100001f
+left on output 1, expected 0``), and with the off-by-one model the trace
+check of ``window`` failed while the testbench passed.
+
+9.3 Sign-off checks
+-------------------
+
+The derivative's sign-off (run 018) ran the bench and its checks on the
+derivative's RTL and netlist, with the core clock at 1.0 GHz:
+
+* ``bench``: the twelve runs passed, with 988 verdicts per 1,000 cycles and
+  10 cycles of next-tag latency. The workload run took 32,472 cycles, where
+  release 1.1 took 32,422.
+* ``gatesim``: the twelve runs passed on the synthesised and the routed
+  netlist, each from three random start states and from all ones.
+* ``equiv`` and ``rtl``: the routed netlist is proved equal to the
+  synthesised netlist and to the derivative's RTL, 7,161 of 7,161 registers,
+  362 of 362 outputs and 970 of 970 macro inputs, with ``scan_en`` at 0.
+
+Coverage and mutants are given below beside release 1.1's, from ``signoff
+run ... --only coverage,mutants`` on each release's sources.
+
+=================== ============================ ============================
+Figure              Release 1.1                  Release 2.0
+=================== ============================ ============================
+Lines               523 of 525 (99.6%)           523 of 525 (99.6%)
+Branches            217 of 220 (98.6%)           217 of 220 (98.6%)
+Mutants, all        29 of 30, 2 proved, 9        30 of 30, 2 proved
+                    survived
+Mutants, control    19 of 20, 2 proved, 90       19 of 20, 2 proved, 90
+                    survived                     survived
+=================== ============================ ============================
+
+The uncovered lines are release 1.1's. Mutant 9 of release 1.1 lies on the
+256-row bank, which the derivative does not build; its draw placed mutant 5
+on the 128-row bank instead, and it was caught.
+
+Mutant 90 survives, as in release 1.1 (section 4.2), and has no test,
+since no output can show it. Two probes in a scratch copy of the RTL, not
+kept, confirmed the reasoning of section 4.2 at a depth of 32. With the
+mutant on, the stray update wrote counter 0 during the core reset and the
+initialisation sweep wrote 0 over it on the next edge, before any read, and
+the runs passed. On the design, no record was released and no counter slot
+was taken while the sweep ran in any of the 72 seed runs. A bounded
+equivalence run of the statistics unit against the mutant, with the sweep
+and no release before ``core_ready``, found no difference up to step 169
+before its time limit, and an unbounded proof did not finish in 15 minutes.
+The mutant is therefore not proved equivalent, and it is listed as a
+survivor.
