@@ -46,9 +46,11 @@ set_propagated_clock [all_clocks]
 # figure. The project's extraction with the same rules differs only where it
 # leaves out the via resistance, which neither the kit's LEF nor its rules
 # hold. A layout without wires is timed from placement, and the figures say so.
-# A layout other than the release's names its own sign-off folder.
+# A layout other than the release's names its own sign-off folder. Release
+# 1.0's is its own too: with the derivative signed off beside it, a glob over
+# every folder took the derivative's newer parasitics.
 set signoff_layout build/flow/final.def
-set signoff_runs   build/signoff/*
+set signoff_runs   build/signoff/verdict_engine
 if {[info exists ::env(CHECK_SIGNOFF_LAYOUT)]} {
     set signoff_layout $::env(CHECK_SIGNOFF_LAYOUT)
     set signoff_runs   $::env(CHECK_SIGNOFF_DIR)
