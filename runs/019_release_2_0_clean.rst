@@ -57,7 +57,22 @@ figures again:
 
 The failed target stopped release 1.0's part before its model and SDC
 correlations, which were then run on the same build (``make
-model-correlation sdc-correlation``).
+model-correlation sdc-correlation``) and passed: the five models within 2.0
+ps of the flat block, and the standalone SDC in 4 modes and corners with no
+failure.
+
+Release runs
+============
+
+After ``make signoff`` the release bars were checked on the same build, two
+levels at a time:
+
+============================================= ================================ =========
+Run                                           Verdict                          Time
+============================================= ================================ =========
+``signoff/verdict_engine.toml --release``     SIGNOFF PASS, 30 passed          1,924 s
+``signoff/verdict_engine_w32.toml --release`` SIGNOFF PASS, 31 passed          1,748 s
+============================================= ================================ =========
 
 CI
 ==
@@ -71,4 +86,5 @@ Not run
 
 A full ``make signoff`` at commit 9ab3548 was not run again; the fix changes
 only the clock check's choice of parasitics for release 1.0. The release
-runs (``--release``) are listed in the README with their outcome.
+runs of releases 1.1 and 1.2 followed those above and had not ended when
+this record was written.
