@@ -67,12 +67,14 @@ Release runs
 After ``make signoff`` the release bars were checked on the same build, two
 levels at a time:
 
-============================================= ================================ =========
-Run                                           Verdict                          Time
-============================================= ================================ =========
-``signoff/verdict_engine.toml --release``     SIGNOFF PASS, 30 passed          1,924 s
-``signoff/verdict_engine_w32.toml --release`` SIGNOFF PASS, 31 passed          1,748 s
-============================================= ================================ =========
+================================================ ========================= =========
+Run                                              Verdict                   Time
+================================================ ========================= =========
+``signoff/verdict_engine.toml --release``        SIGNOFF PASS, 30 passed   1,924 s
+``signoff/verdict_engine_w32.toml --release``    SIGNOFF PASS, 31 passed   1,748 s
+``signoff/verdict_engine_1_1.toml --release``    SIGNOFF PASS, 31 passed   2,044 s
+``signoff/verdict_engine_1100.toml --release``   SIGNOFF PASS, 31 passed   2,194 s
+================================================ ========================= =========
 
 CI
 ==
@@ -85,6 +87,4 @@ Not run
 =======
 
 A full ``make signoff`` at commit 9ab3548 was not run again; the fix changes
-only the clock check's choice of parasitics for release 1.0. The release
-runs of releases 1.1 and 1.2 followed those above and had not ended when
-this record was written.
+only the clock check's choice of parasitics for release 1.0.
