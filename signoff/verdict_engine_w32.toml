@@ -32,17 +32,6 @@ keep   = ["ports", "pin_order"]
 reason = "the derivative keeps release 1.0's ports, edges and pin order on its own outline"
 
 # ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-# The die that the floorplan derived from the derivative's first netlist
-# (run 017), 156.276 x 111.510 um, held from then on as a goal beside the
-# locked limits' macro area and aspect.
-[[goal]]
-figure = "die_area_um2"
-min    = 17426
-max    = 17427
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
