@@ -5,6 +5,7 @@
 include tools/flow.mk
 include tools/grade_1_2.mk
 include tools/release_2_0.mk
+include tools/release_1_3.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -1255,3 +1256,231 @@ w32-test: w32-source w32-synth
 	$(MAKE) --no-print-directory w32-bench-seeds
 	$(MAKE) --no-print-directory w32-check-floorplan
 	$(SIGNOFF_CMD) run signoff/verdict_engine_w32.toml --early $(W32_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Release 1.3: the low-power drop-in with gated macro clocks
+# ----------------------------------------------------------------------------
+# The release lays out release 1.1's RTL with a clock gate in front of each
+# macro clock pin (eco/1_3_rtl.patch on a copy of eco-source) anew at 1.0 GHz,
+# on release 1.0's die with its pins, as the 1,100 MHz grade does: its
+# floorplan is the grade's script on 1.0's floorplan DEF. Its constraints
+# stand in constraints/release_1_3/, its settings in
+# flow/release_1_3/settings.tcl, which every stage reads after
+# flow/settings.tcl, its tree stage in flow/release_1_3/, and its tool lines
+# in tools/release_1_3.mk. Releases 1.0 to 2.0 keep their own files and
+# builds.
+LP_DESIGN        := verdict_engine_lp.json
+LP_DIR           := build/release_1_3
+LP_LOG_DIR       := $(LP_DIR)/logs
+LP_SRC           := $(LP_DIR)/src
+LP_PATCHES       := eco/1_3_rtl.patch
+LP_RTL           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_DESIGN)"))["files"]))')
+LP_SDC_DIR       := constraints/release_1_3
+LP_FUNC_SDC      := $(LP_SDC_DIR)/verdict_engine_func.sdc
+LP_SHIFT_SDC     := $(LP_SDC_DIR)/verdict_engine_shift.sdc
+LP_LAYOUT_SDC    := $(LP_SDC_DIR)/verdict_engine_layout.sdc
+LP_SDC_FILES     := $(LP_FUNC_SDC) $(LP_SHIFT_SDC) $(LP_SDC_DIR)/verdict_engine_interfaces.sdc
+LP_SETTINGS      := flow/release_1_3/settings.tcl
+LP_COMMON        := flow/settings.tcl $(LP_SETTINGS) flow/read_design.tcl flow/padding.tcl tools/flow.mk \
+                    tools/release_1_3.mk tools/layout_hooks.tcl $(LP_HOOKS) $(LP_SDC_FILES)
+LP_LATE          := $(LP_COMMON) $(LP_LAYOUT_SDC) flow/reports.tcl
+# The settings that the floorplan check reads: 1.0's with the release's after
+# them, the later line winning.
+LP_ALL_SETTINGS  := $(LP_DIR)/settings.tcl
+LP_ENV           = LAYOUT_HOOKS=$(LP_HOOKS)
+
+.PHONY: lp-source lp-synth lp-floorplan lp-place lp-cts lp-global-route lp-route lp-finish
+
+# ----------------------------------------------------------------------------
+# Release 1.3: sources
+# ----------------------------------------------------------------------------
+# Release 1.1's sources as eco-source writes them, copied, with the release's
+# patch applied to the copy.
+lp-source: $(LP_SRC)/applied
+
+$(LP_DIR)/source.inputs: $(ECO_SRC)/applied FORCE
+	@mkdir -p $(LP_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE) $(ECO_PATCHES) $(LP_PATCHES)
+
+$(LP_SRC)/applied: $(LP_DIR)/source.inputs
+	@rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
+	@cd $(ECO_SRC) && tar cf - --exclude=./applied . | tar xf - -C $(CURDIR)/$(LP_SRC)
+	@for patch in $(LP_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(LP_SRC) < $$patch || { echo "lp-source: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "$(ECO_PATCHES) $(LP_PATCHES)" > $@
+	@echo "lp-source: $(words $(LP_PATCHES)) patch applied on release 1.1's sources in $(LP_SRC)"
+
+# ----------------------------------------------------------------------------
+# Release 1.3: synthesis
+# ----------------------------------------------------------------------------
+lp-synth: $(LP_DIR)/synth.v
+
+$(LP_DIR)/synth.inputs: $(LP_SRC)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(LP_RTL) $(LP_SYNTH_SCRIPT) $(LP_COMMON) --words $(LP_RTL)
+
+$(LP_DIR)/synth.v: $(LP_DIR)/synth.inputs
+	@mkdir -p $(LP_LOG_DIR) $(LP_DIR)/reports
+	RTL_FILES="$(LP_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(LP_DIR)/synth_stages SYNTH_REPORTS=$(LP_DIR)/reports \
+	SYNTH_SDC=$(LP_FUNC_SDC) $(SYNTH_CMD) $(LP_SYNTH_SCRIPT) > $(LP_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(LP_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(LP_LOG_DIR)/1_synth.log || true
+
+$(LP_ALL_SETTINGS): flow/settings.tcl $(LP_SETTINGS)
+	@mkdir -p $(LP_DIR)
+	cat flow/settings.tcl $(LP_SETTINGS) > $@
+
+# ----------------------------------------------------------------------------
+# Release 1.3: layout stages
+# ----------------------------------------------------------------------------
+# $(1) stage, $(2) its input, $(3) its script, $(4) the files that every
+# stage of its kind reads, $(5) the constraints it times. Late stages time
+# the layout constraints and the modes, as 1.0's do.
+define lp_stage
+$(LP_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(LP_DIR)
+	@$(PYTHON) scripts/stamp.py $$@ $(2) $(3) $(4) $(LP_DROP_IN)
+
+$(LP_DIR)/$(1).odb: $(LP_DIR)/$(1).inputs
+	@mkdir -p $(LP_LOG_DIR)
+	@start=$$$$(date +%s); \
+	$(LP_ENV) GRADE_DROP_IN=$(LP_DROP_IN) STAGE_INPUT=$(2) STAGE_OUTPUT=$(LP_DIR)/$(1) FLOW_SDC=$(5) \
+	MODE_SDCS="$(LP_SHIFT_SDC) $(LP_FUNC_SDC)" $(PNR_CMD) $(3) > $(LP_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(LP_LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_0-9]*: " $(LP_LOG_DIR)/$(1).log; \
+	echo "lp $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+# Stages whose script is 1.0's take it as it is. The floorplan is the
+# grade's drop-in floorplan, and the tree stage is the release's.
+LP_FLOORPLAN     := flow/grade_1_2/floorplan.tcl
+LP_GLOBAL_PLACE  := flow/global_place.tcl
+LP_REPAIR_DESIGN := flow/repair_design.tcl
+LP_DETAIL_PLACE  := flow/detail_place.tcl
+LP_CTS           := flow/release_1_3/cts.tcl
+LP_GLOBAL_ROUTE  := flow/global_route.tcl
+LP_ROUTE         := flow/route.tcl
+LP_FINISH        := flow/finish.tcl
+
+# The die and the pins come from release 1.0's floorplan.
+LP_DROP_IN := $(FLOW_DIR)/2_1_floorplan.def
+
+$(eval $(call lp_stage,2_1_floorplan,$(LP_DIR)/synth.v,$(LP_FLOORPLAN),$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,2_2_scan_swap,$(LP_DIR)/2_1_floorplan.odb,flow/scan_swap.tcl,$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,2_floorplan,$(LP_DIR)/2_2_scan_swap.odb,flow/pdn.tcl,$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,3_1_global_place,$(LP_DIR)/2_floorplan.odb,$(LP_GLOBAL_PLACE),$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,3_2_scan_stitch,$(LP_DIR)/3_1_global_place.odb,flow/scan_stitch.tcl,$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,3_3_repair_design,$(LP_DIR)/3_2_scan_stitch.odb,$(LP_REPAIR_DESIGN),$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,3_place,$(LP_DIR)/3_3_repair_design.odb,$(LP_DETAIL_PLACE),$(LP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call lp_stage,4_cts,$(LP_DIR)/3_place.odb,$(LP_CTS),$(LP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call lp_stage,5_1_global_route,$(LP_DIR)/4_cts.odb,$(LP_GLOBAL_ROUTE),$(LP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call lp_stage,5_route,$(LP_DIR)/5_1_global_route.odb,$(LP_ROUTE),$(LP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call lp_stage,final,$(LP_DIR)/5_route.odb,$(LP_FINISH),$(LP_LATE),$(LP_LAYOUT_SDC)))
+
+lp-floorplan: $(LP_DIR)/2_floorplan.odb
+lp-place: $(LP_DIR)/3_place.odb
+lp-cts: $(LP_DIR)/4_cts.odb
+lp-global-route: $(LP_DIR)/5_1_global_route.odb
+lp-route: $(LP_DIR)/5_route.odb
+lp-finish: $(LP_DIR)/final.gds
+
+$(LP_DIR)/final.gds: $(LP_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(LP_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(LP_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(LP_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(LP_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 1.3: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# The view, check and correlation targets above run on the release's layout,
+# with its constraints and folders. The clock check reads the parasitics of
+# the release's sign-off run, which must come first, and holds every port
+# register to release 1.0's mean arrival at SS, against which the chip
+# balances (run 009's clock check: 238.9 ps).
+LP_VIEW_DIR      := $(LP_DIR)/views
+LP_CHECK_DIR     := $(LP_DIR)/checks
+LP_SIGNOFF_DIR   := build/signoff/verdict_engine_lp
+LP_RELEASE_DIR   := views/release_1_3
+LP_REFERENCE_PS  := 238.9
+LP_SDCS          := FUNC_SDC=$(LP_FUNC_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) \
+                    INTERFACES_SDC=$(LP_SDC_DIR)/verdict_engine_interfaces.sdc
+LP_LAYOUT        := LAYOUT_DIR=$(LP_DIR) VIEW_DIR=$(LP_VIEW_DIR) VIEW_LOG_DIR=$(LP_LOG_DIR) $(LP_SDCS) \
+                    LAYOUT_HOOKS=$(LP_HOOKS)
+LP_CHECKS        := CHECK_DIR=$(LP_CHECK_DIR) CHECK_DEF=$(LP_DIR)/final.def CHECK_NETLIST=$(LP_DIR)/final.v \
+                    CHECK_CHAINS=$(LP_DIR)/scan_chains.txt CHECK_LEF=$(LP_VIEW_DIR)/$(DESIGN_TOP).lef \
+                    RTL_FILES="$(LP_RTL)" CHECK_SIGNOFF_LAYOUT=$(LP_DIR)/final.def \
+                    CHECK_SIGNOFF_DIR=$(LP_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(LP_REFERENCE_PS) $(LP_SDCS)
+
+.PHONY: lp-views lp-checks lp-correlation lp-release-views lp-rule-results signoff-1-3 \
+        lp-check-floorplan lp-clock-reference-bad lp-pictures lp-tight-paths
+
+lp-views: lp-finish
+	@$(MAKE) --no-print-directory views $(LP_LAYOUT)
+
+lp-checks:
+	@$(MAKE) --no-print-directory checks $(LP_CHECKS)
+
+lp-correlation: lp-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(LP_LAYOUT)
+
+# The floorplan check on the release's placed layout, with 1.0's settings and
+# the release's after them: the starting utilization on the fixed die.
+lp-check-floorplan: $(LP_DIR)/3_place.odb $(LP_ALL_SETTINGS)
+	$(CHECK_FLOORPLAN) $(LP_DIR)/2_floorplan.def $(LP_DIR)/3_place.def $(LP_ALL_SETTINGS) \
+	    $(LP_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The reference arrival check must fail on the release's own layout when the
+# reference lies 60 ps before release 1.0's.
+lp-clock-reference-bad:
+	@mkdir -p $(LP_CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -s check-clock-tree $(LP_CHECKS) CHECK_DIR=$(LP_CHECK_DIR)/bad \
+	    CHECK_PORT_REFERENCE_PS=$$(awk "BEGIN { print $(LP_REFERENCE_PS) - 60 }"); \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	@grep -q "^port_reference: FAIL [-+][0-9]" $(LP_CHECK_DIR)/bad/check-clock-tree.txt \
+	    || { echo "$@: no port_reference failure with a figure"; exit 1; }
+	@echo "$@: the check failed on its bad input, as it must"
+
+signoff-1-3: lp-synth lp-views
+	@mkdir -p $(LP_CHECK_DIR) && rm -f $(LP_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_lp.toml || touch $(LP_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory lp-checks || { echo "signoff-1-3: the project's own checks failed, see $(LP_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory lp-clock-reference-bad || exit 1
+	@$(MAKE) --no-print-directory lp-check-floorplan || { echo "signoff-1-3: the floorplan check failed"; exit 1; }
+	@$(MAKE) --no-print-directory lp-correlation || { echo "signoff-1-3: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory lp-tight-paths || { echo "signoff-1-3: the tight paths could not be reported"; exit 1; }
+	@if [ -e $(LP_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-3: sign-off did not pass"; exit 1; fi
+
+# The plan's three tight paths on release 1.0's layout and on the release's,
+# each with the parasitics of its sign-off run, which must come first.
+LP_REPORT_DIR := $(LP_DIR)/reports
+
+lp-tight-paths:
+	@mkdir -p $(LP_REPORT_DIR) $(LP_LOG_DIR)
+	@STAGE_INPUT=$(FLOW_DIR)/final.odb PATHS_SPEF=build/signoff/verdict_engine/parasitics/SS.spef PATHS_LABEL=1.0 \
+	PATHS_REPORT=$(LP_REPORT_DIR)/tight_paths_1_0.txt FLOW_SDC=$(FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(LP_LOG_DIR)/tight_paths_1_0.log 2>&1 || { grep "^tight_paths: " $(LP_LOG_DIR)/tight_paths_1_0.log || tail -20 $(LP_LOG_DIR)/tight_paths_1_0.log; exit 1; }
+	@$(LP_ENV) STAGE_INPUT=$(LP_DIR)/final.odb PATHS_SPEF=$(LP_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.3 \
+	PATHS_REPORT=$(LP_REPORT_DIR)/tight_paths_1_3.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(LP_LOG_DIR)/tight_paths_1_3.log 2>&1 || { grep "^tight_paths: " $(LP_LOG_DIR)/tight_paths_1_3.log || tail -20 $(LP_LOG_DIR)/tight_paths_1_3.log; exit 1; }
+	@grep -h "^tight_paths: " $(LP_LOG_DIR)/tight_paths_1_0.log $(LP_LOG_DIR)/tight_paths_1_3.log
+
+# A view equal to release 1.0's is not kept again.
+lp-release-views: lp-views
+	@mkdir -p $(LP_RELEASE_DIR)
+	@for view in $(RELEASE_VIEWS); do \
+	    if cmp -s $(LP_VIEW_DIR)/$$view views/$$view; then \
+	        rm -f $(LP_RELEASE_DIR)/$$view; echo "lp-release-views: $$view equals release 1.0's"; \
+	    else \
+	        cp $(LP_VIEW_DIR)/$$view $(LP_RELEASE_DIR)/ && echo "lp-release-views: $$view kept for release 1.3"; \
+	    fi; \
+	done
+
+lp-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(LP_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_3.txt
+
+lp-pictures: lp-finish
+	PICTURE_DEF=$(LP_DIR)/final.def PICTURE_PNG=$(LP_DIR)/final.png PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
+	    > $(LP_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(LP_LOG_DIR)/final_picture.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(LP_DIR)/5_1_global_route.def $(LP_DIR)/5_1_global_route.guide \
+	    $(LP_DIR)/congestion.png $(MACRO_LEFS)

@@ -1,0 +1,276 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock tree of the low-power drop-in with gated macro clocks
+# ----------------------------------------------------------------------------
+# Release 1.0's tree and repair, with the macro clock gates in the place of
+# 1.0's macro leaf buffers. Each of the fourteen macro clock pins is driven by
+# a clock gate of its own (macro_clock_gate), which the tree builder would
+# treat as a sink of the register tree, clocked at the registers' arrival,
+# so that its macro pin would come one gate delay late. The gates' clock pins
+# leave the clock net here instead, and once the register tree is built each
+# gate is fed from the net that drives the leaf buffer nearest its macro pin,
+# as 1.0's macro buffer was, and stands beside that pin. A tree net that is
+# then over the fanout limit makes room as in release 2.0's tree stage, by
+# merging two of its leaf buffers whose sinks fit one cluster.
+# ----------------------------------------------------------------------------
+
+set both_corners 1
+source [file join [file dirname [info script]] .. read_design.tcl]
+source [file join [file dirname [info script]] .. padding.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
+
+set_dont_use $place_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+
+# The trunks are priced by their own layers, M6 and M7. The leaves run on
+# the layers below, which M5 stands for better than the platform's figure.
+set_wire_rc -clock -layer $clock_leaf_rc_layer
+
+set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Macro clock gates off the tree
+# ----------------------------------------------------------------------------
+# Every macro clock pin must be driven by a macro clock gate, whose own clock
+# pin is on the clock net. Those gates leave the clock net here and join the
+# leaves of the register tree once it is built.
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set macro_clock_pins {}
+set macro_gates      {}
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne $macro_clock_gate} continue
+    set gated_net [[$gate findITerm $macro_clock_gate_output_pin] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        error "cts: the gate [$gate getName] drives more than one macro clock pin"
+    }
+    if {[[$gate findITerm $macro_clock_gate_clock_pin] getNet] ne $clock_net} {
+        error "cts: the gate [$gate getName] is not clocked from the clock port's net"
+    }
+    lappend macro_clock_pins [lindex $loads 0]
+    lappend macro_gates      $gate
+}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        error "cts: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is on the clock net without a gate"
+    }
+}
+if {[llength $macro_clock_pins] != $macro_clock_pin_count} {
+    error "cts: [llength $macro_clock_pins] gated macro clock pins found where the design has $macro_clock_pin_count"
+}
+foreach gate $macro_gates {
+    [$gate findITerm $macro_clock_gate_clock_pin] disconnect
+}
+puts "cts: [llength $macro_gates] macro clock gates taken off $::env(DESIGN_TOP)'s clock net"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -root_buf                     $clock_root_buffer \
+    -buf_list                     $clock_buffers \
+    -max_skew                     $clock_max_skew \
+    -max_slew                     $clock_max_slew \
+    -sink_clustering_size         $clock_sink_cluster_size \
+    -sink_clustering_max_diameter $clock_sink_cluster_um
+
+# ----------------------------------------------------------------------------
+# Macro clock gates on the register tree
+# ----------------------------------------------------------------------------
+# The leaves of the free-running part of the tree are the nets that buffers
+# of the tree drive into flop clock pins, reached from the port through
+# buffers and inverters alone, never through a clock gate. Each macro clock
+# gate is the leaf of its macro clock pin, as release 1.0's leaf buffer was:
+# it is driven from the same net as the leaf buffer nearest that pin, and
+# stands beside the pin, driving it alone.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set leaf_buffers {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match "${scan_twin_prefix}*" [$master getName]]} {
+            set drives_flops 1
+        } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+            set output [output_iterm [$iterm getInst]]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    if {$drives_flops && $net ne $clock_net} {
+        lappend leaf_buffers [[driver_iterm $net] getInst]
+    }
+}
+if {![llength $leaf_buffers]} {
+    error "cts: the tree of clk has no free-running leaf buffer"
+}
+
+set macro_gate_master [[ord::get_db] findMaster $macro_clock_gate_tree]
+set macro_gate_gap    [expr {round(($macro_halo + 0.5) * $dbu)}]
+foreach iterm $macro_clock_pins gate $macro_gates {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    set nearest_distance 0
+    foreach buffer $leaf_buffers {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
+    }
+    set parent_net [[$nearest findITerm A] getNet]
+    [$gate findITerm $macro_clock_gate_clock_pin] connect $parent_net
+    $gate swapMaster $macro_gate_master
+
+    # Pins face west in R0 and east in MY, so the gate stands outside the
+    # halo on the pin's side.
+    set macro_box [[$iterm getInst] getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $macro_gate_gap - [$macro_gate_master getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $macro_gate_gap}]
+    }
+    $gate setLocation $x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s/%s is driven by %s, fed from the net of leaf buffer %s %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] [$nearest getName] \
+        [expr {double($nearest_distance) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Tree nets within the fanout limit
+# ----------------------------------------------------------------------------
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set tree_nets {}
+foreach buffer $leaf_buffers {
+    set net [[$buffer findITerm A] getNet]
+    if {[lsearch -exact $tree_nets $net] < 0} {
+        lappend tree_nets $net
+    }
+}
+set leaf_buffer_names [lmap buffer $leaf_buffers {$buffer getName}]
+set merge_count 0
+foreach net $tree_nets {
+    while {[llength [load_iterms $net]] > $clock_net_max_fanout} {
+        set leaves {}
+        foreach iterm [load_iterms $net] {
+            set inst [$iterm getInst]
+            if {[lsearch -exact $leaf_buffer_names [$inst getName]] >= 0} {
+                lappend leaves $inst
+            }
+        }
+        set best ""
+        foreach first $leaves {
+            set first_sinks [llength [load_iterms [[output_iterm $first] getNet]]]
+            lassign [$first getLocation] first_x first_y
+            foreach second $leaves {
+                if {$second eq $first} continue
+                set second_sinks [llength [load_iterms [[output_iterm $second] getNet]]]
+                if {$first_sinks + $second_sinks > $clock_sink_cluster_size} continue
+                lassign [$second getLocation] second_x second_y
+                set distance [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $first $second]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "cts: [$net getName] is over the fanout limit and no two of its leaf buffers fit one cluster"
+        }
+        lassign $best distance merged kept
+        set merged_net [[output_iterm $merged] getNet]
+        set kept_net   [[output_iterm $kept] getNet]
+        set moved 0
+        foreach iterm [load_iterms $merged_net] {
+            $iterm disconnect
+            $iterm connect $kept_net
+            incr moved
+        }
+        set merged_name [$merged getName]
+        foreach iterm [$merged getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $merged
+        odb::dbNet_destroy $merged_net
+        set index_of [lsearch -exact $leaf_buffer_names $merged_name]
+        set leaf_buffer_names [lreplace $leaf_buffer_names $index_of $index_of]
+        incr merge_count
+        puts [format "cts: %s is full, leaf buffer %s hands its %d sinks to %s %.1f um away" \
+            [$net getName] $merged_name $moved [$kept getName] [expr {double($distance) / $dbu}]]
+    }
+}
+puts "cts: $merge_count leaf buffers merged to make room for the macro gates"
+
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers, which the
+# constraints take once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set completion_inputs  [get_ports {cmp*_valid cmp*_data[*] free_ready host_ready tx_ready cpu_ready rst_n}]
+set completion_outputs [get_ports {cmp*_ready free_valid free_data[*] host_valid host_data[*] tx_valid tx_data[*] cpu_valid cpu_data[*]}]
+report_clock_arrivals cts_tree clk $completion_inputs $completion_outputs $reports/cts_tree_arrivals.txt
+report_corner_slacks cts_tree
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair at both corners
+# ----------------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_arrivals cts clk $completion_inputs $completion_outputs $reports/cts_arrivals.txt
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/cts_hold.txt
+report_corner_slacks cts
+report_vt_mix cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+
+write_stage
