@@ -29,3 +29,13 @@ MODEL_TIMING_CMD := laypnr -exit -no_init -no_splash -threads $(CHECK_THREADS)
 BENCH_SEEDS_SIM    := poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                       -j $(CHECK_THREADS) --top-module verdict_engine_tb --Mdir obj -o bench
 BENCH_SEEDS_BINARY := obj/bench
+
+# ----------------------------------------------------------------------------
+# Release 1.3's macro gate test: poppy, four-state, with the timing blocks of
+# the kit's clock gate model (all of zero delay) on
+# ----------------------------------------------------------------------------
+# The run's file list follows with -f, and then GATE_TEST_SEED of one seed,
+# which also hands the seed to the testbench to print.
+GATE_TEST_SIM   := poppy sim --threads 1 --build-threads $(CHECK_THREADS) --top macro_gate_tb
+GATE_TEST_SEED   = --seed $(1) +seed=$(1)
+GATE_TEST_SEEDS := 1 2 3 4
