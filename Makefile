@@ -1484,3 +1484,60 @@ lp-pictures: lp-finish
 	    > $(LP_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(LP_LOG_DIR)/final_picture.log; exit 1; }
 	$(PYTHON) scripts/congestion_map.py $(LP_DIR)/5_1_global_route.def $(LP_DIR)/5_1_global_route.guide \
 	    $(LP_DIR)/congestion.png $(MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Release 1.3: macro gate test
+# ----------------------------------------------------------------------------
+# Each gated wrapper kind of the release (record_bank at a window of 64,
+# map_memory, counter_memory) runs beside its bare macro model on the
+# free-running clock, which is what release 1.1's wrapper is, with the same
+# constrained-random inputs: the read data and every memory word must be
+# equal each cycle, and each gate must pass the edges of its enabled and
+# test_enable cycles and no other (tests/release_1_3/macro_gate_tb.sv). The
+# gates are the kit's cell model. One run per seed, each with its log; a run
+# passes only with its PASS line, and its lines of counts are printed.
+GATE_TEST_DIR    := $(LP_DIR)/gate_test
+GATE_TEST_TB     := tests/release_1_3/macro_gate_tb.sv
+GATE_TEST_MODELS := $(addprefix $(LP_SRC)/rtl/,macro_clock_gate.sv map_memory.sv counter_memory.sv \
+                    $(addprefix models/,fakeram_256x64.sv fakeram7_128x64.sv fakeram7_256x32.sv fakeregfile_128x64.sv)) \
+                    $(GATE_MODEL)
+GATE_TEST_BAD    := tests/cases/macro_gate_bad/record_bank.sv
+
+.PHONY: lp-gate-test lp-gate-test-bad
+
+# $(1) work folder, $(2) the record_bank.sv that its runs take
+define gate_test_files
+	@rm -rf $(1) && mkdir -p $(1)
+	@printf '%s\n' $(GATE_TEST_TB) $(2) $(GATE_TEST_MODELS) > $(1)/files.f
+endef
+
+lp-gate-test: lp-source
+	$(call gate_test_files,$(GATE_TEST_DIR)/release,$(LP_SRC)/rtl/record_bank.sv)
+	@status=0; for seed in $(GATE_TEST_SEEDS); do \
+	    log=$(GATE_TEST_DIR)/release/seed_$$seed.log; start=$$(date +%s%N); \
+	    $(GATE_TEST_SIM) -f $(GATE_TEST_DIR)/release/files.f $(call GATE_TEST_SEED,$$seed) > $$log 2>&1; run=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    grep "^macro_gate_tb: [a-z_]* [0-9]* cycles compared " $$log; \
+	    if [ $$run -eq 0 ] && grep -q "^macro_gate_tb: PASS seed $$seed: " $$log; then \
+	        echo "$$(grep "^macro_gate_tb: PASS seed $$seed: " $$log) ($$ms ms)"; \
+	    else \
+	        status=1; grep -m 6 "macro_gate_tb: \(MISMATCH\|GATE\|FAIL\)" $$log; \
+	        echo "$@: seed $$seed failed, the simulation exited $$run, see $$log"; \
+	    fi; \
+	done; exit $$status
+
+# The bad record bank's gate is enabled by write_enable alone, so its reads
+# are lost: every seed's run must fail with a read data mismatch.
+lp-gate-test-bad: lp-source
+	@cmp -s $(LP_SRC)/rtl/record_bank.sv $(GATE_TEST_BAD) && { echo "$@: the bad record bank is the release's"; exit 1; } || true
+	$(call gate_test_files,$(GATE_TEST_DIR)/bad,$(GATE_TEST_BAD))
+	@for seed in $(GATE_TEST_SEEDS); do \
+	    log=$(GATE_TEST_DIR)/bad/seed_$$seed.log; \
+	    $(GATE_TEST_SIM) -f $(GATE_TEST_DIR)/bad/files.f $(call GATE_TEST_SEED,$$seed) > $$log 2>&1 \
+	        && { echo "$@: seed $$seed passed the bad record bank, see $$log"; exit 1; }; \
+	    grep -q "macro_gate_tb: MISMATCH record_bank read_data " $$log \
+	        || { echo "$@: seed $$seed failed without a record bank read data mismatch, see $$log"; exit 1; }; \
+	    grep -m 1 -o "macro_gate_tb: MISMATCH record_bank read_data .*" $$log; \
+	    grep -o "macro_gate_tb: FAIL seed $$seed: .*" $$log || { echo "$@: seed $$seed has no FAIL line, see $$log"; exit 1; }; \
+	done
+	@echo "$@: the check failed on its bad input, as it must"
