@@ -6,11 +6,11 @@
 # a clock gate of its own (macro_clock_gate), which the tree builder would
 # treat as a sink of the register tree, clocked at the registers' arrival,
 # so that its macro pin would come one gate delay late. The gates' clock pins
-# leave the clock net here instead, and once the register tree is built each
-# gate is fed from the net that drives the leaf buffer nearest its macro pin,
-# as 1.0's macro buffer was, and stands beside that pin. A tree net that is
-# then over the fanout limit makes room as in release 2.0's tree stage, by
-# merging two of its leaf buffers whose sinks fit one cluster.
+# leave the clock net here instead. Once the register tree is built, each
+# gate stands beside its pin and is fed from the tree net near it that
+# balances its macro pin against the registers, its own delay included. A
+# tree net that is then over the fanout limit makes room as in release 2.0's
+# tree stage, by merging two of its leaf buffers whose sinks fit one cluster.
 # ----------------------------------------------------------------------------
 
 set both_corners 1
@@ -108,10 +108,14 @@ proc output_iterm {inst} {
 }
 
 set leaf_buffers {}
+set free_nets    {}
 set pending [list $clock_net]
 while {[llength $pending]} {
     set net     [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$net ne $clock_net} {
+        lappend free_nets $net
+    }
     set drives_flops 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -164,6 +168,113 @@ foreach iterm $macro_clock_pins gate $macro_gates {
     puts [format "cts: %s/%s is driven by %s, fed from the net of leaf buffer %s %.1f um away" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gate getName] [$nearest getName] \
         [expr {double($nearest_distance) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock gates in the balance
+# ----------------------------------------------------------------------------
+# The gate takes longer than 1.0's leaf buffer into the same pin, so on the
+# net of the nearest leaf buffer its macro pin comes late. Each gate moves to
+# the net of the free-running tree, within reach of its pin and with room
+# under the fanout limit, whose arrival plus the gate's own delay lies
+# nearest the registers' mean arrival at the slow corner.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set macro_names [dict create]
+foreach iterm $macro_clock_pins {
+    dict set macro_names [[$iterm getInst] getName] 1
+}
+set register_times {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]] || [dict exists $macro_names [get_full_name $cell]]} continue
+    set arrival [clock_pin_arrival $pin clk slow]
+    if {$arrival ne ""} {
+        lappend register_times $arrival
+    }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+proc load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc net_distance {net x y} {
+    set distance ""
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        set d [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$distance eq "" || $d < $distance} {
+            set distance $d
+        }
+    }
+    return $distance
+}
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        return [clock_pin_arrival $pin clk slow]
+    }
+    return ""
+}
+
+set net_arrivals [dict create]
+foreach net $free_nets {
+    dict set net_arrivals [$net getName] [net_arrival $net]
+}
+
+# The gate's delay and its wire change with the net it hangs on, so the
+# choice is made again from each pin's timed arrival, a few rounds over.
+set gate_reach [expr {round($macro_clock_gate_reach_um * $dbu)}]
+for {set round 1} {$round <= $macro_clock_gate_rounds} {incr round} {
+    estimate_parasitics -placement
+    set net_arrivals [dict create]
+    foreach net $free_nets {
+        dict set net_arrivals [$net getName] [net_arrival $net]
+    }
+    set moved 0
+    foreach iterm $macro_clock_pins gate $macro_gates {
+        set gate_clock  [$gate findITerm $macro_clock_gate_clock_pin]
+        set current     [$gate_clock getNet]
+        set macro_pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set pin_arrival [clock_pin_arrival $macro_pin clk slow]
+        set current_arrival [net_arrival $current]
+        lassign [$iterm getAvgXY] found pin_x pin_y
+
+        set best ""
+        foreach net $free_nets {
+            set arrival [dict get $net_arrivals [$net getName]]
+            if {$arrival eq ""} continue
+            if {$net ne $current && [load_count $net] >= $clock_net_max_fanout} continue
+            if {[net_distance $net $pin_x $pin_y] > $gate_reach} continue
+            set miss [expr {abs($pin_arrival + $arrival - $current_arrival - $register_mean)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $net $arrival]
+            }
+        }
+        if {$best eq ""} {
+            error "cts: no tree net within reach of [[$iterm getInst] getName]"
+        }
+        lassign $best miss net arrival
+        if {$net ne $current} {
+            $gate_clock disconnect
+            $gate_clock connect $net
+            incr moved
+        }
+        puts [format "cts: round %d, %s at %.1f ps, fed from %s at %.1f ps against the registers' mean %.1f ps" \
+            $round [$gate getName] $pin_arrival [$net getName] $arrival $register_mean]
+    }
+    if {!$moved} break
 }
 
 # ----------------------------------------------------------------------------

@@ -25,3 +25,7 @@ set macro_clock_pin_count        14
 # The constraints' fanout limit, which a tree net must keep once the gates
 # join the nets of their nearest leaf buffers.
 set clock_net_max_fanout         24
+
+# How far from its macro pin a gate may find the tree net that feeds it
+set macro_clock_gate_reach_um    40.0
+set macro_clock_gate_rounds      4
