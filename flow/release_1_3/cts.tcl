@@ -108,13 +108,13 @@ proc output_iterm {inst} {
 }
 
 set leaf_buffers {}
-set free_nets    {}
+set tree_nets    {}
 set pending [list $clock_net]
 while {[llength $pending]} {
     set net     [lindex $pending 0]
     set pending [lrange $pending 1 end]
     if {$net ne $clock_net} {
-        lappend free_nets $net
+        lappend tree_nets $net
     }
     set drives_flops 0
     foreach iterm [$net getITerms] {
@@ -175,9 +175,11 @@ foreach iterm $macro_clock_pins gate $macro_gates {
 # ----------------------------------------------------------------------------
 # The gate takes longer than 1.0's leaf buffer into the same pin, so on the
 # net of the nearest leaf buffer its macro pin comes late. Each gate moves to
-# the net of the free-running tree, within reach of its pin and with room
-# under the fanout limit, whose arrival plus the gate's own delay lies
-# nearest the registers' mean arrival at the slow corner.
+# the net of the free-running tree within reach of its pin, with room under
+# the fanout limit, whose arrival plus the gate's own delay lies nearest the
+# registers' mean arrival at the slow corner. A net that drives leaf buffers
+# takes two gates at most, and a net higher in the tree one, since a gate's
+# load and wire there delay every register below it.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -207,6 +209,16 @@ proc load_count {net} {
     return $count
 }
 
+proc gate_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $::macro_clock_gate_tree} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc net_distance {net x y} {
     set distance ""
     foreach iterm [$net getITerms] {
@@ -228,34 +240,59 @@ proc net_arrival {net} {
     return ""
 }
 
-set net_arrivals [dict create]
-foreach net $free_nets {
-    dict set net_arrivals [$net getName] [net_arrival $net]
+# The gate's delay and its wire change with the net it hangs on, so the
+# choice is made again from each pin's timed arrival, a few rounds over, and
+# each gate ends on the net that gave its pin the arrival nearest the mean.
+set leaf_nets {}
+foreach buffer $leaf_buffers {
+    set net [[$buffer findITerm A] getNet]
+    if {[lsearch -exact $leaf_nets $net] < 0} {
+        lappend leaf_nets $net
+    }
+}
+set gate_limits [dict create]
+foreach net $tree_nets {
+    if {[lsearch -exact $leaf_nets $net] >= 0} {
+        dict set gate_limits [$net getName] $macro_clock_gates_per_net
+    } else {
+        dict set gate_limits [$net getName] $macro_clock_gates_per_upper_net
+    }
 }
 
-# The gate's delay and its wire change with the net it hangs on, so the
-# choice is made again from each pin's timed arrival, a few rounds over.
 set gate_reach [expr {round($macro_clock_gate_reach_um * $dbu)}]
 for {set round 1} {$round <= $macro_clock_gate_rounds} {incr round} {
     estimate_parasitics -placement
     set net_arrivals [dict create]
-    foreach net $free_nets {
+    foreach net $tree_nets {
         dict set net_arrivals [$net getName] [net_arrival $net]
     }
-    set moved 0
+    # The latest pin chooses first.
+    set order {}
     foreach iterm $macro_clock_pins gate $macro_gates {
-        set gate_clock  [$gate findITerm $macro_clock_gate_clock_pin]
-        set current     [$gate_clock getNet]
         set macro_pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set pin_arrival [clock_pin_arrival $macro_pin clk slow]
+        set pin_miss    [expr {abs($pin_arrival - $register_mean)}]
+        set gate_net    [[$gate findITerm $macro_clock_gate_clock_pin] getNet]
+        if {![info exists best_net([$gate getName])] || $pin_miss < $best_miss([$gate getName])} {
+            set best_net([$gate getName])  $gate_net
+            set best_miss([$gate getName]) $pin_miss
+        }
+        lappend order [list $pin_arrival $iterm $gate]
+    }
+    set moved 0
+    foreach entry [lsort -real -decreasing -index 0 $order] {
+        lassign $entry pin_arrival iterm gate
+        set gate_clock  [$gate findITerm $macro_clock_gate_clock_pin]
+        set current     [$gate_clock getNet]
         set current_arrival [net_arrival $current]
         lassign [$iterm getAvgXY] found pin_x pin_y
 
         set best ""
-        foreach net $free_nets {
+        foreach net $tree_nets {
             set arrival [dict get $net_arrivals [$net getName]]
             if {$arrival eq ""} continue
             if {$net ne $current && [load_count $net] >= $clock_net_max_fanout} continue
+            if {$net ne $current && [gate_count $net] >= [dict get $gate_limits [$net getName]]} continue
             if {[net_distance $net $pin_x $pin_y] > $gate_reach} continue
             set miss [expr {abs($pin_arrival + $arrival - $current_arrival - $register_mean)}]
             if {$best eq "" || $miss < [lindex $best 0]} {
@@ -275,6 +312,15 @@ for {set round 1} {$round <= $macro_clock_gate_rounds} {incr round} {
             $round [$gate getName] $pin_arrival [$net getName] $arrival $register_mean]
     }
     if {!$moved} break
+}
+foreach gate $macro_gates {
+    set gate_clock [$gate findITerm $macro_clock_gate_clock_pin]
+    if {[$gate_clock getNet] ne $best_net([$gate getName])} {
+        $gate_clock disconnect
+        $gate_clock connect $best_net([$gate getName])
+    }
+    puts [format "cts: %s fed from %s, %.1f ps from the registers' mean" \
+        [$gate getName] [$best_net([$gate getName]) getName] $best_miss([$gate getName])]
 }
 
 # ----------------------------------------------------------------------------
