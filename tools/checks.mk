@@ -39,3 +39,9 @@ BENCH_SEEDS_BINARY := obj/bench
 GATE_TEST_SIM   := poppy sim --threads 1 --build-threads $(CHECK_THREADS) --top macro_gate_tb
 GATE_TEST_SEED   = --seed $(1) +seed=$(1)
 GATE_TEST_SEEDS := 1 2 3 4
+
+# ----------------------------------------------------------------------------
+# Power at the macro clock pins: openroad, which sign-off's power run uses
+# and which reads the database of that run
+# ----------------------------------------------------------------------------
+MACRO_POWER_CMD := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
