@@ -256,7 +256,26 @@ Chip grid's share           what remains of the 2.5%
 =========================== =================================================
 
 The block's drop is measured by sign-off from its M9 pins down, with the
-supply ideal at every pin shape.
+supply ideal at every pin shape. The drop analysis takes each 256x64 bank at
+3 mW and each other macro at 2 mW, 32 mW in all (Verdict Engine
+Specification, section 13).
+
+Sign-off's ``power`` check gives the power at the workload's activity at TT
+as the power of every cell and macro by the kit's Liberty views with that
+allowance added. Both figures of release 1.0 (run 009) are listed below.
+Every power figure rests on the macros' typical-only Liberty views and is an
+estimate.
+
+=============================== =============
+Figure                          Release 1.0
+=============================== =============
+Sign-off's ``power_mw``         76.6 mW
+Allowance for the drop analysis 32.0 mW
+Power by the kit's views        44.6 mW
+Macros by their views           39.2 mW
+Logic and clock tree            5.4 mW
+Leakage                         1.58 mW
+=============================== =============
 
 6 Scan
 ======
@@ -398,24 +417,29 @@ the grade's own arrivals, so a top that times the grade by them sees both.
 8.4 Power
 ---------
 
-At the workload's activity (sign-off's ``power`` check, at TT, with the
-same workload run at each release's period; run 015):
+The table gives the power at the workload's activity (sign-off's ``power``
+check, at TT, with the same workload run at each release's period; run
+015). Sign-off's figure holds the allowance for the drop analysis, which
+scales with the clock to 3.3 mW for each 256x64 bank and 2.2 mW for each
+256x32 and 128x64 macro. Every power figure rests on the macros'
+typical-only Liberty views and is an estimate.
 
 =============================== ============= =============
 Figure                          Release 1.1   Release 1.2
 =============================== ============= =============
-Total                           76.6 mW       84.3 mW
-Macros                          71.2 mW       78.2 mW
+Sign-off's ``power_mw``         76.6 mW       84.3 mW
+Allowance for the drop analysis 32.0 mW       35.2 mW
+Power by the kit's views        44.6 mW       49.1 mW
+Macros by their views           39.2 mW       43.0 mW
 Logic and clock tree            5.4 mW        6.1 mW
 Leakage                         1.58 mW       1.58 mW
 SLVT share of logic cells       2.2%          2.8%
 =============================== ============= =============
 
-Power rises with the clock: the macros by 9.7%, close to the ratio of the
-clocks, and the logic by 12.6%. Leakage is unchanged, since the grade's SLVT
-share is close to release 1.1's. Static IR drop, with the macros taken at
-3.3 mW for each 256x64 bank and 2.2 mW for each 256x32 and 128x64 macro,
-is 1.29% (9.0 mV) against the 2.5% limit.
+Power by the views rises with the clock: the macros by 9.5%, close to the
+ratio of the clocks, and the logic by 12.6%. Leakage is unchanged, since
+the grade's SLVT share is close to release 1.1's. Static IR drop, with the
+macros taken at the allowance, is 1.29% (9.0 mV) against the 2.5% limit.
 
 9 Release 2.0, the derivative with a 32-entry window
 ====================================================
@@ -521,17 +545,26 @@ should check it with its own clock arrival.
 9.6 Power
 ---------
 
-At the workload's activity (sign-off's ``power`` check at TT; release 1.1
-from run 015, release 2.0 from run 018):
+The table gives the power at the workload's activity (sign-off's ``power``
+check at TT; release 1.1 from run 015, release 2.0 from run 018). Sign-off's
+figure holds the allowance for the drop analysis, 32 mW for release 1.1 and
+24 mW for the derivative, whose twelve macros are each taken at 2 mW. Every
+power figure rests on the macros' typical-only Liberty views and is an
+estimate.
 
 =============================== ============= =============
 Figure                          Release 1.1   Release 2.0
 =============================== ============= =============
-Total                           76.6 mW       68.5 mW
-Macros                          71.2 mW       63.2 mW
+Sign-off's ``power_mw``         76.6 mW       68.5 mW
+Allowance for the drop analysis 32.0 mW       24.0 mW
+Power by the kit's views        44.6 mW       44.5 mW
+Macros by their views           39.2 mW       39.2 mW
 Logic and clock tree            5.4 mW        5.3 mW
 Leakage                         1.58 mW       1.56 mW
 =============================== ============= =============
 
+By the kit's views the derivative draws 0.1 mW less than release 1.1, and
+8.0 mW of the 8.1 mW between sign-off's figures is the allowance's. The
+128x64 bank's view gives each clock edge the energy of the 256x64 bank's.
 Static IR drop, with each of the twelve macros taken at 2 mW, is 0.99%
 (7.0 mV) against the 2.5% limit, the worst point at the byte counter macro.
