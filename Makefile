@@ -288,12 +288,19 @@ rule-results:
 # stays on a line of its own that make -n only prints.
 # Release 1.0 first, then each ECO on its layout, then the 1,100 MHz grade
 # (release 1.2); a failure of one does not keep the others from running.
-# The derivative (release 2.0) has a layout of its own and runs beside them.
-# Both read release 1.0's final layout, which is built first.
-.PHONY: signoff-1-x
+# The derivative (release 2.0) has a layout of its own and runs beside them,
+# and the low-power drop-in (release 1.3) after it. All read release 1.0's
+# final layout, which is built first.
+.PHONY: signoff-1-x signoff-2-x
 
 signoff: $(FLOW_DIR)/final.gds
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1-x signoff-2-0
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1-x signoff-2-x
+
+signoff-2-x:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-2-0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-3 || status=1; \
+	exit $$status
 
 signoff-1-x:
 	@status=0; \
@@ -576,6 +583,55 @@ check-reset-x-bad:
 	$(call expect_failures,$(BAD_DIR)/check-reset-x.txt,$(CHECK_CASES)/reset_x/expected_failures.txt)
 
 # ----------------------------------------------------------------------------
+# Power by level from the sign-off folders
+# ----------------------------------------------------------------------------
+# Sign-off's power_mw holds the specification's allowance for the drop
+# analysis, 3 mW for each 256x64 bank and 2 mW for each other macro (3.3 mW
+# and 2.2 mW at 1,100 MHz), on top of the power by the kit's views. The table
+# gives both with the allowance, and splits the views' power into the
+# macros, the clock tree and the other logic. Release 1.1's folder holds
+# sign-off's power check alone, on release 1.1's layout.
+POWER_LEVELS       := 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/power_1_1:32 \
+                      1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24
+POWER_TABLE_FORMAT ?= plain
+POWER_CASE         := $(CHECK_CASES)/power_table
+
+.PHONY: power-table power-table-bad macro-clock-power macro-clock-table
+
+power-table:
+	@$(PYTHON) scripts/power_table.py $(addprefix --level ,$(POWER_LEVELS)) --format $(POWER_TABLE_FORMAT)
+
+# The table must fail on a level whose power_mw, less the allowance, is 1 mW
+# above what its instances sum to.
+power-table-bad:
+	@mkdir -p $(BAD_DIR)
+	@$(PYTHON) scripts/power_table.py --level bad:$(POWER_CASE):3 > $(BAD_DIR)/power-table.txt 2>&1; \
+	    status=$$?; cat $(BAD_DIR)/power-table.txt; [ $$status -ne 0 ] || { echo "$@: the table passed"; exit 1; }
+	$(call expect_failures,$(BAD_DIR)/power-table.txt,$(POWER_CASE)/expected_failures.txt)
+
+# Power at each macro clock pin of one sign-off folder, with the pin's toggle
+# rate against the clock's and the duty of the enable that gates the pin in
+# release 1.3. The table target puts two such reports side by side.
+MACRO_CLOCK_FOLDER ?= build/signoff/power_1_1
+MACRO_CLOCK_REPORT ?= build/macro_clock_power/$(notdir $(MACRO_CLOCK_FOLDER)).tsv
+MACRO_CLOCK_LOG    := $(basename $(MACRO_CLOCK_REPORT)).log
+MACRO_CLOCK_BEFORE ?= 1.1:build/macro_clock_power/power_1_1.tsv
+MACRO_CLOCK_AFTER  ?= 1.3:build/macro_clock_power/verdict_engine_lp.tsv
+
+macro-clock-power:
+	@case "$(MACRO_CLOCK_REPORT)" in build/*) ;; *) echo "$@: the report goes under build/"; exit 1;; esac
+	@mkdir -p $(dir $(MACRO_CLOCK_REPORT)) && rm -f $(MACRO_CLOCK_REPORT)
+	@MACRO_POWER_FOLDER=$(MACRO_CLOCK_FOLDER) MACRO_POWER_REPORT=$(MACRO_CLOCK_REPORT) MACRO_POWER_COUNT=12 \
+	    $(MACRO_POWER_CMD) scripts/macro_clock_power.tcl > $(MACRO_CLOCK_LOG) 2>&1; status=$$?; \
+	    grep "^macro_clock_power: " $(MACRO_CLOCK_LOG) || tail -20 $(MACRO_CLOCK_LOG); \
+	    grep -q "^macro_clock_power: .* clock pins of " $(MACRO_CLOCK_LOG) && [ -s $(MACRO_CLOCK_REPORT) ] \
+	        || { echo "$@: no report, the run exited $$status, see $(MACRO_CLOCK_LOG)"; exit 1; }; \
+	    exit $$status
+
+macro-clock-table:
+	@$(PYTHON) scripts/macro_clock_table.py $(MACRO_CLOCK_BEFORE) $(MACRO_CLOCK_AFTER)
+
+# ----------------------------------------------------------------------------
 # Test: what CI runs on every landing
 # ----------------------------------------------------------------------------
 # The testbench, coverage and mutants; the model's tests; the flow through
@@ -587,13 +643,82 @@ check-reset-x-bad:
 CI_SIGNOFF_DIR := build/signoff/ci
 CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
-# The levels' independent parts run side by side: release 1.0 and then the
-# grade, which starts from 1.0's floorplan, beside release 1.1 and beside
-# the derivative. Their shared sources come first.
-.PHONY: test test-1-0 test-1-0-1-2
+# The lock check runs on every run. A released level's part runs in full only
+# when what it reads differs from its release: scripts/ci_select.py compares
+# the tracked files that the part reads and a dry run of its commands with the
+# level's manifest in tools/ci_manifests/ (written from the release commit by make
+# ci-manifests), prints one line a level with the reason, and names the parts
+# to run. Release 1.3's part (CI_ALWAYS) runs in full until its release. The
+# shared sources and release 1.0's floorplan, which the grade and release 1.3
+# start from, come first; then the chosen parts run side by side, release 1.0
+# and the grade in turn when both run.
+CI_MANIFEST_DIR := tools/ci_manifests
+CI_DIR          := build/ci
+CI_ALWAYS       := lp-test
+CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
+
+.PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
 test:
+	$(SIGNOFF_CMD) lock
+	@$(MAKE) --no-print-directory ci-select
+	@$(MAKE) --no-print-directory ci-select-bad
 	$(MAKE) --no-print-directory eco-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=target test-1-0-1-2 eco-test w32-test
+	$(MAKE) --no-print-directory $(FLOW_DIR)/2_1_floorplan.def
+	@parts="$$(cat $(CI_DIR)/parts) $(CI_ALWAYS)"; set -- $$parts; \
+	    [ $$# -gt 0 ] || { echo "test: every part is left out"; exit 0; }; \
+	    echo "$(MAKE) --no-print-directory -j $$# --output-sync=target $$*"; \
+	    $(MAKE) --no-print-directory -j $$# --output-sync=target $$*
+
+ci-select:
+	@mkdir -p $(CI_DIR)
+	@$(CI_SELECT) --manifests $(CI_MANIFEST_DIR) --parts-out $(CI_DIR)/parts
+
+# The manifests: each released level's release commit, the target that CI
+# runs for it, and the goals whose dry run is its part. The grade's part
+# starts from release 1.0's floorplan DEF, so that DEF's goal is among them.
+# Release 1.0's part was the whole test target at its release. Needs git.
+CI_MANIFEST := $(PYTHON) scripts/ci_select.py manifest
+
+ci-manifests:
+	@mkdir -p $(CI_MANIFEST_DIR)
+	@$(CI_MANIFEST) --level 1.0 --commit 6347d4b --part test-1-0 --goals test-1-0 --release-goals test \
+	    -o $(CI_MANIFEST_DIR)/release_1_0.manifest
+	@$(CI_MANIFEST) --level 1.1 --commit 0d22e43 --part eco-test --goals eco-test \
+	    -o $(CI_MANIFEST_DIR)/release_1_1.manifest
+	@$(CI_MANIFEST) --level 1.2 --commit 16a5b91 --part grade-test --goals "$(FLOW_DIR)/2_1_floorplan.def grade-test" \
+	    -o $(CI_MANIFEST_DIR)/release_1_2.manifest
+	@$(CI_MANIFEST) --level 2.0 --commit 9ab3548 --part w32-test --goals w32-test \
+	    -o $(CI_MANIFEST_DIR)/release_2_0.manifest
+
+# The comparison must stop CI on a manifest that is cut short, altered or
+# unreadable, and must run the grade's part in full when one byte of a file
+# that only the grade reads changes, and say so. Both on a scratch copy of
+# the checkout.
+CI_BAD_DIR    := $(CI_DIR)/bad
+CI_BAD_CHANGE := flow/grade_1_2/settings.tcl
+
+ci-select-bad:
+	@rm -rf $(CI_BAD_DIR) && mkdir -p $(CI_BAD_DIR)/tree $(CI_BAD_DIR)/cut $(CI_BAD_DIR)/altered $(CI_BAD_DIR)/unreadable
+	@tar cf - --exclude=./build --exclude=./.git . | tar xf - -C $(CI_BAD_DIR)/tree
+	@cp $(CI_MANIFEST_DIR)/*.manifest $(CI_BAD_DIR)/cut/ && cp $(CI_MANIFEST_DIR)/*.manifest $(CI_BAD_DIR)/altered/
+	@head -n 20 $(CI_MANIFEST_DIR)/release_1_2.manifest > $(CI_BAD_DIR)/cut/release_1_2.manifest
+	@sed -i '0,/^cmd /s/^cmd /cmd x/' $(CI_BAD_DIR)/altered/release_1_2.manifest
+	@mkdir $(CI_BAD_DIR)/unreadable/release_1_2.manifest
+	@for case in cut altered unreadable; do \
+	    $(CI_SELECT) --root $(CI_BAD_DIR)/tree --manifests $(CURDIR)/$(CI_BAD_DIR)/$$case \
+	        > $(CI_BAD_DIR)/$$case.txt 2>&1; status=$$?; \
+	    [ $$status -eq 2 ] || { cat $(CI_BAD_DIR)/$$case.txt; echo "$@: a $$case manifest exited $$status, not 2"; exit 1; }; \
+	    grep -h "ERROR .*release_1_2.manifest" $(CI_BAD_DIR)/$$case.txt \
+	        || { echo "$@: no error names the $$case manifest"; exit 1; }; \
+	done
+	@sed -i '1s/-/=/' $(CI_BAD_DIR)/tree/$(CI_BAD_CHANGE)
+	@cmp -s $(CI_BAD_CHANGE) $(CI_BAD_DIR)/tree/$(CI_BAD_CHANGE) && { echo "$@: the change no longer applies"; exit 1; } || true
+	@$(CI_SELECT) --root $(CI_BAD_DIR)/tree --manifests $(CURDIR)/$(CI_MANIFEST_DIR) --parts-out $(CI_BAD_DIR)/parts \
+	    > $(CI_BAD_DIR)/changed.txt 2>&1 || { cat $(CI_BAD_DIR)/changed.txt; echo "$@: the comparison failed"; exit 1; }
+	@grep "release 1.2 (grade-test): full, .*$(CI_BAD_CHANGE)" $(CI_BAD_DIR)/changed.txt \
+	    || { cat $(CI_BAD_DIR)/changed.txt; echo "$@: one byte changed in $(CI_BAD_CHANGE) left release 1.2 out"; exit 1; }
+	@grep -qw "grade-test\|test-1-0-1-2" $(CI_BAD_DIR)/parts || { echo "$@: grade-test is not among the parts to run"; exit 1; }
+	@echo "$@: the comparison stopped on each bad manifest and ran release 1.2 in full on the changed byte, as it must"
 
 test-1-0-1-2:
 	$(MAKE) --no-print-directory test-1-0
@@ -1541,3 +1666,43 @@ lp-gate-test-bad: lp-source
 	    grep -o "macro_gate_tb: FAIL seed $$seed: .*" $$log || { echo "$@: seed $$seed has no FAIL line, see $$log"; exit 1; }; \
 	done
 	@echo "$@: the check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Release 1.3 in CI
+# ----------------------------------------------------------------------------
+# The release's lock, design and bench checks (the bench is release 1.1's),
+# the model tests of its sources, the macro gate test with its bad case, its
+# flow through placement with the floorplan check on the fixed die, and the
+# early sign-off of its placed layout.
+.PHONY: lp-test
+
+lp-test: lp-source lp-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_lp.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/lp_bench
+	cd $(LP_SRC) && $(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory lp-gate-test lp-gate-test-bad
+	$(MAKE) --no-print-directory lp-check-floorplan
+	$(SIGNOFF_CMD) run signoff/verdict_engine_lp.toml --early $(LP_DIR)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Release 1.3: macro clock gates
+# ----------------------------------------------------------------------------
+# Each macro gate's cell, its delay and slew into its macro pin, and the
+# setup and hold of its enable, in each mode at SS and at FF, one mode and
+# corner a session, with the parasitics of the release's sign-off run, which
+# must come first.
+LP_GATE_CASES := func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
+
+.PHONY: lp-gate-timing
+
+lp-gate-timing:
+	@mkdir -p $(LP_REPORT_DIR) $(LP_LOG_DIR)
+	@for case in $(LP_GATE_CASES); do \
+	    mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; spef=$${rest#*:}; \
+	    if [ $$corner = fast ]; then libs="$(FAST_PNR_LIBERTY)"; else libs="$(PNR_LIBERTY)"; fi; \
+	    sdc=$(LP_SDC_DIR)/verdict_engine_$$mode.sdc; log=$(LP_LOG_DIR)/gate_timing_$${mode}_$$corner.log; \
+	    $(LP_ENV) PNR_LIBERTY="$$libs" STAGE_INPUT=$(LP_DIR)/final.odb FLOW_SDC=$$sdc \
+	    GATES_SPEF=$(LP_SIGNOFF_DIR)/parasitics/$$spef.spef GATES_LABEL="$$mode $$spef" \
+	    GATES_REPORT=$(LP_REPORT_DIR)/gate_timing_$${mode}_$$corner.txt $(PNR_CMD) scripts/macro_gate_timing.tcl \
+	        > $$log 2>&1 || { grep "^macro_gate_timing: " $$log || tail -20 $$log; exit 1; }; \
+	    grep -h "^macro_gate_timing: " $$log; \
+	done
