@@ -1706,3 +1706,17 @@ lp-gate-timing:
 	        > $$log 2>&1 || { grep "^macro_gate_timing: " $$log || tail -20 $$log; exit 1; }; \
 	    grep -h "^macro_gate_timing: " $$log; \
 	done
+
+# The clock gate cells that could drive a macro clock pin, and release 1.0's
+# macro leaf buffer, each alone into the pin's load at SS.
+LP_GATE_CELLS := ICGx1_ASAP7_75t_R ICGx5_ASAP7_75t_L ICGx5_ASAP7_75t_SL ICGx8DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_L \
+                 BUFx12f_ASAP7_75t_L
+
+.PHONY: lp-gate-cells
+
+lp-gate-cells:
+	@mkdir -p $(LP_REPORT_DIR)
+	@CELLS="$(LP_GATE_CELLS)" CELLS_LIBERTY="$(SLOW_LIBERTY)" CELLS_WORK=$(LP_DIR)/gate_cells \
+	    sta -no_init -no_splash -exit scripts/clock_gate_cells.tcl > $(LP_REPORT_DIR)/gate_cells.txt 2>&1 \
+	    || { tail -5 $(LP_REPORT_DIR)/gate_cells.txt; exit 1; }
+	@grep -A$(words $(LP_GATE_CELLS)) "^cell " $(LP_REPORT_DIR)/gate_cells.txt
