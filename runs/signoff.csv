@@ -47,6 +47,22 @@ verdict_engine_1100,setup_slack_ns,0.021994
 verdict_engine_1100,synth_cells,30617
 verdict_engine_1100,timed_endpoints,43941
 verdict_engine_1100,wire_length_um,371611
+verdict_engine_lp,bench_cycles,32422
+verdict_engine_lp,bench_latency_cycles,10
+verdict_engine_lp,bench_verdicts_per_kcycle,988
+verdict_engine_lp,cell_area_um2,6931.33
+verdict_engine_lp,core_area_um2,23816.4
+verdict_engine_lp,die_area_um2,24497.5
+verdict_engine_lp,excepted_endpoints,340
+verdict_engine_lp,exceptions,11
+verdict_engine_lp,hold_slack_ns,0.011191
+verdict_engine_lp,max_delays_ns,1
+verdict_engine_lp,period_ns,1
+verdict_engine_lp,power_mw,47.5382
+verdict_engine_lp,setup_slack_ns,0.049925
+verdict_engine_lp,synth_cells,30689
+verdict_engine_lp,timed_endpoints,43983
+verdict_engine_lp,wire_length_um,382802
 verdict_engine_w32,bench_cycles,32472
 verdict_engine_w32,bench_latency_cycles,10
 verdict_engine_w32,bench_verdicts_per_kcycle,988
