@@ -591,8 +591,9 @@ check-reset-x-bad:
 # gives both with the allowance, and splits the views' power into the
 # macros, the clock tree and the other logic. Release 1.1's folder holds
 # sign-off's power check alone, on release 1.1's layout.
-POWER_LEVELS       := 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/power_1_1:32 \
-                      1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24
+POWER_LEVELS       ?= 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/verdict_engine-1_1:32 \
+                      1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24 \
+                      1.3:build/signoff/verdict_engine_lp:32
 POWER_TABLE_FORMAT ?= plain
 POWER_CASE         := $(CHECK_CASES)/power_table
 
@@ -612,10 +613,10 @@ power-table-bad:
 # Power at each macro clock pin of one sign-off folder, with the pin's toggle
 # rate against the clock's and the duty of the enable that gates the pin in
 # release 1.3. The table target puts two such reports side by side.
-MACRO_CLOCK_FOLDER ?= build/signoff/power_1_1
+MACRO_CLOCK_FOLDER ?= build/signoff/verdict_engine-1_1
 MACRO_CLOCK_REPORT ?= build/macro_clock_power/$(notdir $(MACRO_CLOCK_FOLDER)).tsv
 MACRO_CLOCK_LOG    := $(basename $(MACRO_CLOCK_REPORT)).log
-MACRO_CLOCK_BEFORE ?= 1.1:build/macro_clock_power/power_1_1.tsv
+MACRO_CLOCK_BEFORE ?= 1.1:build/macro_clock_power/verdict_engine-1_1.tsv
 MACRO_CLOCK_AFTER  ?= 1.3:build/macro_clock_power/verdict_engine_lp.tsv
 
 macro-clock-power:
