@@ -1680,7 +1680,7 @@ lp-gate-test-bad: lp-source
 lp-test: lp-source lp-synth
 	$(SIGNOFF_CMD) run signoff/verdict_engine_lp.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/lp_bench
 	cd $(LP_SRC) && $(PYTHON) -m pytest -q tests
-	$(MAKE) --no-print-directory lp-gate-test lp-gate-test-bad
+	$(MAKE) --no-print-directory lp-gate-test lp-gate-test-bad lp-gate-test-open-bad
 	$(MAKE) --no-print-directory lp-check-floorplan
 	$(SIGNOFF_CMD) run signoff/verdict_engine_lp.toml --early $(LP_DIR)/3_place.def
 
@@ -1721,3 +1721,24 @@ lp-gate-cells:
 	    sta -no_init -no_splash -exit scripts/clock_gate_cells.tcl > $(LP_REPORT_DIR)/gate_cells.txt 2>&1 \
 	    || { tail -5 $(LP_REPORT_DIR)/gate_cells.txt; exit 1; }
 	@grep -A$(words $(LP_GATE_CELLS)) "^cell " $(LP_REPORT_DIR)/gate_cells.txt
+
+# The bad counter wrapper's write gate is held open by its test enable, which
+# changes no read data or memory word: every seed's run must fail on the
+# gate's edges alone.
+GATE_TEST_OPEN := tests/cases/macro_gate_bad/counter_memory.sv
+
+.PHONY: lp-gate-test-open-bad
+
+lp-gate-test-open-bad: lp-source
+	@rm -rf $(GATE_TEST_DIR)/open && mkdir -p $(GATE_TEST_DIR)/open
+	@printf '%s\n' $(GATE_TEST_TB) $(LP_SRC)/rtl/record_bank.sv $(filter-out %/counter_memory.sv,$(GATE_TEST_MODELS)) \
+	    $(GATE_TEST_OPEN) > $(GATE_TEST_DIR)/open/files.f
+	@for seed in $(GATE_TEST_SEEDS); do \
+	    log=$(GATE_TEST_DIR)/open/seed_$$seed.log; \
+	    $(GATE_TEST_SIM) -f $(GATE_TEST_DIR)/open/files.f $(call GATE_TEST_SEED,$$seed) > $$log 2>&1 \
+	        && { echo "$@: seed $$seed passed the open gate, see $$log"; exit 1; }; \
+	    grep -q "macro_gate_tb: GATE counter_memory write_clk rose" $$log \
+	        || { echo "$@: seed $$seed failed without a write gate edge, see $$log"; exit 1; }; \
+	    grep -o "macro_gate_tb: FAIL seed $$seed: .*" $$log || { echo "$@: seed $$seed has no FAIL line, see $$log"; exit 1; }; \
+	done
+	@echo "$@: the check failed on its bad input, as it must"
