@@ -559,7 +559,8 @@ were changed before the work as below.
        die's ratio at 1.39 to 1.41. The die follows from the derivative's
        first netlist, its settings hold it from then on, the floorplan
        check holds the start at 52% within one point, and the die area is a
-       goal of the derivative's sign-off configuration.
+       goal, first of the derivative's sign-off configuration and since
+       release 1.3 of its locked limits.
      - Sign-off's ``goals`` check on every run of the derivative (4,153.2
        um2, ratio 1.4015, run 018; the die goal of 17,426 to 17,427 um2 from
        run 019). Run 017 gives the derived die, and the floorplan check
@@ -593,3 +594,75 @@ were changed before the work as below.
      - The row is keyed ``verdict_engine_w32:*``.
      - The lock check in CI and in every sign-off run. No item of any level
        is pending.
+
+1.9 Release 1.3, the low-power drop-in with gated macro clocks
+--------------------------------------------------------------
+
+The plan of release 1.3 (specification section 18) was reviewed with its
+limits beside release 1.0's, the macro wrappers and models, the record
+store, map lookup and statistics units, the clock gate wrapper, the flow's
+settings, release 1.0's sign-off power and activity reports and the kit's
+macro and clock gate views before the work began. The review gave three
+findings, and the plan and the limits were changed before the work as
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The macro gates would be the ``clock_gate`` wrapper's ``ICGx1``,
+       which the flow neither resizes nor places anew. Into a 25 fF macro
+       clock pin it is about 167 ps slower than release 1.0's leaf buffer's
+       35 ps, with a slew past the library's 320 ps limit, so the macro pins
+       would break the insertion and skew limits and the counter's read
+       path would miss setup.
+     - high
+     - The macro gate is a wrapper of its own around a strong kit gate,
+       kept from resizing, with its delay taken into the balance. The plan's
+       ``ICGx8DC`` could not be placed (the legaliser's blocked-layer fault
+       on every row, run 020), so the gate is ``ICGx5`` in SLVT, 47 ps and
+       63 ps of slew alone, and the tree stage hangs each gate on the tree
+       net that brings its pin nearest the registers' mean.
+     - Sign-off's slew and timing checks and the project's clock check on
+       release 1.3's layout: insertion 289.6 ps, skew with OCV 78.7 ps, port
+       registers within +20.9 ps of 238.9 ps (run 020). The run record gives
+       each gate's cell, delay (46.7 to 53.1 ps) and slew (47.2 ps at most)
+       from ``make lp-gate-timing``, and the cells alone from ``make
+       lp-gate-cells``.
+   * - L-2
+     - The power estimate took full-load enable duties, but sign-off's
+       workload run is half idle, so under the proposed goal of 58 mW a
+       layout whose map and counter gates never close (about 57.8 mW) would
+       pass.
+     - medium
+     - The estimate uses the run's own duties, and the goal is ``power_mw``
+       at most 50 mW, at most 18 mW by the kit's views. The run record gives
+       each macro clock pin's power beside its enable's duty for releases
+       1.1 and 1.3.
+     - Sign-off's ``goals`` check on release 1.3 (47.54 mW, run 020), and
+       the per-pin table of run 020 from ``make macro-clock-power``: each of
+       the fourteen pins toggles in exactly its enable's share of cycles.
+       ``make lp-gate-test`` fails each gate that rises with its enable low,
+       and ``make lp-gate-test-open-bad`` shows it failing on a counter
+       write gate held open, which changes no output.
+   * - L-3
+     - With a fifth level CI would take about 2,200 s, past the
+       requirements' 20 minutes.
+     - low
+     - A released level's part of CI runs in full only where a file that
+       it reads or its expanded commands differ from its release
+       (``scripts/ci_select.py`` with the manifests in
+       ``tools/ci_manifests/``); CI otherwise runs its lock check and that
+       comparison and prints which parts it left out and why. Release 1.3's
+       part runs in full until its release.
+     - ``make ci-select-bad`` in every CI run (a changed byte of release
+       1.2's settings runs its part in full, and bad manifests stop the
+       comparison). A clone with one byte of ``flow/grade_1_2/settings.tcl``
+       changed chose release 1.2's part and ran it in full in 549 s. CI's
+       wall time in release 1.3's run records.

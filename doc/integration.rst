@@ -568,3 +568,91 @@ By the kit's views the derivative draws 0.1 mW less than release 1.1, and
 128x64 bank's view gives each clock edge the energy of the 256x64 bank's.
 Static IR drop, with each of the twelve macros taken at 2 mW, is 0.99%
 (7.0 mV) against the 2.5% limit, the worst point at the byte counter macro.
+
+10 Release 1.3, the low-power drop-in with gated macro clocks
+=============================================================
+
+10.1 Drop-in
+------------
+
+Release 1.3 is release 1.1's function with a clock gate in front of each of
+the fourteen macro clock pins, laid out anew at 1.0 GHz (Verdict Engine
+Specification, section 18). It takes release 1.1's place in the chip
+floorplan. Its die, its pins (places, layers and order), its reserved M6 and
+M7 tracks and its supply pins are those of release 1.0: sign-off compares
+the ports, pins, pin order and outline with release 1.0's layout and finds
+no change, and ``make lp-views`` writes an abstract equal to release 1.0's
+byte for byte. Every cycle at the ports is release 1.1's, and scan is
+unchanged: 32 chains, with ``scan_en`` opening the macro gates in shift.
+The rules of section 7.1 hold as they do for release 1.1. Figures below are
+from run 020.
+
+10.2 What integration takes anew
+--------------------------------
+
+============ ================================================ ================================================
+View         Release 1.3                                      Integration
+============ ================================================ ================================================
+GDS, netlist ``build/release_1_3/views/``                     take anew: a new netlist, placement and routing
+SPEF         ``build/release_1_3/views/verdict_engine.spef``  take anew
+Liberty      ``views/release_1_3/``, five models              take anew: arcs at the release's layout
+SDC          ``views/release_1_3/``, both modes               take anew: the budgets count from the
+                                                              release's own clock reference registers
+Abstract LEF ``views/verdict_engine.lef``                     keep release 1.0's, which is equal
+============ ================================================ ================================================
+
+The top's own constraints are release 1.0's: ``clk`` at 1.0 GHz, 400 ps on
+the completion inputs, 500 ps on the dispatch outputs, 5 ns on APB. The
+models lie within 2.0 ps of the flat block in every mode and corner, and the
+standalone SDC files time the block as its constraints do at SS and FF
+(``make lp-correlation``).
+
+10.3 Clock
+----------
+
+============================================ ============================================
+Figure at SS, sign-off's parasitics          Release 1.3
+============================================ ============================================
+``clk`` period                               1,000 ps
+Mean arrival, midway between early and late  249.7 ps (release 1.0: 238.9 ps)
+Latest arrival                               289.6 ps (release 1.0: 280.6 ps)
+Port registers from 238.9 ps                 +20.9 ps at worst, limit 30 ps
+Skew with OCV                                78.7 ps, limit 80 ps (release 1.0: 77.8 ps)
+Clock tree arc in the models                 248.2 ps at SS, 186.8 ps at TT, 151.7 ps at
+                                             FF (release 1.0: 236.4, 174.5 and 142.9 ps)
+============================================ ============================================
+
+The chip balances its clock against release 1.0's mean arrival, 238.9 ps.
+The release's port registers are clocked at most 20.9 ps after it, within
+the 30 ps that the plan allows, so a dispatch output can leave up to 20.9 ps
+later than at that point and a completion input can lose up to 20.9 ps of
+hold margin at the top. The models and the standalone SDC give the
+release's own arrivals.
+
+10.4 Power
+----------
+
+Power is what integration takes anew. The table gives it at the workload's
+activity (sign-off's ``power`` check at TT, release 1.1 from run 015 and
+release 1.3 from run 020). Sign-off's figure holds the allowance for the
+drop analysis, 32 mW for both. Every power figure rests on the macros'
+typical-only Liberty views and is an estimate; a compiled SRAM that stops
+its own clock when disabled would gain less from the gates.
+
+=============================== ============= =============
+Figure                          Release 1.1   Release 1.3
+=============================== ============= =============
+Sign-off's ``power_mw``         76.6 mW       47.5 mW
+Allowance for the drop analysis 32.0 mW       32.0 mW
+Power by the kit's views        44.6 mW       15.5 mW
+Macros by their views           39.2 mW       10.1 mW
+Logic and clock tree            5.4 mW        5.4 mW
+Leakage                         1.58 mW       1.57 mW
+=============================== ============= =============
+
+The saving follows the macros' enable duties over the workload run, which
+holds bring-up, map set-up and APB read-back beside about 16,250 verdicts.
+A workload with more verdicts a cycle keeps the macros enabled longer and
+so draws more; each macro clock pin adds 2.69 mW for each unit of its
+enable's duty. Static IR drop, with the macros taken at
+the allowance, is 0.76% (5.3 mV) against the 2.5% limit.

@@ -573,6 +573,9 @@ Release     Content
 2.0         The derivative with a 32-entry window: release 1.1's function and
             ports at a ``WINDOW_DEPTH`` of 32, laid out at 1.0 GHz on its own
             outline (section 17).
+1.3         The low-power drop-in: release 1.1's function with a clock gate
+            in front of each macro clock pin, laid out anew at 1.0 GHz on
+            release 1.0's die and pins (section 18).
 =========== ===================================================================
 
 Release 1.1 is made as an ECO on the routed database of release 1.0. No state
@@ -814,3 +817,158 @@ head select and arbiter loop depends on the queue count and the 16-bit head
 increment more than on the depth, and stays within 6 ps of release 1.0's.
 The derivative's worst path is a ready input into an output FIFO's clock
 gate, as in release 1.2.
+
+18 The low-power drop-in with gated macro clocks
+================================================
+
+Release 1.3 is a power recovery of release 1.1 for the same chip slot. It has
+release 1.1's function at 1.0 GHz, on release 1.0's die with its pins, and a
+clock gate in front of each of the fourteen macro clock pins, enabled exactly
+when that macro port acts. Every target of this document holds as it does
+for release 1.0, the port registers are held within 30 ps of release 1.0's
+mean arrival at SS (238.9 ps), as in release 1.2, and the block draws at most
+50 mW by sign-off's power figure at the workload. Its testbench is release
+1.1's, unchanged.
+
+18.1 Gates
+----------
+
+The macro views charge 1.345 pJ at a clock pin on each clock edge, rising
+and falling, whether the macro is enabled or not, so each free-running macro clock pin draws
+2.69 mW at 1.0 GHz, and the fourteen pins draw 37.7 mW of the macros' 39.2 mW
+in release 1.1. A macro model changes neither its memory nor its read data
+on an edge with its enable low, so an edge that the gate holds back is one on
+which the macro would have done nothing, and every cycle at the ports is
+release 1.1's. The gates sit in the macro wrappers, in a wrapper of their
+own (``macro_clock_gate``), and take ``scan_en`` as test enable like the
+block's other 162 gates, so the macro clocks run in shift as before. The
+macros keep their chip, read and write enables as they are. The table gives
+each gate's enable.
+
+================================ ======== =================================================
+Macro                            Pin      Gate enabled by
+================================ ======== =================================================
+Record banks 0 to 7              ``clk``  the registered ``bank_enable``, a read or a write
+Device map                       ``clk``  ``device_enable``: a lookup, a table slot, the sweep
+CPU map                          ``clk``  ``cpu_enable``: a lookup, a table slot, the sweep
+Packet and byte counters         ``rclk`` the read enable: an update or an APB read
+Packet and byte counters         ``wclk`` the write enable: an update or the sweep
+================================ ======== =================================================
+
+The gate cannot be the ``clock_gate`` wrapper's ``ICGx1``, whose slew into a
+macro clock pin is past the library's 320 ps limit. The kit's strongest gates, the ``DC`` family, cannot
+be placed on this grid: each has M2 pins 36 nm from the cell's edge, which
+the legaliser's blocked-layer check refuses beside the M2 rails on every
+row. The macro gate is therefore ``ICGx5``, the strongest gate that places,
+instantiated in RVT and given its SLVT twin by the tree stage, and kept from
+resizing like the other gates. Into a 25 fF pin with 3 fF of wire at SS, with a
+35 ps input slew, the cells compare as below (``make lp-gate-cells``).
+
+========================== ============ ============
+Cell                       Delay        Slew
+========================== ============ ============
+``ICGx1``, RVT             201.7 ps     398.9 ps
+``ICGx5``, LVT             57.3 ps      72.1 ps
+``ICGx5``, SLVT            47.1 ps      62.8 ps
+``ICGx8DC``, RVT           49.2 ps      54.8 ps
+``ICGx8DC``, LVT           37.4 ps      45.0 ps
+``BUFx12f``, LVT (1.0)     34.9 ps      35.2 ps
+========================== ============ ============
+
+18.2 Clock tree
+---------------
+
+Release 1.0's tree stage takes each macro clock pin off the clock net and
+gives it a leaf buffer of its own, fed from the net that drives the nearest
+register leaf. In release 1.3 the gate is that leaf. Its clock pin leaves the
+clock net before the tree is built, and afterwards the gate stands beside its
+macro's pin, outside the halo, and drives only that pin. The gate is about
+12 ps slower than 1.0's buffer, so on the net of the nearest leaf buffer its
+pin would come late. The stage therefore hangs each gate on the tree net
+within 40 um of its pin, with room under the fanout limit of 24, that brings
+the pin nearest the registers' mean arrival at SS, timed over six rounds. A
+net that drives leaf buffers takes two gates at most and a net higher in the
+tree one, since a gate's load and wire there delay every register below it.
+The table gives the tree at SS with sign-off's parasitics (run 020) beside
+release 1.0's (run 009).
+
+============================================ ================ ================
+Figure at SS                                 Release 1.0      Release 1.3
+============================================ ================ ================
+Mean arrival, midway between early and late  238.9 ps         249.7 ps
+Latest arrival                               280.6 ps         289.6 ps
+Skew with OCV, limit 80 ps                   77.8 ps          78.7 ps
+Macro clock pins from the mean               -26.0 to +5.9 ps -21.4 to +12.2 ps
+Port registers from 238.9 ps, limit 30 ps    +23.0 ps         +20.9 ps
+Macro leaf delay into its pin               about 35 ps      46.7 to 53.1 ps
+Slew at the macro pins                       about 35 ps      47.2 ps at most
+============================================ ================ ================
+
+The pair that sets the skew is a register of the APB bridge against a buffer
+free FIFO entry, as the tree builder left them, so the macro pins are not
+the limit.
+
+18.3 Power
+----------
+
+Sign-off's ``power_mw`` adds the specification's allowance for the drop
+analysis, 32 mW for the twelve macros, to the power of every cell and macro
+by the kit's Liberty views at the workload's activity. The workload run is
+32,422 cycles long and carries about 16,250 verdicts, since it also holds
+bring-up, map set-up and the read-back of counters and maps over APB. Over
+that run each bank's chip enable is high in 12.5% of the cycles, the device
+map's in 6.8%, the CPU map's in 7.5%, and each counter port's enable in about
+51%. With the gates, each clock pin draws 2.69 mW times its enable's duty,
+so the gates save about 8 x 2.69 x 0.875 = 18.8 mW in the banks,
+2.69 x (0.932 + 0.925) = 5.0 mW in the maps and 4 x 2.69 x 0.491 = 5.3 mW at
+the counters, and the estimate is about 15.5 mW by the views and 47.5 mW by
+sign-off's figure. The goal is 50 mW by sign-off's figure, at most 18 mW by
+the views, which a layout whose map or counter gates never close fails.
+The table gives the measured figures (run 020) beside release 1.1's. Each
+clock pin's power is the macro's internal power less the same with that
+pin's activity at zero, and each pin toggles in exactly the share of cycles
+in which its enable is high, so each of the fourteen gates closes.
+
+=============================== ============= =============
+Figure at the workload          Release 1.1   Release 1.3
+=============================== ============= =============
+Sign-off's ``power_mw``         76.65 mW      47.54 mW
+Allowance for the drop analysis 32.00 mW      32.00 mW
+Power by the kit's views        44.65 mW      15.54 mW
+Macros                          39.25 mW      10.15 mW
+Fourteen macro clock pins       37.66 mW      8.56 mW
+Clock tree                      1.86 mW       1.85 mW
+Other logic                     3.54 mW       3.54 mW
+Leakage, within the above       1.58 mW       1.57 mW
+=============================== ============= =============
+
+A bank's clock pin draws 0.337 mW at a duty of 12.5%, the maps' 0.203 and
+0.182 mW at 7.5% and 6.8%, and each counter pin about 1.37 mW at 50.9%.
+
+Every power figure rests on the macros' typical-only views and is an
+estimate. A compiled SRAM that stops its own clock when disabled would gain
+less from the gates.
+
+18.4 Timing
+-----------
+
+The budget and the three tight paths are release 1.0's. A gate's enable is
+set up at its latch before the gate's clock, which comes about one gate delay
+before the macro pin. The bank enable comes straight from a register, and
+the map and counter enables through a few gates from registers, so these
+paths are short. They are timed in both modes at SS and FF, and no exception
+is needed. The statistics add with its bypass now starts at a counter's read
+clock, whose arrival the gate sets.
+The table gives the three tight paths at SS with each layout's sign-off
+parasitics (``make lp-tight-paths``, run 020).
+
+==================================== ============ ============
+Path                                 Release 1.0  Release 1.3
+==================================== ============ ============
+Statistics add with its bypass       +51.3 ps     +49.3 ps
+Bank read into the record register   +261.8 ps    +266.1 ps
+Head select and release arbiter loop +87.2 ps     +67.8 ps
+==================================== ============ ============
+
+The gates' enables have at least +431.5 ps of setup and +123.0 ps of hold at
+SS and +58.9 ps of hold at FF, in both modes (``make lp-gate-timing``).

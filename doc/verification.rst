@@ -866,3 +866,75 @@ and no release before ``core_ready``, found no difference up to step 169
 before its time limit, and an unbounded proof did not finish in 15 minutes.
 The mutant is therefore not proved equivalent, and it is listed as a
 survivor.
+
+10 Release 1.3, the low-power drop-in with gated macro clocks
+=============================================================
+
+Release 1.3 is release 1.1's RTL with a clock gate in front of each macro
+clock pin, and its testbench is release 1.1's, unchanged and locked. Since a
+gated edge is one on which the macro would have done nothing, the locked
+testbench sees the same ports as in release 1.1 and cannot tell whether a
+gate closes. One test was added for the gates.
+
+10.1 Macro gate test
+--------------------
+
+``tests/release_1_3/macro_gate_tb.sv`` runs each gated wrapper kind of the
+release (``record_bank`` at a window of 64, ``map_memory`` and
+``counter_memory``, with the kit's gate model) beside its bare macro model on
+the free-running clock, which is what release 1.1's wrapper is, under the
+same constrained-random inputs: long idle runs with the other inputs
+moving, random traffic, bursts of writes and then reads of the same rows,
+reads held across idle runs, reads and writes of one counter row on one
+edge, and ``test_enable`` low, high or toggling by phase. Every cycle the
+read data and every memory word must be equal, and each gated clock must
+rise once in a cycle whose enable or ``test_enable`` is high and never
+otherwise. ``make lp-gate-test`` runs it with seeds 1 to 4, 50,000 cycles a
+kind, in about 5 s.
+
+.. code-block:: text
+
+   macro_gate_tb: PASS seed 1: record_bank, map_memory and counter_memory equal release 1.1's read data and memory every cycle for 50000 cycles each, 110655 edges held back by the gates, 0 mismatches, 0 gate errors
+
+Two bad cases show it failing. A bank gated by its write enable alone loses
+its reads (``make lp-gate-test-bad``: 38,096 mismatches with release 1.1 on
+seed 1). A counter write gate held open by its test enable changes no output
+and fails on the gate's edges alone (``make lp-gate-test-open-bad``: 25,555
+gate errors on seed 1). The equality holds only because the gate has no
+delay in simulation; the delay that it has in the layout is timed as the
+macros' input hold.
+
+10.2 Sign-off checks
+--------------------
+
+The release's sign-off (run 020) ran the bench and its checks on the
+release's RTL and netlist, with the core clock at 1.0 GHz:
+
+* ``bench``: the twelve runs passed, with 988 verdicts per 1,000 cycles and
+  10 cycles of next-tag latency. The workload run took 32,422 cycles, as in
+  release 1.1.
+* ``gatesim``: the twelve runs passed on the synthesised and the routed
+  netlist, each from three random start states and from all ones.
+* ``equiv`` and ``rtl``: the routed netlist is proved equal to the
+  synthesised netlist and to the release's RTL, 8,244 of 8,244 register next
+  states, 362 of 362 outputs and 978 of 978 macro inputs, with ``scan_en``
+  at 0. The macro gates are proved as enables.
+* ``coverage``: 523 of 525 lines and 217 of 220 branches, as release 1.1.
+* ``mutants``: 29 of 30 and 19 of 20, with two of each proved equivalent
+  and one of the first draw set aside by sign-off's rule.
+
+Mutant 90 survives, as in release 1.1 (section 4.2). Mutant 8 holds the test
+enable of the byte counter's write gate at 1, so that gate never closes. It
+changes no output, so no run of the locked testbench can catch it, and
+sign-off's proof does not decide it, since the macros are cut out of it.
+Its better test is the macro gate test: the same change on the wrapper
+fails ``make lp-gate-test-open-bad`` on every seed. A monitor of the
+fourteen macro clock pins added to the locked testbench as a second bench
+passed sign-off's bench check, but sign-off's mutant runs build the RTL
+flattened, where its references into the hierarchy do not resolve, so it
+was not kept.
+
+The project's scan shift and reset checks passed on the release's layout
+(``runs/hand_off_rules_1_3.txt``). CI runs the release's lock, design and
+bench checks, the model tests of its sources and the macro gate test with
+both bad cases on every landing.

@@ -41,3 +41,11 @@ written by ``make w32-rule-results``, and ``layout_2_0.png`` is its routed
 block, drawn by ``make w32-pictures`` and reduced the same way. Runs 017 to
 019 are the derivative's; their stage ``final`` is its own flow, on its own
 outline.
+
+``hand_off_rules_1_3.txt`` holds the figure lines of the project's own
+checks on the layout of release 1.3, the low-power drop-in with gated macro
+clocks, written by ``make lp-rule-results``, and ``layout_1_3.png`` is its
+routed block, drawn by ``make lp-pictures`` and reduced the same way. Run
+020 is the release's; its stage ``final`` is its own flow, on release 1.0's
+die. In the run table, a commit with ``+`` is that commit with the
+variant's uncommitted change to the tree stage.

@@ -46,3 +46,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 018_release_2_0_signoff/f_merge,6cc9469,5_1_global_route,54.3,0,25.0,,,
 018_release_2_0_signoff/f_merge_route,6cc9469,final,64.5,0,9.2,,0,
 018_release_2_0_signoff/signoff,6cc9469,signoff,72.2,,4.0,,0,5806.5
+020_release_1_3_signoff/a_lvt_nearest_leaf,f436b10+,5_1_global_route,18.0,0,24.9,,,
+020_release_1_3_signoff/c_lvt_any_net_rounds,cfbecec,5_1_global_route,45.7,0,25.0,,,
+020_release_1_3_signoff/c_first_signoff,cfbecec,signoff,59.0,,10.5,,0,6954.9
+020_release_1_3_signoff/e_slvt_leaf_nets,cfbecec+,5_1_global_route,20.7,0,25.0,,,
+020_release_1_3_signoff/h_leaf_and_upper_nets,8c08de2,5_1_global_route,27.5,0,25.0,,,
+020_release_1_3_signoff/h_route,8c08de2,final,15.6,0,14.1,,0,
+020_release_1_3_signoff/signoff,8c08de2,signoff,49.9,,11.2,,0,6931.3
