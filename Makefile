@@ -649,13 +649,13 @@ CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLO
 # the tracked files that the part reads and a dry run of its commands with the
 # level's manifest in tools/ci_manifests/ (written from the release commit by make
 # ci-manifests), prints one line a level with the reason, and names the parts
-# to run. Release 1.3's part (CI_ALWAYS) runs in full until its release. The
-# shared sources and release 1.0's floorplan, which the grade and release 1.3
-# start from, come first; then the chosen parts run side by side, release 1.0
-# and the grade in turn when both run.
+# to run. The shared sources and release 1.0's floorplan, which the grade and
+# release 1.3 start from, come first; then the chosen parts run side by side,
+# release 1.0 and the grade in turn when both run. CI_ALWAYS names a part that
+# runs in full on every run (an unreleased level's; none since release 1.3).
 CI_MANIFEST_DIR := tools/ci_manifests
 CI_DIR          := build/ci
-CI_ALWAYS       := lp-test
+CI_ALWAYS       :=
 CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
 
 .PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
@@ -690,6 +690,8 @@ ci-manifests:
 	    -o $(CI_MANIFEST_DIR)/release_1_2.manifest
 	@$(CI_MANIFEST) --level 2.0 --commit 9ab3548 --part w32-test --goals w32-test \
 	    -o $(CI_MANIFEST_DIR)/release_2_0.manifest
+	@$(CI_MANIFEST) --level 1.3 --commit ca14cba --part lp-test --goals "$(FLOW_DIR)/2_1_floorplan.def lp-test" \
+	    -o $(CI_MANIFEST_DIR)/release_1_3.manifest
 
 # The comparison must stop CI on a manifest that is cut short, altered or
 # unreadable, and must run the grade's part in full when one byte of a file
