@@ -900,7 +900,7 @@ Latest arrival                               280.6 ps         289.6 ps
 Skew with OCV, limit 80 ps                   77.8 ps          78.7 ps
 Macro clock pins from the mean               -26.0 to +5.9 ps -21.4 to +12.2 ps
 Port registers from 238.9 ps, limit 30 ps    +23.0 ps         +20.9 ps
-Macro leaf delay into its pin               about 35 ps      46.7 to 53.1 ps
+Macro leaf delay into its pin                about 35 ps      46.7 to 53.1 ps
 Slew at the macro pins                       about 35 ps      47.2 ps at most
 ============================================ ================ ================
 
