@@ -660,9 +660,11 @@ below.
        (``scripts/ci_select.py`` with the manifests in
        ``tools/ci_manifests/``); CI otherwise runs its lock check and that
        comparison and prints which parts it left out and why. Release 1.3's
-       part runs in full until its release.
+       part ran in full until its release and is compared with commit
+       ca14cba since.
      - ``make ci-select-bad`` in every CI run (a changed byte of release
        1.2's settings runs its part in full, and bad manifests stop the
        comparison). A clone with one byte of ``flow/grade_1_2/settings.tcl``
-       changed chose release 1.2's part and ran it in full in 549 s. CI's
-       wall time in release 1.3's run records.
+       changed chose release 1.2's part and ran it in full in 549 s. CI of
+       commit 9a4a902 passed in 344 s from a clean clone, with releases 1.0,
+       1.1 and 2.0 in full and 1.2 and 1.3 left out (run 021).

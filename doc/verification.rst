@@ -935,6 +935,8 @@ flattened, where its references into the hierarchy do not resolve, so it
 was not kept.
 
 The project's scan shift and reset checks passed on the release's layout
-(``runs/hand_off_rules_1_3.txt``). CI runs the release's lock, design and
-bench checks, the model tests of its sources and the macro gate test with
-both bad cases on every landing.
+(``runs/hand_off_rules_1_3.txt``). The release's CI part runs its lock,
+design and bench checks, the model tests of its sources and the macro gate
+test with both bad cases. It ran on every landing until the release; since
+then CI runs it in full whenever a file that it reads or its commands differ
+from commit ca14cba, as for the other released levels.

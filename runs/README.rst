@@ -48,4 +48,6 @@ clocks, written by ``make lp-rule-results``, and ``layout_1_3.png`` is its
 routed block, drawn by ``make lp-pictures`` and reduced the same way. Run
 020 is the release's; its stage ``final`` is its own flow, on release 1.0's
 die. In the run table, a commit with ``+`` is that commit with the
-variant's uncommitted change to the tree stage.
+variant's uncommitted change to the tree stage. Run 021 built all five
+releases from a clean checkout of release 1.3's commit, ca14cba, and checked
+their release bars.

@@ -53,3 +53,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020_release_1_3_signoff/h_leaf_and_upper_nets,8c08de2,5_1_global_route,27.5,0,25.0,,,
 020_release_1_3_signoff/h_route,8c08de2,final,15.6,0,14.1,,0,
 020_release_1_3_signoff/signoff,8c08de2,signoff,49.9,,11.2,,0,6931.3
+021_release_1_3_clean/signoff,ca14cba,signoff,49.9,,11.2,,0,6931.3
