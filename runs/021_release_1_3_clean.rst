@@ -135,7 +135,9 @@ machine was the single-threaded macro clock power report above. It printed:
    ci-select: parts in full: test-1-0 eco-test w32-test
 
 ``make ci-select-bad`` in the same run stopped on each bad manifest and ran
-release 1.2 in full on one changed byte of its settings. Before release 1.3,
+release 1.2 in full on one changed byte of its settings. CI of commit
+cc0436e, which adds this record and changes only documents, made the same
+choice and passed in 376 s from a clean clone with nothing else running. Before release 1.3,
 when its part ran on every run, CI of commit e6fb7ad took 697 s from a clean
 clone, and CI of commit ca14cba, run beside the release build that an
 earlier attempt at this record started (load about 50 on 15 cores), passed
