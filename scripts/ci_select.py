@@ -29,9 +29,11 @@ from the copy is listed by its sources.
       compares the checkout with each manifest, prints one line a level and
       writes the parts to run in full (needs no git); exits 2 on a manifest
       that cannot be read
-  ci_select.py audit --manifest FILE TRACE...
+  ci_select.py audit --manifest FILE --lock-folder DIR TRACE...
       checks a traced run of a part (strace -f -y, see STRACE_OPTIONS)
-      against the files that the checkout's comparison lists for it
+      against the files that the checkout's comparison lists for it; DIR
+      is the folder that holds the lock (lock/ and lock.sha256), which
+      the repository does not hold
 
 Standard library only.
 """
@@ -602,12 +604,16 @@ def audit_command(options):
         make_time = _opened(log, root)
     analysis = Analysis(tree, text, root)
     listed = set(analysis.entries)
-    # The lock check compares the copies of the files in shared/lock and the
-    # frozen files that shared/lock.sha256 lists; it runs on every CI run.
-    shared = pathlib.Path(options.shared or os.path.join(root, "..", "shared"))
-    locked = {path.relative_to(shared / "lock").as_posix() for path in (shared / "lock").rglob("*") if path.is_file()}
-    if (shared / "lock.sha256").is_file():
-        locked |= {line.split()[1] for line in (shared / "lock.sha256").read_text().splitlines()
+    # The lock check compares the copies of the files in the lock folder's
+    # lock/ and the frozen files that its lock.sha256 lists; it runs on every
+    # CI run.
+    lock_folder = pathlib.Path(options.lock_folder)
+    if not (lock_folder / "lock").is_dir():
+        raise SystemExit(f"ci-audit: {lock_folder} holds no lock/ folder")
+    locked = {path.relative_to(lock_folder / "lock").as_posix()
+              for path in (lock_folder / "lock").rglob("*") if path.is_file()}
+    if (lock_folder / "lock.sha256").is_file():
+        locked |= {line.split()[1] for line in (lock_folder / "lock.sha256").read_text().splitlines()
                    if re.match(r"^[0-9a-f]{64}\s+\S", line)}
     opened = set()
     for trace in options.traces:
@@ -689,7 +695,8 @@ def main(arguments):
     audit = commands.add_parser("audit", help="check a traced run of a part against the listed files")
     audit.add_argument("--root", default=".")
     audit.add_argument("--manifest", required=True)
-    audit.add_argument("--shared", help="the shared folder with lock/ and lock.sha256 (default: ../shared)")
+    audit.add_argument("--lock-folder", required=True,
+                       help="the folder that holds the lock: lock/ with the locked files, and lock.sha256")
     audit.add_argument("traces", nargs="+")
     options = parser.parse_args(arguments)
     try:
