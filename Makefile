@@ -6,6 +6,7 @@ include tools/flow.mk
 include tools/grade_1_2.mk
 include tools/release_2_0.mk
 include tools/release_1_3.mk
+include tools/release_1_4.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -289,8 +290,8 @@ rule-results:
 # Release 1.0 first, then each ECO on its layout, then the 1,100 MHz grade
 # (release 1.2); a failure of one does not keep the others from running.
 # The derivative (release 2.0) has a layout of its own and runs beside them,
-# and the low-power drop-in (release 1.3) after it. All read release 1.0's
-# final layout, which is built first.
+# and the low-power drop-in (release 1.3) and the ECO-ready base (release
+# 1.4) after it. All read release 1.0's final layout, which is built first.
 .PHONY: signoff-1-x signoff-2-x
 
 signoff: $(FLOW_DIR)/final.gds
@@ -300,6 +301,7 @@ signoff-2-x:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-2-0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-3 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-4 || status=1; \
 	exit $$status
 
 signoff-1-x:
@@ -652,10 +654,10 @@ CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLO
 # to run. The shared sources and release 1.0's floorplan, which the grade and
 # release 1.3 start from, come first; then the chosen parts run side by side,
 # release 1.0 and the grade in turn when both run. CI_ALWAYS names a part that
-# runs in full on every run (an unreleased level's; none since release 1.3).
+# runs in full on every run (an unreleased level's: release 1.4's until its release).
 CI_MANIFEST_DIR := tools/ci_manifests
 CI_DIR          := build/ci
-CI_ALWAYS       :=
+CI_ALWAYS       := sp-test
 CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
 
 .PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
@@ -1744,3 +1746,227 @@ lp-gate-test-open-bad: lp-source
 	    grep -o "macro_gate_tb: FAIL seed $$seed: .*" $$log || { echo "$@: seed $$seed has no FAIL line, see $$log"; exit 1; }; \
 	done
 	@echo "$@: the check failed on its bad input, as it must"
+
+# ----------------------------------------------------------------------------
+# Release 1.4: the ECO-ready base with spare cells
+# ----------------------------------------------------------------------------
+# Release 1.3 laid out anew with groups of spare cells, so that a later change
+# of function can be made in metal alone. Its function, netlist, constraints,
+# die and pins are release 1.3's: it starts from release 1.3's synthesised
+# netlist (the same RTL and synthesis script) and times release 1.3's
+# constraints. Its settings stand in flow/release_1_4/settings.tcl, which every
+# stage reads after 1.0's and 1.3's, its spare stage and tree stage in
+# flow/release_1_4/, and its tool lines in tools/release_1_4.mk. The earlier
+# releases keep their own files and builds.
+SP_DESIGN        := verdict_engine_spares.json
+SP_DIR           := build/release_1_4
+SP_LOG_DIR       := $(SP_DIR)/logs
+SP_SYNTH         := $(LP_DIR)/synth.v
+SP_SETTINGS      := flow/release_1_4/settings.tcl
+SP_COMMON        := flow/settings.tcl $(LP_SETTINGS) $(SP_SETTINGS) flow/read_design.tcl flow/padding.tcl tools/flow.mk \
+                    tools/release_1_4.mk tools/layout_hooks.tcl $(SP_HOOKS) $(LP_SDC_FILES)
+SP_LATE          := $(SP_COMMON) $(LP_LAYOUT_SDC) flow/reports.tcl
+SP_ALL_SETTINGS  := $(SP_DIR)/settings.tcl
+SP_ENV           = LAYOUT_HOOKS=$(SP_HOOKS)
+
+.PHONY: sp-floorplan sp-spares sp-place sp-cts sp-global-route sp-route sp-finish
+
+$(SP_ALL_SETTINGS): flow/settings.tcl $(LP_SETTINGS) $(SP_SETTINGS)
+	@mkdir -p $(SP_DIR)
+	cat flow/settings.tcl $(LP_SETTINGS) $(SP_SETTINGS) > $@
+
+# ----------------------------------------------------------------------------
+# Release 1.4: layout stages
+# ----------------------------------------------------------------------------
+# As release 1.3's, with the spare groups set after the power grid and before
+# global placement, and the spare flops held once the chains are stitched.
+define sp_stage
+$(SP_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(SP_DIR)
+	@$(PYTHON) scripts/stamp.py $$@ $(2) $(3) $(4) $(LP_DROP_IN)
+
+$(SP_DIR)/$(1).odb: $(SP_DIR)/$(1).inputs
+	@mkdir -p $(SP_LOG_DIR)
+	@start=$$$$(date +%s); \
+	$(SP_ENV) GRADE_DROP_IN=$(LP_DROP_IN) STAGE_INPUT=$(2) STAGE_OUTPUT=$(SP_DIR)/$(1) FLOW_SDC=$(5) \
+	MODE_SDCS="$(LP_SHIFT_SDC) $(LP_FUNC_SDC)" $(PNR_CMD) $(3) > $(SP_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(SP_LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_0-9]*: " $(SP_LOG_DIR)/$(1).log; \
+	echo "sp $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+SP_SPARES        := flow/release_1_4/spares.tcl
+SP_HOLD          := flow/release_1_4/hold_spares.tcl
+SP_CTS           := flow/release_1_4/cts.tcl
+
+$(eval $(call sp_stage,2_1_floorplan,$(SP_SYNTH),$(LP_FLOORPLAN),$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,2_2_scan_swap,$(SP_DIR)/2_1_floorplan.odb,flow/scan_swap.tcl,$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,2_3_pdn,$(SP_DIR)/2_2_scan_swap.odb,flow/pdn.tcl,$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,2_floorplan,$(SP_DIR)/2_3_pdn.odb,$(SP_SPARES),$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,3_1_global_place,$(SP_DIR)/2_floorplan.odb,$(LP_GLOBAL_PLACE),$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,3_2_scan_stitch,$(SP_DIR)/3_1_global_place.odb,flow/scan_stitch.tcl,$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,3_2_1_hold_spares,$(SP_DIR)/3_2_scan_stitch.odb,$(SP_HOLD),$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,3_3_repair_design,$(SP_DIR)/3_2_1_hold_spares.odb,$(LP_REPAIR_DESIGN),$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,3_place,$(SP_DIR)/3_3_repair_design.odb,$(LP_DETAIL_PLACE),$(SP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call sp_stage,4_cts,$(SP_DIR)/3_place.odb,$(SP_CTS),$(SP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call sp_stage,5_1_global_route,$(SP_DIR)/4_cts.odb,$(LP_GLOBAL_ROUTE),$(SP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call sp_stage,5_route,$(SP_DIR)/5_1_global_route.odb,$(LP_ROUTE),$(SP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call sp_stage,final,$(SP_DIR)/5_route.odb,$(LP_FINISH),$(SP_LATE),$(LP_LAYOUT_SDC)))
+
+sp-floorplan: $(SP_DIR)/2_floorplan.odb
+sp-place: $(SP_DIR)/3_place.odb
+sp-cts: $(SP_DIR)/4_cts.odb
+sp-global-route: $(SP_DIR)/5_1_global_route.odb
+sp-route: $(SP_DIR)/5_route.odb
+sp-finish: $(SP_DIR)/final.gds
+
+$(SP_DIR)/final.gds: $(SP_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(SP_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(SP_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(SP_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(SP_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 1.4: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# As release 1.3's, on the release's layout with release 1.3's constraints,
+# and with the spare check among the project's checks. The clock check reads
+# the parasitics of the release's sign-off run, which must come first, and
+# holds every port register to release 1.0's mean arrival at SS.
+SP_VIEW_DIR      := $(SP_DIR)/views
+SP_CHECK_DIR     := $(SP_DIR)/checks
+SP_SIGNOFF_DIR   := build/signoff/verdict_engine_spares
+SP_RELEASE_DIR   := views/release_1_4
+SP_LAYOUT        := LAYOUT_DIR=$(SP_DIR) VIEW_DIR=$(SP_VIEW_DIR) VIEW_LOG_DIR=$(SP_LOG_DIR) $(LP_SDCS) \
+                    LAYOUT_HOOKS=$(SP_HOOKS)
+SP_CHECKS        := CHECK_DIR=$(SP_CHECK_DIR) CHECK_DEF=$(SP_DIR)/final.def CHECK_NETLIST=$(SP_DIR)/final.v \
+                    CHECK_CHAINS=$(SP_DIR)/scan_chains.txt CHECK_LEF=$(SP_VIEW_DIR)/$(DESIGN_TOP).lef \
+                    RTL_FILES="$(LP_RTL)" CHECK_SIGNOFF_LAYOUT=$(SP_DIR)/final.def \
+                    CHECK_SIGNOFF_DIR=$(SP_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(LP_REFERENCE_PS) $(LP_SDCS) \
+                    CHECK_SPARE_SETTINGS=$(SP_ALL_SETTINGS) CHECKS="$(CHECKS) check-spares"
+
+.PHONY: sp-views sp-checks sp-correlation sp-release-views sp-rule-results signoff-1-4 \
+        sp-check-floorplan sp-clock-reference-bad sp-pictures sp-tight-paths sp-spare-map \
+        check-spares sp-spares-bad sp-check-spares-placed sp-picture
+
+sp-views: sp-finish
+	@$(MAKE) --no-print-directory views $(SP_LAYOUT)
+
+sp-checks: $(SP_ALL_SETTINGS)
+	@$(MAKE) --no-print-directory checks $(SP_CHECKS)
+
+sp-correlation: sp-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(SP_LAYOUT)
+
+# The spare check on a layout: groups, gate and flop connections, ties, the
+# reach over every row and FIXED places (scripts/check_spares.py).
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	@$(PYTHON) scripts/check_spares.py $(CHECK_DEF) $(CHECK_SPARE_SETTINGS) $(LAYOUT_LEFS) > $(CHECK_DIR)/$@.txt; \
+	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
+
+# The spare map of the final layout, committed as runs/spare_map_1_4.txt
+sp-spare-map: $(SP_DIR)/final.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(SP_DIR)/final.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --map runs/spare_map_1_4.txt
+
+# The spare check on the placed layout, before the tree, as CI runs it
+sp-check-spares-placed: $(SP_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(SP_DIR)/3_place.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --placed
+
+# The floorplan check on the release's placed layout, with the spares in the
+# floorplan that it takes the starting utilization from.
+sp-check-floorplan: $(SP_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	$(CHECK_FLOORPLAN) $(SP_DIR)/2_floorplan.def $(SP_DIR)/3_place.def $(SP_ALL_SETTINGS) \
+	    $(SP_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The spare check must fail on each of its two bad layouts, written from the
+# release's placed layout by scripts/spare_bad_cases.py: a group missing a
+# cell, and a spare gate input moved from its tie to a live net.
+SP_BAD_DIR := $(SP_CHECK_DIR)/bad_spares
+
+sp-spares-bad: $(SP_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	@rm -rf $(SP_BAD_DIR) && mkdir -p $(SP_BAD_DIR)
+	@$(PYTHON) scripts/spare_bad_cases.py $(SP_DIR)/3_place.def $(SP_ALL_SETTINGS) $(SP_BAD_DIR)
+	@for case in missing_cell live_input; do \
+	    $(PYTHON) scripts/check_spares.py $(SP_BAD_DIR)/$$case.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --placed \
+	        > $(SP_BAD_DIR)/$$case.txt 2>&1; status=$$?; \
+	    [ $$status -eq 1 ] || { cat $(SP_BAD_DIR)/$$case.txt; echo "$@: the $$case layout exited $$status, not 1"; exit 1; }; \
+	done
+	@grep -h "^spares_groups: FAIL .*lacks" $(SP_BAD_DIR)/missing_cell.txt \
+	    || { echo "$@: no missing cell is named"; exit 1; }
+	@grep -h "^spares_gates: FAIL .*not on its group's" $(SP_BAD_DIR)/live_input.txt \
+	    || { echo "$@: no gate input off its tie is named"; exit 1; }
+	@echo "$@: the check failed on both bad inputs, as it must"
+
+sp-clock-reference-bad:
+	@mkdir -p $(SP_CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -s check-clock-tree $(SP_CHECKS) CHECK_DIR=$(SP_CHECK_DIR)/bad \
+	    CHECK_PORT_REFERENCE_PS=$$(awk "BEGIN { print $(LP_REFERENCE_PS) - 60 }"); \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	@grep -q "^port_reference: FAIL [-+][0-9]" $(SP_CHECK_DIR)/bad/check-clock-tree.txt \
+	    || { echo "$@: no port_reference failure with a figure"; exit 1; }
+	@echo "$@: the check failed on its bad input, as it must"
+
+signoff-1-4: sp-views
+	@mkdir -p $(SP_CHECK_DIR) && rm -f $(SP_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_spares.toml || touch $(SP_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory sp-checks || { echo "signoff-1-4: the project's own checks failed, see $(SP_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory sp-clock-reference-bad || exit 1
+	@$(MAKE) --no-print-directory sp-spares-bad || exit 1
+	@$(MAKE) --no-print-directory sp-check-floorplan || { echo "signoff-1-4: the floorplan check failed"; exit 1; }
+	@$(MAKE) --no-print-directory sp-correlation || { echo "signoff-1-4: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory sp-tight-paths || { echo "signoff-1-4: the tight paths could not be reported"; exit 1; }
+	@if [ -e $(SP_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-4: sign-off did not pass"; exit 1; fi
+
+# The plan's three tight paths on the release's layout, with the parasitics
+# of its sign-off run, which must come first.
+SP_REPORT_DIR := $(SP_DIR)/reports
+
+sp-tight-paths:
+	@mkdir -p $(SP_REPORT_DIR) $(SP_LOG_DIR)
+	@$(SP_ENV) STAGE_INPUT=$(SP_DIR)/final.odb PATHS_SPEF=$(SP_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.4 \
+	PATHS_REPORT=$(SP_REPORT_DIR)/tight_paths_1_4.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(SP_LOG_DIR)/tight_paths_1_4.log 2>&1 || { grep "^tight_paths: " $(SP_LOG_DIR)/tight_paths_1_4.log || tail -20 $(SP_LOG_DIR)/tight_paths_1_4.log; exit 1; }
+	@grep -h "^tight_paths: " $(SP_LOG_DIR)/tight_paths_1_4.log
+
+# A view equal to release 1.0's is not kept again.
+sp-release-views: sp-views
+	@mkdir -p $(SP_RELEASE_DIR)
+	@for view in $(RELEASE_VIEWS); do \
+	    if cmp -s $(SP_VIEW_DIR)/$$view views/$$view; then \
+	        rm -f $(SP_RELEASE_DIR)/$$view; echo "sp-release-views: $$view equals release 1.0's"; \
+	    else \
+	        cp $(SP_VIEW_DIR)/$$view $(SP_RELEASE_DIR)/ && echo "sp-release-views: $$view kept for release 1.4"; \
+	    fi; \
+	done
+
+sp-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(SP_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_4.txt
+
+sp-pictures: sp-finish
+	PICTURE_DEF=$(SP_DIR)/final.def PICTURE_PNG=$(SP_DIR)/final.png PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
+	    > $(SP_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(SP_LOG_DIR)/final_picture.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(SP_DIR)/5_1_global_route.def $(SP_DIR)/5_1_global_route.guide \
+	    $(SP_DIR)/congestion.png $(MACRO_LEFS)
+
+# ----------------------------------------------------------------------------
+# Release 1.4 in CI
+# ----------------------------------------------------------------------------
+# The release's lock, design and bench checks (the bench is release 1.1's),
+# its flow through placement with the floorplan check on the fixed die, the
+# spare check on the placed layout with its two bad cases, and the early
+# sign-off of the placed layout.
+.PHONY: sp-test
+
+sp-test: lp-source lp-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_spares.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/sp_bench
+	$(MAKE) --no-print-directory sp-check-floorplan
+	$(MAKE) --no-print-directory sp-check-spares-placed sp-spares-bad
+	$(SIGNOFF_CMD) run signoff/verdict_engine_spares.toml --early $(SP_DIR)/3_place.def
+
+# The release's layout with every spare cell outlined
+sp-picture: $(SP_DIR)/spares.png
+
+$(SP_DIR)/spares.png: $(SP_DIR)/final.gds scripts/patch_picture.py
+	$(GDS_PYTHON) scripts/patch_picture.py $(SP_DIR)/final.gds $(SP_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
+	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
