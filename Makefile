@@ -595,7 +595,7 @@ check-reset-x-bad:
 # sign-off's power check alone, on release 1.1's layout.
 POWER_LEVELS       ?= 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/verdict_engine-1_1:32 \
                       1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24 \
-                      1.3:build/signoff/verdict_engine_lp:32
+                      1.3:build/signoff/verdict_engine_lp:32 1.4:build/signoff/verdict_engine_spares:32
 POWER_TABLE_FORMAT ?= plain
 POWER_CASE         := $(CHECK_CASES)/power_table
 
@@ -1847,7 +1847,7 @@ SP_CHECKS        := CHECK_DIR=$(SP_CHECK_DIR) CHECK_DEF=$(SP_DIR)/final.def CHEC
 
 .PHONY: sp-views sp-checks sp-correlation sp-release-views sp-rule-results signoff-1-4 \
         sp-check-floorplan sp-clock-reference-bad sp-pictures sp-tight-paths sp-spare-map \
-        check-spares sp-spares-bad sp-check-spares-placed sp-picture
+        check-spares sp-spares-bad sp-check-spares-placed sp-picture sp-spare-arrivals sp-spare-arrivals-bad
 
 sp-views: sp-finish
 	@$(MAKE) --no-print-directory views $(SP_LAYOUT)
@@ -1916,6 +1916,8 @@ signoff-1-4: sp-views
 	@$(MAKE) --no-print-directory sp-check-floorplan || { echo "signoff-1-4: the floorplan check failed"; exit 1; }
 	@$(MAKE) --no-print-directory sp-correlation || { echo "signoff-1-4: a view does not time like the block"; exit 1; }
 	@$(MAKE) --no-print-directory sp-tight-paths || { echo "signoff-1-4: the tight paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory sp-spare-arrivals || { echo "signoff-1-4: a spare flop arrives outside the registers' window"; exit 1; }
+	@$(MAKE) --no-print-directory sp-spare-arrivals-bad || exit 1
 	@if [ -e $(SP_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-4: sign-off did not pass"; exit 1; fi
 
 # The plan's three tight paths on the release's layout, with the parasitics
@@ -1928,6 +1930,25 @@ sp-tight-paths:
 	PATHS_REPORT=$(SP_REPORT_DIR)/tight_paths_1_4.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
 	    > $(SP_LOG_DIR)/tight_paths_1_4.log 2>&1 || { grep "^tight_paths: " $(SP_LOG_DIR)/tight_paths_1_4.log || tail -20 $(SP_LOG_DIR)/tight_paths_1_4.log; exit 1; }
 	@grep -h "^tight_paths: " $(SP_LOG_DIR)/tight_paths_1_4.log
+
+# Each spare flop's clock arrival at SS against the registers' window, with
+# the parasitics of the release's sign-off run, which must come first.
+sp-spare-arrivals:
+	@mkdir -p $(SP_REPORT_DIR) $(SP_LOG_DIR)
+	@$(SP_ENV) STAGE_INPUT=$(SP_DIR)/final.odb ARRIVALS_SPEF=$(SP_SIGNOFF_DIR)/parasitics/SS.spef \
+	ARRIVALS_REPORT=$(SP_REPORT_DIR)/spare_arrivals.txt $(if $(ARRIVALS_LATE_PS),ARRIVALS_LATE_PS=$(ARRIVALS_LATE_PS)) FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/spare_arrivals.tcl \
+	    > $(SP_LOG_DIR)/spare_arrivals.log 2>&1; status=$$?; \
+	    grep "^spare_arrivals: " $(SP_LOG_DIR)/spare_arrivals.log || { tail -20 $(SP_LOG_DIR)/spare_arrivals.log; exit 1; }; \
+	    exit $$status
+
+# The arrival report must fail when the registers' window is closed from
+# above at 220 ps, below every spare flop.
+sp-spare-arrivals-bad:
+	@$(MAKE) --no-print-directory -s sp-spare-arrivals ARRIVALS_LATE_PS=220 SP_REPORT_DIR=$(SP_CHECK_DIR)/bad \
+	    > $(SP_CHECK_DIR)/spare_arrivals_bad.txt 2>&1 && { echo "$@: the report passed"; exit 1; } || true
+	@grep "^spare_arrivals: FAIL [0-9]* spare flops .* [1-9][0-9]* outside" $(SP_CHECK_DIR)/spare_arrivals_bad.txt \
+	    || { cat $(SP_CHECK_DIR)/spare_arrivals_bad.txt; echo "$@: no spare flop outside the window"; exit 1; }
+	@echo "$@: the report failed on its bad input, as it must"
 
 # A view equal to release 1.0's is not kept again.
 sp-release-views: sp-views

@@ -63,6 +63,22 @@ verdict_engine_lp,setup_slack_ns,0.049925
 verdict_engine_lp,synth_cells,30689
 verdict_engine_lp,timed_endpoints,43983
 verdict_engine_lp,wire_length_um,382802
+verdict_engine_spares,bench_cycles,32422
+verdict_engine_spares,bench_latency_cycles,10
+verdict_engine_spares,bench_verdicts_per_kcycle,988
+verdict_engine_spares,cell_area_um2,7063.91
+verdict_engine_spares,core_area_um2,23816.4
+verdict_engine_spares,die_area_um2,24497.5
+verdict_engine_spares,excepted_endpoints,340
+verdict_engine_spares,exceptions,11
+verdict_engine_spares,hold_slack_ns,0.015567
+verdict_engine_spares,max_delays_ns,1
+verdict_engine_spares,period_ns,1
+verdict_engine_spares,power_mw,47.665
+verdict_engine_spares,setup_slack_ns,0.036362
+verdict_engine_spares,synth_cells,30689
+verdict_engine_spares,timed_endpoints,44295
+verdict_engine_spares,wire_length_um,388159
 verdict_engine_w32,bench_cycles,32472
 verdict_engine_w32,bench_latency_cycles,10
 verdict_engine_w32,bench_verdicts_per_kcycle,988
