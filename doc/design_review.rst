@@ -668,3 +668,80 @@ below.
        changed chose release 1.2's part and ran it in full in 549 s. CI of
        commit 9a4a902 passed in 344 s from a clean clone, with releases 1.0,
        1.1 and 2.0 in full and 1.2 and 1.3 left out (run 021).
+
+1.10 Release 1.4, the ECO-ready base with spare cells
+------------------------------------------------------
+
+The plan of release 1.4 (specification section 19) was reviewed with its
+limits beside release 1.3's, release 1.3's layout and sign-off record, the
+flow's floorplan, padding, scan and tree stages and settings, the sign-off
+command's documentation and the kit's cell views before the work began. The
+review gave five findings, and the plan was changed before the work as
+below. The limits are release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A group takes 7.24 um of row with its padding, but the channel
+       between the bank pairs leaves about 6.9 um of row inside the halos
+       and endcaps and the one between the banks and the maps about 4.4 um,
+       so no one-row group fits there and the rows at the top of the middle
+       channel lie about 44 um from the nearest group.
+     - medium
+     - A group in a channel is folded over two or more rows (3.67 um wide
+       on two), and the reach is measured on the layout's own rows.
+     - The project's spare check on release 1.4's placed and final
+       layouts (every point of every row within 20 um of a group's centre,
+       sampled every micron), and the spare map of run 022: 13 of the 52
+       groups are folded.
+   * - S-2
+     - A spare flop left on the root clock net would be clustered only with
+       the other sinks of that net and get a leaf of its own about 25 ps
+       early, where release 1.3's skew had 1.3 ps to spare.
+     - high
+     - The tree stage takes the spare flops off the clock net before the
+       tree is built and hangs each on a leaf net of ``clk`` near it, with
+       room under the fanout limit of 24, free-running where one is in
+       reach, chosen by arrival, and checks each flop's arrival against the
+       registers' early-to-late window.
+     - The project's clock check on release 1.4's layout (run 022) with
+       the spare flops among the sinks, and each spare flop's arrival
+       against the registers' window in run 022; the spare map names the
+       gate ahead of each spare flop.
+   * - S-3
+     - Holding every net of the spare cells would freeze ``clk``,
+       ``scan_en`` and the chain links, which the tree builder and repair
+       must buffer and pad.
+     - medium
+     - Only the spare instances and the nets of their tie cells are held;
+       the spare flops are held once stitched and freed in the tree stage
+       while their clock pins move.
+     - Sign-off's ``electrical`` and ``slack`` checks in both modes at SS
+       and FF on release 1.4's layout (run 022).
+   * - S-4
+     - The stitch stage removes a tie cell without a load, so a group that
+       ties no gate input high would lose its ``TIEHI``.
+     - medium
+     - Both NAND gates and the OAI gate of each group sit on its
+       ``TIEHI``, every other gate input and both flops' ``D`` on its
+       ``TIELO``; no scan input is tied.
+     - The spare check (each tie cell with a load, each group complete) on
+       release 1.4's layouts, and its bad case with a group missing a cell
+       (``make sp-spares-bad``).
+   * - S-5
+     - A check that every spare input is tied and no spare output loaded
+       fails on every spare flop, and a false path to a tied pin matches no
+       path.
+     - low
+     - The spare check goes by class (gates, flops, ties), and the
+       constraints are release 1.3's with no exception on a spare pin.
+     - The spare check and its bad case with a gate input on a live net
+       (``make sp-spares-bad``); sign-off's ``sdc`` and ``exceptions``
+       checks on release 1.4's layout (run 022).

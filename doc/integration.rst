@@ -656,3 +656,78 @@ A workload with more verdicts a cycle keeps the macros enabled longer and
 so draws more; each macro clock pin adds 2.69 mW for each unit of its
 enable's duty. Static IR drop, with the macros taken at
 the allowance, is 0.76% (5.3 mV) against the 2.5% limit.
+
+11 Release 1.4, the ECO-ready base with spare cells
+===================================================
+
+11.1 Drop-in
+------------
+
+Release 1.4 is release 1.3 laid out again with 52 groups of spare cells
+(Verdict Engine Specification, section 19), so that a later change of
+function can be made in the metal layers alone. It takes release 1.3's
+place. Its function, ports, pins, reserved tracks and supply pins are
+release 1.3's, which are release 1.0's: sign-off compares the ports, pins,
+pin order and outline with release 1.0's layout and finds no change, and
+``make sp-views`` writes an abstract equal to release 1.0's byte for byte.
+Scan has the same 32 chains, now with the 104 spare flops among their
+8,334 flops. Figures below are from run 022.
+
+11.2 What integration takes anew
+--------------------------------
+
+The table gives each view.
+
+============ ================================================ ================================================
+View         Release 1.4                                      Integration
+============ ================================================ ================================================
+GDS, netlist ``build/release_1_4/views/``                     take anew: a new placement and routing
+SPEF         ``build/release_1_4/views/verdict_engine.spef``  take anew
+Liberty      ``views/release_1_4/``, five models              take anew: arcs at the release's layout
+SDC          ``views/release_1_4/``, both modes               take anew: the budgets count from the
+                                                              release's own clock reference registers
+Abstract LEF ``views/verdict_engine.lef``                     keep release 1.0's, which is equal
+============ ================================================ ================================================
+
+The models lie within 2.0 ps of the flat block in every mode and corner, and
+the standalone SDC files time the block as its constraints do at SS and FF
+(``make sp-correlation``). The clock's mean arrival at SS is 239.9 ps, and
+the port registers are clocked at most 24.1 ps after release 1.0's 238.9 ps,
+within the 30 ps that the plan allows. Power at the workload is 47.66 mW by
+sign-off's figure, 15.66 mW by the kit's views, against release 1.3's 47.54
+and 15.54 mW, and rests on the macros' typical-only views as before.
+
+11.3 Spare cells
+----------------
+
+A group holds two ``SDFHx1`` scan flops, two ``NAND2x1``, two ``NOR2x1``,
+two ``INVx2``, one each of ``AOI22x1``, ``OAI22x1``, ``XOR2x2`` and
+``BUFx4``, and a ``TIELOx1`` and a ``TIEHIx1``, all in RVT. Each gate's
+inputs sit on its group's ties, the NAND and OAI gates' on ``TIEHI`` and the
+others' on ``TIELO``, and its output is open. Each spare flop has ``D`` on
+``TIELO``, ``SE`` on ``scan_en``, its scan input and output in the nearest
+``clk`` chain, and its clock on a leaf of the ``clk`` tree near it. The
+groups are named ``spare_gNN`` and their cells ``spare_gNN_<cell>``, such as
+``spare_g07_nand_1``.
+
+The groups stand between and around the macro columns, so that every point
+of every row lies within 20 um of a group's centre: 39 on one row and 13
+folded over two rows in the channels between macros. ``runs/spare_map_1_4.txt``
+lists every spare cell with its group, place and nets, and names for each
+spare flop the clock gate ahead of its leaf, if any. A spare flop behind a
+gate is clocked outside shift only while that gate's enable is high, so a
+change that needs a free-running flop takes one of the 56 whose map entry
+names no gate.
+
+11.4 The next change
+--------------------
+
+The next change of function on this release is made in metal alone. It
+moves, adds or removes no cell, and every layer below M1 of the GDS stays as
+released. A change takes spare gates and flops from the groups nearest the
+logic that it changes, moves their inputs from the tie nets to its own nets
+and joins their outputs, routed on M1 to M7 like every signal. The tie
+cells stay, since a change that needs a constant finds both in each group.
+A spare flop keeps its place in its chain and its clock leaf, so the chains
+and the tree stay as they are; the change reconnects only its ``D`` and its
+output's functional loads.

@@ -972,3 +972,168 @@ Head select and release arbiter loop +87.2 ps     +67.8 ps
 
 The gates' enables have at least +431.5 ps of setup and +123.0 ps of hold at
 SS and +58.9 ps of hold at FF, in both modes (``make lp-gate-timing``).
+
+19 The ECO-ready base with spare cells
+======================================
+
+Release 1.4 is release 1.3 laid out again with groups of spare cells, so
+that a later change of function can be made in the metal layers alone, on
+masks that keep every base layer of the release. Its function, netlist,
+constraints, clocks, die, pins and abstract are release 1.3's, and every
+target of release 1.3 holds, the power goal of 50 mW included. The layout
+starts from release 1.3's synthesised netlist (the same RTL and synthesis)
+and is new from the floorplan on. Its testbench is release 1.1's, unchanged.
+
+19.1 Spare group
+----------------
+
+A group holds fourteen RVT cells, placed together. NAND, NOR and inverters
+with the AOI and OAI pair build any small function, the XOR serves compares
+and parity, the buffer drives a long change net, and the two scan flops give
+state. The table gives a group.
+
+============ ============= ===== ========================================
+Cell         Master        Count Inputs
+============ ============= ===== ========================================
+Scan flop    ``SDFHx1``    2     ``D`` on ``TIELO``, ``SE`` on ``scan_en``,
+                                 ``SI`` on the chain, ``CLK`` on a leaf
+NAND         ``NAND2x1``   2     ``TIEHI``
+NOR          ``NOR2x1``    2     ``TIELO``
+Inverter     ``INVx2``     2     ``TIELO``
+AOI          ``AOI22x1``   1     ``TIELO``
+OAI          ``OAI22x1``   1     ``TIEHI``
+XOR          ``XOR2x2``    1     ``TIELO``
+Buffer       ``BUFx4``     1     ``TIELO``
+Tie low      ``TIELOx1``   1     drives 15 inputs
+Tie high     ``TIEHIx1``   1     drives 8 inputs
+============ ============= ===== ========================================
+
+Every gate output is open. Each tie cell drives at least one gate input,
+because the stitch stage removes a tie cell without a load and a change that
+needs a constant must find both in the group. No scan input is tied. The
+cells take 6.80 um of row, and 7.24 um (134 sites) with a free site on each
+side of the two flops and the AOI and OAI gates, which have five signal pins.
+A group covers 1.84 um2 of cells.
+
+19.2 Placement
+--------------
+
+Every point of every standard-cell row, the rows in the channels between
+macros included, lies within 20 um (Manhattan) of a group's centre, so a
+change net is at most about 20 um of M2 to M4. The spare stage runs after
+the macros, taps and power grid and before global placement. It reads the
+free row space from the database, sets groups on a staggered grid of 19 um
+whose diamonds tile the core, adds groups where a row is still out of reach,
+and fixes them, so that placement flows round them and no later stage moves
+them. The grid's phase is chosen from eight by the fewest groups. The
+channel between the bank pairs leaves 6.86 um of row inside the halos and
+endcaps and the one between the banks and the maps 4.32 um, less than a
+group's 7.24 um, so a group there is folded over two rows, 3.67 um wide. The
+reach is measured on the layout's own rows, every micron along each row,
+with half a row and half a step added.
+
+A flop has M2 shapes, which the legaliser does not allow under a via stack
+of the power grid. The stacks stand at every strap, about every 1.5 um along
+a row at its upper or lower rail, so the spare stage moves a flop along its
+row, a site at a time, until it is clear of them. Gates, with M1 alone, may
+stand under a stack.
+
+The layout holds 52 groups, 39 on one row and 13 folded over two, 36 of them
+on the grid and 16 added for reach. The worst row point lies 19.99 um from a
+group's centre. The 728 cells take 95.5 um2, and the starting utilisation
+rises from 51.95% to 52.35%, within one point of 52%. The groups are about
+20% more than the plan's count, which took the rows' area alone: the strips
+west and east of the macros and the macro channels are narrower than a
+group's reach, so groups near their edges reach fewer row points.
+
+19.3 Holds
+----------
+
+Only the spare instances and the nets of their tie cells are kept from
+resizing, buffering, removal and repair. The nets that the spare flops share
+with the design (``clk``, ``scan_en`` and the chain links) are left to the
+tree builder and to repair, which splits ``scan_en`` and pads the chain
+links for hold in shift as it does for every flop. The router cannot
+reconnect a pin of a held instance, so the spare flops are held only once
+the stitch stage has given each its scan input, and the tree stage frees
+them while their clock pins move.
+
+19.4 Clock tree
+---------------
+
+The tree stage is release 1.3's, with the fourteen macro gates hung as there,
+and with two additions.
+
+Left on the root net, a spare flop would be clustered only with the other
+sinks of that net and get a leaf of its own about 25 ps early. The spare
+flops therefore leave the clock net before the tree is built. Afterwards
+each is hung on a leaf net of ``clk`` with room under the fanout limit of
+24, within 20 um of the flop, else 40 um: a free-running leaf where one is in
+reach, else a gated one, and of those the one whose arrival, with 0.5 ps a
+micron of wire, lies nearest the registers' mean at SS. A leaf takes two
+spare flops at most. A flop that then arrives outside the registers' window
+moves by its own measured cost a micron of wire, for up to six rounds, and
+the stage fails if one is still outside. 56 spare flops hang on free-running
+leaves and 48 behind a clock gate, whose enable must be high outside shift
+for a change to clock them; the spare map names the gate ahead of each.
+
+With the groups in the rows, the tree builder put its root buffer 107 um
+from the clock pin (release 1.3: 47 um) in an early layout, which made
+every register about 21 ps later at the tree stage and the port registers
+fail their 30 ps from 238.9 ps. The stage therefore moves the root buffer to
+the first row area straight below the clock pin, at the top of the central
+band, so that the port's weak driver sees the shortest wire and the root
+buffer drives the rest.
+
+Release 1.3's worst skew pair was an ungated APB register (``state[0]``,
+289.5 ps) on a branch five buffers below the root, one of them a leaf
+buffer that drives a further level of the tree, against a register of a
+buffer free FIFO entry (203.4 ps) behind its entry's clock gate, which the
+builder had hung two levels below the root. The builder balances a gate's
+clock pin as a sink and the gate's own tree below it, and its estimate of
+both at the tree stage leaves a spread of late arrivals of 45 ps after
+routing. Two changes in the tree stage were tried against it and not kept.
+Moving each register clock gate to the tree net that brings its registers
+nearest the mean by the stage's estimate (31 gates moved) gave 80.3 ps of
+skew with OCV after routing, and halving the builder's own skew bound to
+25 ps spread the macro pins and gave 84.9 ps, against 77.3 ps for the same
+layout without either. The table gives the tree at SS with sign-off's
+parasitics (run 022) beside release 1.3's (run 020).
+
+============================================ =================== ===================
+Figure at SS                                 Release 1.3         Release 1.4
+============================================ =================== ===================
+Clock sinks of ``clk``                       8,151 and 14        8,255 and 14
+Mean arrival, midway between early and late  249.7 ps            239.9 ps
+Latest arrival, limit 350 ps                 289.6 ps            285.0 ps
+Skew with OCV, limit 80 ps                   78.7 ps             78.1 ps
+Macro clock pins from the mean               -21.4 to +12.2 ps   -9.0 to +15.6 ps
+Port registers from their own mean           25.1 ps             23.1 ps
+Port registers from 238.9 ps, limit 30 ps    +20.9 ps            +24.1 ps
+Spare flops, midway                          --                  217.5 to 252.2 ps
+Registers of the design, midway              --                  216.6 to 263.0 ps
+============================================ =================== ===================
+
+The pair that sets release 1.4's skew is a skid buffer register of the
+intake against an ungated register of the dispatch decision, both of the
+design. The spare flops lie inside the registers' window
+(``make sp-spare-arrivals``).
+
+19.5 Cost
+---------
+
+The spares cost 95.5 um2 of cells, 0.4 points of starting utilisation,
+104 clock sinks (1.3% more) and 0.13 mW by sign-off's power figure (run 022
+against run 020). The timing, the three tight paths, the drop and the Vt
+share are as in release 1.3, and the spare flops add a hold path in shift at
+FF on each of their chain links, which repair pads as any other.
+
+19.6 The next change
+--------------------
+
+The next change of function on this release is made in metal alone. It
+moves, adds or removes no cell, and every layer below M1 of the GDS stays as
+released. A change takes the gates and flops of the nearest groups from the
+spare map (``runs/spare_map_1_4.txt``), moves the inputs it needs from their
+tie nets to its own nets, and joins the outputs it uses. The base layers are
+then held by sign-off's ``frozen`` check with ``base_layers`` kept.

@@ -940,3 +940,94 @@ design and bench checks, the model tests of its sources and the macro gate
 test with both bad cases. It ran on every landing until the release; since
 then CI runs it in full whenever a file that it reads or its commands differ
 from commit ca14cba, as for the other released levels.
+
+11 Release 1.4, the ECO-ready base with spare cells
+===================================================
+
+Release 1.4 is release 1.3's netlist laid out again with 52 groups of spare
+cells (Verdict Engine Specification, section 19). Its RTL and testbench are
+release 1.3's, unchanged and locked, so the bench sees the same ports. What
+is new is the layout's spare cells, which a check of the project holds to
+the plan.
+
+11.1 Spare check
+----------------
+
+``scripts/check_spares.py`` reads the layout's components, rows and nets and
+the release's settings, and checks by class. The table gives its lines.
+
+================== ==============================================================
+Line               Passes when
+================== ==============================================================
+``spares_groups``  every group has its fourteen cells, each of its master
+``spares_gates``   every input of a spare gate is on its own group's ``TIELO``
+                   or ``TIEHI`` as the plan ties it, and its output is open
+``spares_flops``   ``D`` is on its group's ``TIELO``, ``SE`` is driven from
+                   ``scan_en`` through buffers and inverter pairs, the output
+                   reaches only the next scan input or a scan output through
+                   the chain's buffers, the scan input is not tied, and the
+                   clock is on a leaf of ``clk`` that also clocks registers of
+                   the design (with ``--placed``, on the clock port's net)
+``spares_ties``    every tie cell drives at least one load
+``spares_reach``   every point of every row, sampled every micron, lies within
+                   20 um of a group's centre with half a row and a step added
+``spares_fixed``   every spare cell is placed ``FIXED``
+================== ==============================================================
+
+``make sp-checks`` runs it with the project's other checks on the final
+layout, and CI runs it on the placed layout (``make
+sp-check-spares-placed``). ``make sp-spares-bad`` writes two bad copies of
+the placed layout with ``scripts/spare_bad_cases.py``, one with a group's
+XOR gate taken out and one with a NAND gate's input moved from its tie onto a
+net of the design, and the check must fail on each with a line naming the
+fault. On run 022's layout it passed:
+
+.. code-block:: text
+
+   spares_groups: PASS 52 groups of 14 cells
+   spares_gates: PASS 520 spare gates, inputs on their group's ties and outputs open
+   spares_flops: PASS 104 spare flops, D tied low, SE on scan_en, clock on a leaf of clk, output to the next scan input
+   spares_ties: PASS 104 tie cells, each with a load
+   spares_reach: PASS 59930 row points, the worst 19.99 um from a group's centre with half a row and a step, limit 20 um
+   spares_fixed: PASS 728 spare cells FIXED
+
+With ``--map``, the same script writes the spare map of the final layout
+(``make sp-spare-map``, ``runs/spare_map_1_4.txt``): each spare cell with its
+group, the group's centre, its master, place and orientation, its tie, scan
+enable and clock nets, and the clock gate, if any, ahead of each spare flop.
+
+``make sp-spare-arrivals`` times each spare flop's clock pin at SS with
+sign-off's parasitics against the window of the design's registers, and
+fails when one lies outside. ``make sp-spare-arrivals-bad`` closes the
+window at 220 ps and must see it fail.
+
+11.2 Sign-off checks
+--------------------
+
+The release's sign-off (run 022) ran the bench and its checks on release
+1.3's RTL and the release's netlist, with the core clock at 1.0 GHz:
+
+* ``bench``: the twelve runs passed, with 988 verdicts per 1,000 cycles and
+  10 cycles of next-tag latency, as in release 1.3.
+* ``gatesim``: the twelve runs passed on the synthesised and the routed
+  netlist, each from three random start states and from all ones.
+* ``equiv`` and ``rtl``: the routed netlist, spare flops included, is proved
+  equal to the synthesised netlist and to the RTL with ``scan_en`` at 0:
+  8,308 of 8,308 register next states, 362 of 362 outputs and 978 of 978
+  macro inputs. A spare flop holds 0 in functional mode and feeds only a scan
+  input, so the comparison takes the spare cells without a wrapper in the
+  RTL.
+* ``structure``: passed with release 1.3's entries alone. Its classes
+  (latches, loops, constant outputs and unread inputs of the block, undriven
+  nets, several drivers) take in neither an open gate output nor a tied gate
+  input, so the spares need no entry.
+* ``coverage`` and ``mutants``: 523 of 525 lines and 217 of 220 branches,
+  29 of 30 and 19 of 20 mutants, with survivors 8 and 90 as in release 1.3
+  (section 10.2).
+
+The project's scan shift check passed with the 104 spare flops in the
+chains, 32 chains of 91 to 266 flops, and the reset check passed
+(``runs/hand_off_rules_1_4.txt``). The release's CI part runs its lock,
+design and bench checks, its flow through placement, the floorplan check,
+the spare check on the placed layout with both bad cases and the early
+sign-off, in full on every run until the release.

@@ -51,3 +51,14 @@ die. In the run table, a commit with ``+`` is that commit with the
 variant's uncommitted change to the tree stage. Run 021 built all five
 releases from a clean checkout of release 1.3's commit, ca14cba, and checked
 their release bars.
+
+``hand_off_rules_1_4.txt`` holds the figure lines of the project's own
+checks on the layout of release 1.4, the ECO-ready base with spare cells,
+written by ``make sp-rule-results``, with the spare check's lines among
+them. ``spare_map_1_4.txt`` is the spare map of its final layout, written by
+``make sp-spare-map`` (``scripts/check_spares.py --map``), and
+``layout_1_4.png`` is its routed block with every spare cell outlined,
+drawn by ``make sp-picture``. Run 022 is the release's; its stage ``final``
+is its own flow, on release 1.0's die, and its stage ``signoff_slack`` is
+sign-off's slack run alone on a trial layout. In the run table, a commit
+with ``+`` is that commit with the trial's uncommitted change to the flow.

@@ -54,3 +54,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020_release_1_3_signoff/h_route,8c08de2,final,15.6,0,14.1,,0,
 020_release_1_3_signoff/signoff,8c08de2,signoff,49.9,,11.2,,0,6931.3
 021_release_1_3_clean/signoff,ca14cba,signoff,49.9,,11.2,,0,6931.3
+022_release_1_4_signoff/gate_balance_trial,b7bd139+,signoff_slack,34.1,,11.3,,,
+022_release_1_4_signoff/skew_bound_25_trial,b7bd139+,signoff_slack,35.4,,14.7,,,
+022_release_1_4_signoff/signoff,a63f2db,signoff,36.4,,15.6,,0,7063.9
