@@ -156,4 +156,5 @@ The following items are open, and each is written down where it applies:
 * Run 021 compared the rebuilt releases with the earlier runs through their
   committed views and sign-off figures. The earlier runs' build folders were
   not kept, so the final layouts were not compared file by file. Run 021
-  gives their checksums for later rebuilds.
+  gives their checksums for later rebuilds, and run 023 found every final
+  layout and synthesised netlist equal to them.

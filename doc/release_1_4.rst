@@ -39,6 +39,14 @@ The release is held in the files below:
 2 Build and sign-off
 ====================
 
+Release 1.4 is commit 376220a. Run 023 built that commit from a clean
+checkout with an empty build folder and ``HOME``, beside the specification's
+limits. ``make signoff`` exited 0 in 5,904 s with ``SIGNOFF PASS`` at all six
+levels, each release's own checks and correlations passing, every committed
+view rebuilt equal, every sign-off figure equal to the README's and the
+checkout left clean. The final layouts of releases 1.0 to 1.3 came back byte
+for byte as in run 021, and release 1.4's as in run 022.
+
 Run 022 laid the release out and signed it off in the working tree on the
 flow files of commit a63f2db, whose views are committed, with ``SIGNOFF
 PASS`` (30 checks passed, antenna, levels and faults not applicable) and the
@@ -56,7 +64,8 @@ every spare cell outlined (``make sp-picture``).
 For release 1.4, ``make test`` runs its lock, design and bench checks, its
 flow through placement with the floorplan check, the spare check on the
 placed layout with both bad cases, and the early sign-off of its placed
-layout, in full on every run until the release. ``make signoff-1-4`` also
+layout, in full on every run until the release and, since then, whenever a file that
+it reads or its commands differ from commit 376220a. ``make signoff-1-4`` also
 runs the project's checks with the spare check, the reference arrival's bad
 case, the spare check's bad cases, the floorplan check, both correlations,
 the tight paths and the spare flops' arrival report with its bad case.
@@ -122,6 +131,11 @@ The following items are closed:
 * The macro gates work as in release 1.3: each of the fourteen macro clock
   pins toggles in exactly its enable's share of the workload's cycles, and
   they draw 8.559 mW, as in release 1.3 (``make macro-clock-power``).
+* The release is recorded. ``make signoff`` from a clean checkout of
+  376220a exited 0 with all six levels signed off and their views, figures
+  and layouts as released (run 023). Since the release, CI compares release
+  1.4's part with 376220a and leaves it out when nothing that it reads has
+  changed.
 * The three tight paths meet. The statistics add has +34.0 ps, the bank read
   +295.3 ps and the head select and arbiter loop +60.4 ps against +49.3,
   +266.1 and +67.8 ps in release 1.3.
@@ -131,9 +145,6 @@ The following items are closed:
 
 The following items are open, and each is written down where it applies:
 
-* The release is not recorded yet: ``make signoff`` from a clean checkout of
-  the release commit, with the five earlier releases rebuilt as released,
-  has still to run, and the release commit is named then.
 * Skew with OCV is 78.1 ps, 1.9 ps below its limit. The cause of release
   1.3's worst pair was read in the tree (specification section 19.4), and
   two changes of the tree stage against it made the routed skew worse

@@ -62,3 +62,5 @@ drawn by ``make sp-picture``. Run 022 is the release's; its stage ``final``
 is its own flow, on release 1.0's die, and its stage ``signoff_slack`` is
 sign-off's slack run alone on a trial layout. In the run table, a commit
 with ``+`` is that commit with the trial's uncommitted change to the flow.
+Run 023 built all six releases from a clean checkout of release 1.4's
+commit, 376220a, and checked release 1.4's release bars.
