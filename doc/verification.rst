@@ -1030,4 +1030,6 @@ chains, 32 chains of 91 to 266 flops, and the reset check passed
 (``runs/hand_off_rules_1_4.txt``). The release's CI part runs its lock,
 design and bench checks, its flow through placement, the floorplan check,
 the spare check on the placed layout with both bad cases and the early
-sign-off, in full on every run until the release.
+sign-off. It ran in full on every run until the release, and since then CI
+runs it in full whenever a file that it reads or its commands differ from
+commit 376220a.
