@@ -7,6 +7,7 @@ include tools/grade_1_2.mk
 include tools/release_2_0.mk
 include tools/release_1_3.mk
 include tools/release_1_4.mk
+include tools/release_1_5.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -290,8 +291,9 @@ rule-results:
 # Release 1.0 first, then each ECO on its layout, then the 1,100 MHz grade
 # (release 1.2); a failure of one does not keep the others from running.
 # The derivative (release 2.0) has a layout of its own and runs beside them,
-# and the low-power drop-in (release 1.3) and the ECO-ready base (release
-# 1.4) after it. All read release 1.0's final layout, which is built first.
+# and the low-power drop-in (release 1.3), the ECO-ready base (release 1.4)
+# and its metal-only change (release 1.5) after it. All read release 1.0's
+# final layout, which is built first.
 .PHONY: signoff-1-x signoff-2-x
 
 signoff: $(FLOW_DIR)/final.gds
@@ -302,6 +304,7 @@ signoff-2-x:
 	$(MAKE) --no-print-directory signoff-2-0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-4 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-5 || status=1; \
 	exit $$status
 
 signoff-1-x:
@@ -654,10 +657,10 @@ CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLO
 # to run. The shared sources and release 1.0's floorplan, which the grade and
 # release 1.3 start from, come first; then the chosen parts run side by side,
 # release 1.0 and the grade in turn when both run. CI_ALWAYS names a part that
-# runs in full on every run (an unreleased level's; none since release 1.4).
+# runs in full on every run (an unreleased level's: release 1.5's).
 CI_MANIFEST_DIR := tools/ci_manifests
 CI_DIR          := build/ci
-CI_ALWAYS       :=
+CI_ALWAYS       := mr-test
 CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
 
 .PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
@@ -1864,7 +1867,7 @@ sp-correlation: sp-views
 # reach over every row and FIXED places (scripts/check_spares.py).
 check-spares:
 	@mkdir -p $(CHECK_DIR)
-	@$(PYTHON) scripts/check_spares.py $(CHECK_DEF) $(CHECK_SPARE_SETTINGS) $(LAYOUT_LEFS) > $(CHECK_DIR)/$@.txt; \
+	@$(PYTHON) scripts/check_spares.py $(CHECK_DEF) $(CHECK_SPARE_SETTINGS) $(LAYOUT_LEFS) $(CHECK_SPARE_OPTIONS) > $(CHECK_DIR)/$@.txt; \
 	    status=$$?; cat $(CHECK_DIR)/$@.txt; exit $$status
 
 # The spare map of the final layout, committed as runs/spare_map_1_4.txt
@@ -1993,3 +1996,320 @@ sp-picture: $(SP_DIR)/spares.png
 $(SP_DIR)/spares.png: $(SP_DIR)/final.gds scripts/patch_picture.py
 	$(GDS_PYTHON) scripts/patch_picture.py $(SP_DIR)/final.gds $(SP_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
 	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
+
+# ----------------------------------------------------------------------------
+# Release 1.5: map ready bits, a metal-only change on release 1.4
+# ----------------------------------------------------------------------------
+# The change adds the MAP_READY register and its rule in the decide stage
+# (eco/1_5_rtl.patch), with the model and bench patched to match
+# (eco/1_5_model.patch, eco/1_5_bench.patch). The patches apply to a copy of
+# release 1.3's sources as lp-source writes them, which release 1.4 lays out.
+# The patched RTL is synthesised as the reference for equivalence and run
+# through the bench, coverage and mutants; the layout is release 1.4's routed
+# database changed in metal alone by a scripted stage that takes only spare
+# cells. Releases 1.0 to 1.4 keep their own files and builds.
+MR_DESIGN        := eco/verdict_engine_1_5.json
+MR_DIR           := build/release_1_5
+MR_LOG_DIR       := $(MR_DIR)/logs
+MR_SRC           := $(MR_DIR)/src
+MR_PATCHES       := eco/1_5_rtl.patch eco/1_5_model.patch eco/1_5_bench.patch
+MR_RTL           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MR_DESIGN)"))["files"]))')
+
+.PHONY: mr-source mr-synth
+
+# ----------------------------------------------------------------------------
+# Release 1.5: sources
+# ----------------------------------------------------------------------------
+mr-source: $(MR_SRC)/applied
+
+$(MR_DIR)/source.inputs: $(LP_SRC)/applied FORCE
+	@mkdir -p $(MR_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE) $(ECO_PATCHES) $(LP_PATCHES) $(MR_PATCHES)
+
+$(MR_SRC)/applied: $(MR_DIR)/source.inputs
+	@rm -rf $(MR_SRC) && mkdir -p $(MR_SRC)
+	@cd $(LP_SRC) && tar cf - --exclude=./applied . | tar xf - -C $(CURDIR)/$(MR_SRC)
+	@for patch in $(MR_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(MR_SRC) < $$patch || { echo "mr-source: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "$(ECO_PATCHES) $(LP_PATCHES) $(MR_PATCHES)" > $@
+	@echo "mr-source: $(words $(MR_PATCHES)) patches applied on release 1.3's sources in $(MR_SRC)"
+
+# ----------------------------------------------------------------------------
+# Release 1.5: synthesis of the patched RTL, the reference for equivalence
+# ----------------------------------------------------------------------------
+mr-synth: $(MR_DIR)/synth.v
+
+$(MR_DIR)/synth.inputs: $(MR_SRC)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(MR_RTL) $(MR_SYNTH_SCRIPT) $(LP_COMMON) tools/release_1_5.mk --words $(MR_RTL)
+
+$(MR_DIR)/synth.v: $(MR_DIR)/synth.inputs
+	@mkdir -p $(MR_LOG_DIR) $(MR_DIR)/reports
+	RTL_FILES="$(MR_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(MR_DIR)/synth_stages SYNTH_REPORTS=$(MR_DIR)/reports \
+	SYNTH_SDC=$(LP_FUNC_SDC) $(SYNTH_CMD) $(MR_SYNTH_SCRIPT) > $(MR_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(MR_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(MR_LOG_DIR)/1_synth.log || true
+
+# ----------------------------------------------------------------------------
+# Release 1.5: metal-only change on release 1.4's routed database
+# ----------------------------------------------------------------------------
+# 1_map_ready: the netlist edit on release 1.4's final database, inside an
+# incremental global route, with the touched nets' wires destroyed.
+MR_EDIT          := flow/release_1_5/map_ready.tcl
+MR_ENV           = LAYOUT_HOOKS=$(MR_HOOKS)
+
+.PHONY: mr-edit
+
+mr-edit: $(MR_DIR)/1_map_ready.odb
+
+$(MR_DIR)/1_map_ready.inputs: $(SP_DIR)/final.odb FORCE
+	@mkdir -p $(MR_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(SP_DIR)/final.odb $(MR_EDIT) $(SP_LATE) tools/release_1_5.mk
+
+$(MR_DIR)/1_map_ready.odb: $(MR_DIR)/1_map_ready.inputs
+	@mkdir -p $(MR_LOG_DIR)
+	@start=$$(date +%s); \
+	$(MR_ENV) STAGE_INPUT=$(SP_DIR)/final.odb STAGE_OUTPUT=$(MR_DIR)/1_map_ready FLOW_SDC=$(LP_LAYOUT_SDC) \
+	    $(PNR_CMD) $(MR_EDIT) > $(MR_LOG_DIR)/1_map_ready.log 2>&1 || { tail -30 $(MR_LOG_DIR)/1_map_ready.log; exit 1; }; \
+	grep -h "^map_ready: " $(MR_LOG_DIR)/1_map_ready.log; \
+	echo "mr 1_map_ready: $$(( $$(date +%s) - start )) s"
+
+# 2_held: the patched DEF with every net but the touched ones written as
+# special wiring, so that the router holds them.
+# 3_route_change: the touched nets routed in a session of their own.
+# 4_spliced: their wiring spliced into the patched DEF. The step fails when
+# the wiring of any clock net differs from release 1.4's.
+MR_ROUTE         := flow/release_1_5/route_change.tcl
+MR_FINISH        := flow/release_1_5/finish.tcl
+MR_HELD          := $(PYTHON) scripts/held_routing.py
+
+.PHONY: mr-route mr-finish mr-wiring-bad
+
+$(MR_DIR)/2_held.def: $(MR_DIR)/1_map_ready.odb scripts/held_routing.py
+	$(MR_HELD) special $(MR_DIR)/1_map_ready.def $(MR_DIR)/1_map_ready.nets $(TECH_LEF) $@
+
+$(MR_DIR)/3_route_change.inputs: $(MR_DIR)/2_held.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(MR_DIR)/2_held.def $(MR_ROUTE) $(SP_LATE) tools/release_1_5.mk
+
+$(MR_DIR)/3_route_change.def: $(MR_DIR)/3_route_change.inputs
+	@start=$$(date +%s); \
+	$(MR_ENV) STAGE_INPUT=$(MR_DIR)/2_held.def STAGE_OUTPUT=$(MR_DIR)/3_route_change \
+	    $(PNR_CMD) $(MR_ROUTE) > $(MR_LOG_DIR)/3_route_change.log 2>&1 || { tail -30 $(MR_LOG_DIR)/3_route_change.log; exit 1; }; \
+	grep -h "^route_change: " $(MR_LOG_DIR)/3_route_change.log; \
+	echo "mr 3_route_change: $$(( $$(date +%s) - start )) s"
+
+$(MR_DIR)/4_spliced.def: $(MR_DIR)/3_route_change.def scripts/held_routing.py
+	$(MR_HELD) splice $(MR_DIR)/1_map_ready.def $(MR_DIR)/1_map_ready.nets $(MR_DIR)/3_route_change.def $@.tmp
+	$(MR_HELD) compare $(SP_DIR)/final.def $@.tmp $(MR_DIR)/wiring.txt --use CLOCK
+	@mv $@.tmp $@
+
+mr-route: $(MR_DIR)/4_spliced.def
+
+# The clock wiring comparison must fail when one clock net's wire moves by
+# one database unit.
+mr-wiring-bad: $(MR_DIR)/4_spliced.def
+	@mkdir -p $(MR_DIR)/bad
+	@$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); \
+	    m=re.search(r'(\n    - clknet_leaf_\S+ [^;]*?\+ ROUTED M\d \( )(\d+)', t); \
+	    sys.exit('mr-wiring-bad: no clock leaf net with wiring') if not m else None; \
+	    open(sys.argv[2],'w').write(t[:m.start(2)] + str(int(m.group(2)) + 1) + t[m.end(2):])" \
+	    $(MR_DIR)/4_spliced.def $(MR_DIR)/bad/moved_clock.def
+	@$(MR_HELD) compare $(SP_DIR)/final.def $(MR_DIR)/bad/moved_clock.def $(MR_DIR)/bad/wiring.txt --use CLOCK \
+	    > $(MR_DIR)/bad/compare.txt 2>&1 && { cat $(MR_DIR)/bad/compare.txt; echo "$@: the comparison passed"; exit 1; } || true
+	@grep "^wiring: FAIL .* 1 with other wiring" $(MR_DIR)/bad/compare.txt \
+	    || { cat $(MR_DIR)/bad/compare.txt; echo "$@: no clock net named as moved"; exit 1; }
+	@echo "$@: the comparison failed on its bad input, as it must"
+
+# final: the spliced DEF read back, every spare cell and tie net held again,
+# the changed paths timed, and the database, DEF and netlist written.
+$(MR_DIR)/final.inputs: $(MR_DIR)/4_spliced.def FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(MR_DIR)/4_spliced.def $(MR_FINISH) $(SP_LATE) tools/release_1_5.mk
+
+$(MR_DIR)/final.odb: $(MR_DIR)/final.inputs
+	@start=$$(date +%s); \
+	$(MR_ENV) STAGE_INPUT=$(MR_DIR)/4_spliced.def STAGE_OUTPUT=$(MR_DIR)/final CHANGE_NETS=$(MR_DIR)/1_map_ready.nets \
+	FLOW_SDC=$(LP_LAYOUT_SDC) MODE_SDCS="$(LP_SHIFT_SDC) $(LP_FUNC_SDC)" \
+	    $(PNR_CMD) $(MR_FINISH) > $(MR_LOG_DIR)/final.log 2>&1 || { grep "^finish: \|^change" $(MR_LOG_DIR)/final.log; tail -5 $(MR_LOG_DIR)/final.log; exit 1; }; \
+	grep -h "^finish: \|^change[a-z_]*: .*corner, \(max\|min\) path" $(MR_LOG_DIR)/final.log; \
+	echo "mr final: $$(( $$(date +%s) - start )) s"
+
+$(MR_DIR)/final.gds: $(MR_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(MR_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(MR_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(MR_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(MR_LOG_DIR)/final_gds.log
+
+mr-finish: $(MR_DIR)/final.gds
+
+# ----------------------------------------------------------------------------
+# Release 1.5: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# As release 1.4's, on the changed layout with release 1.3's constraints. The
+# spare check holds every unused spare cell to release 1.4's plan and every
+# taken one to the change's record, with the final database's holds. The
+# chains are release 1.4's.
+MR_VIEW_DIR      := $(MR_DIR)/views
+MR_CHECK_DIR     := $(MR_DIR)/checks
+MR_REPORT_DIR    := $(MR_DIR)/reports
+MR_SIGNOFF_DIR   := build/signoff/verdict_engine_spares-1_5
+MR_RELEASE_DIR   := views/release_1_5
+MR_CHANGES       := $(MR_DIR)/map_ready_changes.txt
+MR_LAYOUT        := LAYOUT_DIR=$(MR_DIR) VIEW_DIR=$(MR_VIEW_DIR) VIEW_LOG_DIR=$(MR_LOG_DIR) $(LP_SDCS) \
+                    LAYOUT_HOOKS=$(MR_HOOKS)
+MR_CHECKS        := CHECK_DIR=$(MR_CHECK_DIR) CHECK_DEF=$(MR_DIR)/final.def CHECK_NETLIST=$(MR_DIR)/final.v \
+                    CHECK_CHAINS=$(SP_DIR)/scan_chains.txt CHECK_LEF=$(MR_VIEW_DIR)/$(DESIGN_TOP).lef \
+                    RTL_FILES="$(MR_RTL)" CHECK_SIGNOFF_LAYOUT=$(MR_DIR)/final.def \
+                    CHECK_SIGNOFF_DIR=$(MR_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(LP_REFERENCE_PS) $(LP_SDCS) \
+                    CHECK_SPARE_SETTINGS=$(SP_ALL_SETTINGS) \
+                    CHECK_SPARE_OPTIONS="--change $(MR_CHANGES) --holds $(MR_DIR)/final.holds" \
+                    CHECKS="$(CHECKS) check-spares"
+
+.PHONY: mr-views mr-checks mr-correlation mr-release-views mr-rule-results signoff-1-5 mr-clock-reference-bad \
+        mr-spare-map mr-spares-bad mr-tight-paths mr-map-read-paths mr-spare-arrivals mr-mask-layers mr-picture
+
+mr-views: mr-finish
+	@$(MAKE) --no-print-directory views $(MR_LAYOUT)
+
+mr-checks: $(SP_ALL_SETTINGS)
+	@$(MAKE) --no-print-directory checks $(MR_CHECKS)
+
+mr-correlation: mr-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(MR_LAYOUT)
+
+# The spare map of the changed layout, committed as runs/spare_map_1_5.txt
+mr-spare-map: $(MR_DIR)/final.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(MR_DIR)/final.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) \
+	    --change $(MR_CHANGES) --holds $(MR_DIR)/final.holds --map runs/spare_map_1_5.txt
+
+# The spare check on the changed layout must fail on two bad copies: a taken
+# spare gate with an input put back on its tie, and an unused one with an
+# input moved onto a change net.
+MR_BAD_DIR := $(MR_CHECK_DIR)/bad_spares
+
+mr-spares-bad: $(MR_DIR)/final.odb $(SP_ALL_SETTINGS)
+	@rm -rf $(MR_BAD_DIR) && mkdir -p $(MR_BAD_DIR)
+	@$(PYTHON) scripts/spare_bad_cases.py $(MR_DIR)/final.def $(SP_ALL_SETTINGS) $(MR_BAD_DIR) --change $(MR_CHANGES)
+	@for case in taken_pin_on_tie unused_pin_on_change; do \
+	    $(PYTHON) scripts/check_spares.py $(MR_BAD_DIR)/$$case.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) \
+	        --change $(MR_CHANGES) --holds $(MR_DIR)/final.holds > $(MR_BAD_DIR)/$$case.txt 2>&1; status=$$?; \
+	    [ $$status -eq 1 ] || { cat $(MR_BAD_DIR)/$$case.txt; echo "$@: the $$case layout exited $$status, not 1"; exit 1; }; \
+	done
+	@grep -h "^spares_change: FAIL .*as the change moves it" $(MR_BAD_DIR)/taken_pin_on_tie.txt \
+	    || { echo "$@: no taken pin off its change net is named"; exit 1; }
+	@grep -h "^spares_gates: FAIL .*not on its group's" $(MR_BAD_DIR)/unused_pin_on_change.txt \
+	    || { echo "$@: no unused gate input off its tie is named"; exit 1; }
+	@echo "$@: the check failed on both bad inputs, as it must"
+
+mr-clock-reference-bad:
+	@mkdir -p $(MR_CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -s check-clock-tree $(MR_CHECKS) CHECK_DIR=$(MR_CHECK_DIR)/bad \
+	    CHECK_PORT_REFERENCE_PS=$$(awk "BEGIN { print $(LP_REFERENCE_PS) - 60 }"); \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	@grep -q "^port_reference: FAIL [-+][0-9]" $(MR_CHECK_DIR)/bad/check-clock-tree.txt \
+	    || { echo "$@: no port_reference failure with a figure"; exit 1; }
+	@echo "$@: the check failed on its bad input, as it must"
+
+signoff-1-5: mr-synth mr-views
+	@mkdir -p $(MR_CHECK_DIR) && rm -f $(MR_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml || touch $(MR_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory mr-checks || { echo "signoff-1-5: the project's own checks failed, see $(MR_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory mr-clock-reference-bad || exit 1
+	@$(MAKE) --no-print-directory mr-spares-bad || exit 1
+	@$(MAKE) --no-print-directory mr-wiring-bad || exit 1
+	@$(MAKE) --no-print-directory mr-correlation || { echo "signoff-1-5: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory mr-tight-paths || { echo "signoff-1-5: the tight paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory mr-map-read-paths || { echo "signoff-1-5: the map read paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory mr-mask-layers || { echo "signoff-1-5: a base or power layer differs from release 1.4's"; exit 1; }
+	@if [ -e $(MR_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-5: sign-off did not pass"; exit 1; fi
+
+# The plan's three tight paths on the changed layout, with the parasitics of
+# its sign-off run, which must come first.
+mr-tight-paths:
+	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
+	@$(MR_ENV) STAGE_INPUT=$(MR_DIR)/final.odb PATHS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.5 \
+	PATHS_REPORT=$(MR_REPORT_DIR)/tight_paths_1_5.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(MR_LOG_DIR)/tight_paths_1_5.log 2>&1 || { grep "^tight_paths: " $(MR_LOG_DIR)/tight_paths_1_5.log || tail -20 $(MR_LOG_DIR)/tight_paths_1_5.log; exit 1; }
+	@grep -h "^tight_paths: " $(MR_LOG_DIR)/tight_paths_1_5.log
+
+# The map valid bits' paths at SS into each output FIFO and the statistics
+# unit, and every endpoint that they reach, on release 1.4's layout and on
+# the changed one, each with the parasitics of its sign-off run.
+mr-map-read-paths:
+	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
+	@$(SP_ENV) STAGE_INPUT=$(SP_DIR)/final.odb PATHS_SPEF=$(SP_SIGNOFF_DIR)/parasitics/SS.spef PATHS_RELEASE=1.4 \
+	PATHS_MORE=statistics PATHS_EVERY=1 PATHS_REPORT=$(MR_REPORT_DIR)/map_read_paths_1_4.txt FLOW_SDC=$(LP_FUNC_SDC) \
+	    $(PNR_CMD) scripts/map_read_paths.tcl > $(MR_LOG_DIR)/map_read_paths_1_4.log 2>&1 \
+	    || { grep "^map_read_paths: " $(MR_LOG_DIR)/map_read_paths_1_4.log || tail -20 $(MR_LOG_DIR)/map_read_paths_1_4.log; exit 1; }
+	@$(MR_ENV) STAGE_INPUT=$(MR_DIR)/final.odb PATHS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/SS.spef PATHS_RELEASE=1.5 \
+	PATHS_MORE=statistics PATHS_EVERY=1 PATHS_REPORT=$(MR_REPORT_DIR)/map_read_paths_1_5.txt FLOW_SDC=$(LP_FUNC_SDC) \
+	    $(PNR_CMD) scripts/map_read_paths.tcl > $(MR_LOG_DIR)/map_read_paths_1_5.log 2>&1 \
+	    || { grep "^map_read_paths: " $(MR_LOG_DIR)/map_read_paths_1_5.log || tail -20 $(MR_LOG_DIR)/map_read_paths_1_5.log; exit 1; }
+	@grep -h "^map_read_paths: " $(MR_LOG_DIR)/map_read_paths_1_4.log $(MR_LOG_DIR)/map_read_paths_1_5.log
+
+# Each spare flop's clock arrival at SS against the registers' window, as
+# release 1.4 reports it, on the changed layout.
+mr-spare-arrivals:
+	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
+	@$(MR_ENV) STAGE_INPUT=$(MR_DIR)/final.odb ARRIVALS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/SS.spef \
+	ARRIVALS_REPORT=$(MR_REPORT_DIR)/spare_arrivals.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/spare_arrivals.tcl \
+	    > $(MR_LOG_DIR)/spare_arrivals.log 2>&1; status=$$?; \
+	    grep "^spare_arrivals: " $(MR_LOG_DIR)/spare_arrivals.log || { tail -20 $(MR_LOG_DIR)/spare_arrivals.log; exit 1; }; \
+	    exit $$status
+
+# The mask layers of the changed GDS against release 1.4's: every layer
+# below M1, and the power layers M8, V8 and M9, must be the same. The list is
+# committed as runs/mask_layers_1_5.txt. The comparison must fail on a copy
+# with one cell moved by one database unit.
+MR_LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
+MR_KEPT_LAYERS      := M8 V8 M9
+
+mr-mask-layers: $(MR_DIR)/final.gds
+	@$(GDS_PYTHON) scripts/compare_mask_layers.py $(SP_DIR)/final.gds $(MR_DIR)/final.gds $(MR_LAYER_PROPERTIES) \
+	    runs/mask_layers_1_5.txt --keep $(MR_KEPT_LAYERS)
+	@mkdir -p $(MR_CHECK_DIR)/bad
+	@$(GDS_PYTHON) scripts/compare_mask_layers.py $(SP_DIR)/final.gds $(MR_DIR)/final.gds $(MR_LAYER_PROPERTIES) \
+	    /dev/null --bad $(MR_CHECK_DIR)/bad/moved_cell.gds > /dev/null
+	@$(GDS_PYTHON) scripts/compare_mask_layers.py $(SP_DIR)/final.gds $(MR_CHECK_DIR)/bad/moved_cell.gds $(MR_LAYER_PROPERTIES) \
+	    $(MR_CHECK_DIR)/bad/mask_layers.txt --keep $(MR_KEPT_LAYERS) > $(MR_CHECK_DIR)/bad/mask_layers.log 2>&1 \
+	    && { cat $(MR_CHECK_DIR)/bad/mask_layers.log; echo "mr-mask-layers: the comparison passed a moved cell"; exit 1; } || true
+	@grep -q "^mask_layers: FAIL .*Active" $(MR_CHECK_DIR)/bad/mask_layers.log \
+	    || { cat $(MR_CHECK_DIR)/bad/mask_layers.log; echo "mr-mask-layers: no base layer named on the moved cell"; exit 1; }
+	@echo "mr-mask-layers: the comparison failed on a moved cell, as it must"
+
+# A view equal to release 1.4's is not kept again; release 1.4 keeps only
+# those that differ from release 1.0's.
+mr-release-views: mr-views
+	@mkdir -p $(MR_RELEASE_DIR)
+	@for view in $(RELEASE_VIEWS); do \
+	    base=views/$$view; [ -e $(SP_RELEASE_DIR)/$$view ] && base=$(SP_RELEASE_DIR)/$$view; \
+	    if cmp -s $(MR_VIEW_DIR)/$$view $$base; then \
+	        rm -f $(MR_RELEASE_DIR)/$$view; echo "mr-release-views: $$view equals release 1.4's"; \
+	    else \
+	        cp $(MR_VIEW_DIR)/$$view $(MR_RELEASE_DIR)/ && echo "mr-release-views: $$view kept for release 1.5"; \
+	    fi; \
+	done
+
+mr-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(MR_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_5.txt
+
+# The changed layout with every spare cell that the change takes outlined
+mr-picture: $(MR_DIR)/change.png
+
+$(MR_DIR)/change.png: $(MR_DIR)/final.gds scripts/patch_picture.py
+	$(GDS_PYTHON) scripts/patch_picture.py $(MR_DIR)/final.gds $(MR_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
+	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
+
+# ----------------------------------------------------------------------------
+# Release 1.5 in CI
+# ----------------------------------------------------------------------------
+# The change's lock, design and bench checks on the patched RTL, with
+# coverage and mutants, the patched model's tests, and the early sign-off of
+# the patched RTL's netlist, as release 1.1's part runs them. The layout
+# stage needs release 1.4's routed database and runs in make signoff.
+.PHONY: mr-test
+
+mr-test: mr-source mr-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/mr_bench
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/mr_mutants
+	cd $(MR_SRC) && $(PYTHON) -m pytest -q tests
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --early $(MR_DIR)/synth.v --out $(CI_SIGNOFF_DIR)/mr_early

@@ -3,6 +3,7 @@
 # check_spares.py  Spare cell groups held to the plan by class (release 1.4)
 # ----------------------------------------------------------------------------
 """Usage: check_spares.py DEF SETTINGS LEF... [--placed] [--map OUT]
+                         [--change RECORD --holds LIST]
 
 Reads the layout's components, pins, rows and nets, and the release's
 settings (spare_prefix, spare_group_cells, spare_tie_low and _high,
@@ -23,7 +24,17 @@ and checks, one line a class:
   spares_fixed    every spare cell placed FIXED
 
 --placed takes a layout before the clock tree, in which each spare flop's
-clock must still be on the clock port's own net. --map writes the spare map: every spare cell with its group, master, place,
+clock must still be on the clock port's own net.
+
+--change takes the record of a change that used spare cells ('cell taken
+NAME', 'pin moved INST/PIN OLD -> NEW', as flow/release_1_5/map_ready.tcl
+writes it). Every spare cell that it does not take is held to the plan as
+above. Every one that it takes must have each moved pin on its new net and
+every other pin on its plan's tie, and a taken flop must keep its scan enable,
+a free-running leaf of clk and its output's path to the next scan input,
+among the functional loads that the change adds. Each pin moved on another
+cell must be on its new net. --holds takes the list of held instances and
+nets of the final database: every spare cell and every tie net must be in it. --map writes the spare map: every spare cell with its group, master, place,
 orientation, its tie, scan enable and clock nets, and for a flop the clock
 gate, if any, ahead of it. Exits 1 on a miss, 2 when an input can't be read.
 """
@@ -162,7 +173,42 @@ def is_gate(master):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check(layout, settings, placed=False):
+def read_change(path):
+    """Cells taken and pins moved, from a change's record."""
+    taken, moves = set(), {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    for line in lines:
+        if line.startswith("cell taken "):
+            taken.add(line.split()[2])
+        elif line.startswith("pin moved "):
+            match = re.match(r"pin moved (\S+)/(\w+) (\S+) -> (\S+)$", line)
+            if not match:
+                raise Unreadable(f"{path}: cannot read '{line}'")
+            moves[(match.group(1), match.group(2))] = (match.group(3), match.group(4))
+    if not taken:
+        raise Unreadable(f"{path} takes no spare cell")
+    return taken, moves
+
+
+def read_holds(path):
+    holds = {"instance": set(), "net": set()}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error}")
+    for line in lines:
+        words = line.split()
+        if len(words) == 2 and words[0] in holds:
+            holds[words[0]].add(words[1])
+    if not holds["instance"]:
+        raise Unreadable(f"{path} holds no instance")
+    return holds
+
+
+def check(layout, settings, placed=False, change=None, holds=None):
     prefix = settings["spare_prefix"]
     words = settings["spare_group_cells"].split()
     plan = dict(zip(words[0::2], words[1::2]))
@@ -177,6 +223,7 @@ def check(layout, settings, placed=False):
 
     results = defaultdict(list)   # class -> misses
     counts = defaultdict(int)
+    taken, moves = change if change else (set(), {})
     groups = defaultdict(dict)
     pattern = re.compile(rf"^{re.escape(prefix)}(\d+)_(\w+)$")
     for name in layout.components:
@@ -219,12 +266,25 @@ def check(layout, settings, placed=False):
             master = layout.master(name)
             if cell in (tie_low, tie_high) or master.startswith(scan_twin):
                 continue
-            counts["gates"] += 1
+            counts["gates"] += name not in taken
             want = tie_nets.get((group, tie_high if cell in high_gates else tie_low))
             for pin, data in sorted(lef["masters"][master]["pins"].items()):
                 if data["use"] not in ("SIGNAL", "CLOCK"):
                     continue
                 net = layout.net_of.get((name, pin))
+                if name in taken:
+                    counts["change"] += 1
+                    if (name, pin) in moves:
+                        if net != moves[(name, pin)][1]:
+                            results["change"].append(f"{name}/{pin} is on {net or 'no net'}, not on "
+                                                     f"{moves[(name, pin)][1]} as the change moves it")
+                    elif data["direction"] == "OUTPUT":
+                        if net is not None and layout.loads(net):
+                            results["change"].append(f"{name}/{pin} drives loads, though the change leaves it open")
+                    elif net != want:
+                        results["change"].append(f"{name}/{pin} is on {net or 'no net'}, though the change leaves "
+                                                 f"it on its group's tie")
+                    continue
                 if data["direction"] == "OUTPUT":
                     if net is not None and layout.loads(net):
                         results["gates"].append(f"{name}/{pin} drives {len(layout.loads(net))} loads")
@@ -240,10 +300,16 @@ def check(layout, settings, placed=False):
         for cell, name in sorted(cells.items()):
             if not layout.master(name).startswith(scan_twin):
                 continue
-            counts["flops"] += 1
+            counts["flops"] += name not in taken
             misses = results["flops"]
             data_net = layout.net_of.get((name, flop_pins["data"]))
-            if data_net is None or data_net != tie_nets.get((group, tie_low)):
+            if name in taken:
+                counts["change"] += 1
+                moved = moves.get((name, flop_pins["data"]))
+                if moved is None or data_net != moved[1]:
+                    results["change"].append(f"{name}/{flop_pins['data']} is on {data_net or 'no net'}, not on "
+                                             f"{moved[1] if moved else 'a net'} as the change moves it")
+            elif data_net is None or data_net != tie_nets.get((group, tie_low)):
                 misses.append(f"{name}/{flop_pins['data']} is on {data_net or 'no net'}, not on its group's {tie_low}")
             scan_net = layout.net_of.get((name, flop_pins["scan"]))
             scan_driver = layout.driver(scan_net) if scan_net else None
@@ -274,9 +340,16 @@ def check(layout, settings, placed=False):
                     if not others:
                         misses.append(f"{name}/{flop_pins['clock']} is on {clock_net}, which clocks no register of the design")
                 gate = gates[0] if gates else ""
-            # Output only to the next scan input or a scan output
+                if name in taken and gate:
+                    results["change"].append(f"{name} is clocked behind the gate {gate}, not on a free-running leaf")
+            # Output only to the next scan input or a scan output; a taken
+            # flop keeps that path among the change's functional loads.
             output_net = layout.net_of.get((name, flop_pins["output"]))
             ends = trace_forward(layout, output_net) if output_net else None
+            if ends is not None and name in taken:
+                ends = [(inst, pin) for inst, pin in ends
+                        if (inst == "PIN" and pin.startswith("scan_out")) or
+                        (inst != "PIN" and layout.master(inst).startswith(scan_twin) and pin == flop_pins["scan"])]
             if ends is None or len(ends) != 1:
                 misses.append(f"{name}/{flop_pins['output']} reaches {len(ends) if ends else 0} ends, not one")
             else:
@@ -285,6 +358,33 @@ def check(layout, settings, placed=False):
                         (end_inst != "PIN" and layout.master(end_inst).startswith(scan_twin) and end_pin == flop_pins["scan"])):
                     misses.append(f"{name}/{flop_pins['output']} reaches {end_inst}/{end_pin}, not a scan input")
             flops[name] = {"clock": clock_net, "gate": gate, "data": data_net, "enable": layout.net_of.get((name, flop_pins["enable"]))}
+
+    # Pins of other cells moved by the change
+    for (inst, pin), (old, new) in sorted(moves.items()):
+        if inst.startswith(prefix):
+            if inst not in taken:
+                results["change"].append(f"{inst}/{pin} is moved, but the change takes no {inst}")
+            continue
+        counts["change"] += 1
+        if inst not in layout.components:
+            results["change"].append(f"{inst} is not in the layout")
+        elif layout.net_of.get((inst, pin)) != new:
+            results["change"].append(f"{inst}/{pin} is on {layout.net_of.get((inst, pin)) or 'no net'}, not on {new}")
+    for name in sorted(taken):
+        if name not in layout.components:
+            results["change"].append(f"the change takes {name}, which is not in the layout")
+
+    # Holds
+    if holds is not None:
+        for group, cells in sorted(groups.items()):
+            for name in sorted(cells.values()):
+                counts["holds"] += 1
+                if name not in holds["instance"]:
+                    results["holds"].append(f"{name} is not held")
+        for (group, tie), net in sorted(tie_nets.items()):
+            counts["holds"] += 1
+            if net is None or net not in holds["net"]:
+                results["holds"].append(f"the {tie} net of group {group} ({net or 'none'}) is not held")
 
     # Reach over every row
     centres = {}
@@ -333,14 +433,18 @@ def check(layout, settings, placed=False):
 
     summary = {
         "groups": f"{counts['groups']} groups of {len(plan)} cells",
-        "gates": f"{counts['gates']} spare gates, inputs on their group's ties and outputs open",
-        "flops": (f"{counts['flops']} spare flops, D tied low, SE on scan_en, clock on "
+        "gates": (f"{counts['gates']} {'unused ' if taken else ''}spare gates, inputs on their group's ties "
+                  f"and outputs open"),
+        "flops": (f"{counts['flops']} {'unused ' if taken else ''}spare flops, D tied low, SE on scan_en, clock on "
                   f"{'the clock port net before the tree' if placed else 'a leaf of clk'}, output to the next scan input"),
         "ties": f"{counts['ties']} tie cells, each with a load",
         "reach": (f"{counts['reach']} row points, the worst "
                   f"{(worst[0] + row_height / 2 + step / 2) / layout.dbu:.2f} um from a group's centre "
                   f"with half a row and a step, limit {reach_um:g} um"),
         "fixed": f"{counts['fixed']} spare cells FIXED",
+        "change": (f"{len(taken)} spare cells taken by the change, {counts['change']} pins as its record "
+                   f"says, {len([m for m in moves if not m[0].startswith(prefix)])} pins of other cells moved"),
+        "holds": f"{counts['holds']} spare cells and tie nets held",
     }
     return results, summary, groups, tie_nets, flops, centres
 
@@ -408,14 +512,15 @@ def trace_forward(layout, net):
 # ----------------------------------------------------------------------------
 # Spare map
 # ----------------------------------------------------------------------------
-def write_map(path, source, layout, groups, tie_nets, flops, centres, settings):
+def write_map(path, source, layout, groups, tie_nets, flops, centres, settings, taken=()):
     tie_low, tie_high = settings["spare_tie_low"], settings["spare_tie_high"]
     high_gates = set(settings["spare_high_gates"].split())
     lines = [
         f"# Spare map of {source}",
-        "# Generated by scripts/check_spares.py (make sp-spare-map); do not edit.",
+        f"# Generated by scripts/check_spares.py (make {'mr' if taken else 'sp'}-spare-map); do not edit.",
         "# Places are the lower left corners in um; centre is the group's; nets are those",
-        "# of the layout; for a flop, gate names the clock gate ahead of its leaf, '-' none.",
+        "# of the layout; for a flop, gate names the clock gate ahead of its leaf, '-' none."
+        + ("\n# A cell that the change takes lists every signal pin with its net." if taken else ""),
         f"{'group':<6} {'centre':<17} {'cell':<30} {'master':<22} {'x':>8} {'y':>8} {'orient':<6} nets",
     ]
     for group in sorted(groups, key=int):
@@ -425,7 +530,13 @@ def write_map(path, source, layout, groups, tie_nets, flops, centres, settings):
             component = layout.components[name]
             x, y, orient = component["place"] or (0, 0, "-")
             master = component["master"]
-            if name in flops:
+            if name in taken:
+                pins = [f"{pin} {layout.net_of.get((name, pin), 'open')}"
+                        for pin, data in sorted(layout.lef["masters"][master]["pins"].items())
+                        if data["use"] in ("SIGNAL", "CLOCK")]
+                gate = f", gate {flops[name]['gate'] or '-'}" if name in flops else ""
+                nets = "taken: " + ", ".join(pins) + gate
+            elif name in flops:
                 flop = flops[name]
                 nets = (f"D {flop['data']}, SE {flop['enable']}, CLK {flop['clock']}, "
                         f"gate {flop['gate'] or '-'}")
@@ -438,8 +549,26 @@ def write_map(path, source, layout, groups, tie_nets, flops, centres, settings):
     open(path, "w").write("\n".join(lines) + "\n")
 
 
+def classes(change_path, holds_path):
+    names = ["groups", "gates", "flops", "ties", "reach", "fixed"]
+    if change_path:
+        names.append("change")
+    if holds_path:
+        names.append("holds")
+    return names
+
+
 def main(argv):
     map_path = None
+    change_path = holds_path = None
+    for option in ("--change", "--holds"):
+        if option in argv:
+            at = argv.index(option)
+            if option == "--change":
+                change_path = argv[at + 1]
+            else:
+                holds_path = argv[at + 1]
+            argv = argv[:at] + argv[at + 2:]
     placed = "--placed" in argv
     argv = [arg for arg in argv if arg != "--placed"]
     if "--map" in argv:
@@ -453,13 +582,15 @@ def main(argv):
     try:
         settings = read_settings(settings_path)
         layout = Layout(def_path, read_lefs(lefs))
-        results, summary, groups, tie_nets, flops, centres = check(layout, settings, placed)
+        change = read_change(change_path) if change_path else None
+        holds = read_holds(holds_path) if holds_path else None
+        results, summary, groups, tie_nets, flops, centres = check(layout, settings, placed, change, holds)
     except (Unreadable, KeyError) as error:
-        for name in ("groups", "gates", "flops", "ties", "reach", "fixed"):
+        for name in classes(change_path, holds_path):
             print(f"spares_{name}: FAIL cannot check: {error}")
         return 2
     status = 0
-    for name in ("groups", "gates", "flops", "ties", "reach", "fixed"):
+    for name in classes(change_path, holds_path):
         misses = results[name]
         if misses:
             status = 1
@@ -468,7 +599,8 @@ def main(argv):
         else:
             print(f"spares_{name}: PASS {summary[name]} ({def_path})")
     if map_path:
-        write_map(map_path, def_path, layout, groups, tie_nets, flops, centres, settings)
+        write_map(map_path, def_path, layout, groups, tie_nets, flops, centres, settings,
+                  change[0] if change else ())
         print(f"spares: map of {sum(len(cells) for cells in groups.values())} cells written to {map_path}")
     return status
 
