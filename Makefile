@@ -598,7 +598,8 @@ check-reset-x-bad:
 # sign-off's power check alone, on release 1.1's layout.
 POWER_LEVELS       ?= 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/verdict_engine-1_1:32 \
                       1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24 \
-                      1.3:build/signoff/verdict_engine_lp:32 1.4:build/signoff/verdict_engine_spares:32
+                      1.3:build/signoff/verdict_engine_lp:32 1.4:build/signoff/verdict_engine_spares:32 \
+                      1.5:build/signoff/verdict_engine_spares-1_5:32
 POWER_TABLE_FORMAT ?= plain
 POWER_CASE         := $(CHECK_CASES)/power_table
 
@@ -2219,6 +2220,8 @@ signoff-1-5: mr-synth mr-views
 	@$(MAKE) --no-print-directory mr-correlation || { echo "signoff-1-5: a view does not time like the block"; exit 1; }
 	@$(MAKE) --no-print-directory mr-tight-paths || { echo "signoff-1-5: the tight paths could not be reported"; exit 1; }
 	@$(MAKE) --no-print-directory mr-map-read-paths || { echo "signoff-1-5: the map read paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory mr-change-paths || { echo "signoff-1-5: the changed paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory mr-spare-arrivals || { echo "signoff-1-5: a spare flop arrives outside the registers' window"; exit 1; }
 	@$(MAKE) --no-print-directory mr-mask-layers || { echo "signoff-1-5: a base or power layer differs from release 1.4's"; exit 1; }
 	@if [ -e $(MR_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-5: sign-off did not pass"; exit 1; fi
 
@@ -2297,7 +2300,8 @@ mr-picture: $(MR_DIR)/change.png
 
 $(MR_DIR)/change.png: $(MR_DIR)/final.gds scripts/patch_picture.py
 	$(GDS_PYTHON) scripts/patch_picture.py $(MR_DIR)/final.gds $(MR_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
-	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
+	    --lef $(CELL_LEFS) --prefix spare_g --record $(MR_CHANGES) --nets $(MR_DIR)/1_map_ready.nets \
+	    --margin 4 --size 1000 1300 --layers 20/0 --dim
 
 # ----------------------------------------------------------------------------
 # Release 1.5 in CI
@@ -2313,3 +2317,39 @@ mr-test: mr-source mr-synth
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/mr_mutants
 	cd $(MR_SRC) && $(PYTHON) -m pytest -q tests
 	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --early $(MR_DIR)/synth.v --out $(CI_SIGNOFF_DIR)/mr_early
+
+# The worst setup and hold paths through the change's nets, and at the two
+# taken registers, at SS and at FF, with the parasitics of the sign-off run.
+MR_REGISTERS := spare_g25_flop_1 spare_g47_flop_1
+
+.PHONY: mr-change-paths mr-change-nets
+
+mr-change-paths:
+	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
+	@for corner in slow fast; do \
+	    if [ $$corner = fast ]; then libs="$(FAST_PNR_LIBERTY)"; spef=FF; else libs="$(PNR_LIBERTY)"; spef=SS; fi; \
+	    $(MR_ENV) PNR_LIBERTY="$$libs" STAGE_INPUT=$(MR_DIR)/final.odb PATHS_CORNER=$$corner \
+	    PATHS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/$$spef.spef PATHS_REPORT=$(MR_REPORT_DIR)/change_paths_$$corner.txt \
+	    CHANGE_NETS=$(MR_DIR)/1_map_ready.nets CHANGE_REGISTERS="$(MR_REGISTERS)" FLOW_SDC=$(LP_FUNC_SDC) \
+	        $(PNR_CMD) scripts/change_paths.tcl > $(MR_LOG_DIR)/change_paths_$$corner.log 2>&1 \
+	        || { grep "^change_paths: " $(MR_LOG_DIR)/change_paths_$$corner.log || tail -20 $(MR_LOG_DIR)/change_paths_$$corner.log; exit 1; }; \
+	    grep -h "^change_paths: " $(MR_LOG_DIR)/change_paths_$$corner.log; \
+	done
+
+# The routed length and layers of each of the change's nets, committed as
+# runs/change_nets_1_5.txt
+mr-change-nets: $(MR_DIR)/final.odb
+	$(PYTHON) scripts/net_lengths.py $(MR_DIR)/final.def $(MR_DIR)/1_map_ready.nets runs/change_nets_1_5.txt
+
+# The bench's twelve runs with seeds 1 to 3, four at a time, each with its
+# trace compared with the patched model by the trace check, and CONFIG
+# giving a window depth of 64.
+MR_SEEDS_DIR    := $(MR_DIR)/bench_seeds
+MR_SEEDS_MODELS := $(GATE_MODEL) $(MACRO_MODELS)
+
+.PHONY: mr-bench-seeds
+
+mr-bench-seeds: mr-source
+	$(PYTHON) scripts/bench_seeds.py --design $(MR_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
+	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(MR_SRC)/tests/check_trace.py --work $(MR_SEEDS_DIR) \
+	    --depth 64 --seeds 3 --jobs $(CHECK_THREADS) $(MR_SEEDS_MODELS)

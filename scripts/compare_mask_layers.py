@@ -13,8 +13,8 @@ so must each layer named with --keep. The list of layers, each marked same or
 differs, is written to OUT. Exits 1 when a kept layer differs, 2 when an input
 can't be read.
 
---bad writes a copy of FINAL with its first top-level instance moved by one
-database unit, a layout on which the comparison must fail.
+--bad writes a copy of FINAL with its first top-level cell that holds active
+area moved by one database unit, a layout on which the comparison must fail.
 """
 
 import argparse
@@ -145,15 +145,23 @@ def compare(start_path, final_path, names, keep, out_path):
 
 
 def write_bad(final_path, out_path):
+    """A copy with the first standard cell instance, one that holds active
+    area, moved by one database unit."""
     layout = read(final_path)
     top = layout.top_cells()[0]
+    active = layout.find_layer(11, 0)
+    if active is None:
+        raise SystemExit("compare_mask_layers: the layout has no active layer 11/0")
+    memo = {}
     for inst in top.each_inst():
-        inst.transform(db.Trans(1, 0))
-        break
+        name = layout.cell(inst.cell_index).name
+        if (11, 0) in subtree_layers(layout, name, memo):
+            inst.transform(db.Trans(1, 0))
+            break
     else:
-        raise SystemExit("compare_mask_layers: the top cell has no instance to move")
+        raise SystemExit("compare_mask_layers: the top cell has no instance with active area")
     layout.write(out_path)
-    print(f"compare_mask_layers: wrote {out_path} with one instance moved by one database unit")
+    print(f"compare_mask_layers: wrote {out_path} with {name} moved by one database unit")
 
 
 def main():

@@ -50,7 +50,7 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
-# The change's own nets: 34 added and 32 of release 1.4's that it touches
+# The change's own nets: 35 added and 31 of release 1.4's that it touches
 # (a pin moved on or off, a tie net of a group that it takes). The allowance
 # is 0, since every other net is held as special wiring while the changed
 # nets are routed (run 024).
