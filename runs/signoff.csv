@@ -79,6 +79,22 @@ verdict_engine_spares,setup_slack_ns,0.036362
 verdict_engine_spares,synth_cells,30689
 verdict_engine_spares,timed_endpoints,44295
 verdict_engine_spares,wire_length_um,388159
+verdict_engine_spares-1_5,bench_cycles,32512
+verdict_engine_spares-1_5,bench_latency_cycles,10
+verdict_engine_spares-1_5,bench_verdicts_per_kcycle,988
+verdict_engine_spares-1_5,cell_area_um2,7063.91
+verdict_engine_spares-1_5,core_area_um2,23816.4
+verdict_engine_spares-1_5,die_area_um2,24497.5
+verdict_engine_spares-1_5,excepted_endpoints,340
+verdict_engine_spares-1_5,exceptions,11
+verdict_engine_spares-1_5,hold_slack_ns,0.015566
+verdict_engine_spares-1_5,max_delays_ns,1
+verdict_engine_spares-1_5,period_ns,1
+verdict_engine_spares-1_5,power_mw,47.6931
+verdict_engine_spares-1_5,setup_slack_ns,0.036481
+verdict_engine_spares-1_5,synth_cells,30759
+verdict_engine_spares-1_5,timed_endpoints,44299
+verdict_engine_spares-1_5,wire_length_um,388797
 verdict_engine_w32,bench_cycles,32472
 verdict_engine_w32,bench_latency_cycles,10
 verdict_engine_w32,bench_verdicts_per_kcycle,988
