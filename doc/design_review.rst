@@ -745,3 +745,139 @@ below. The limits are release 1.3's.
      - The spare check and its bad case with a gate input on a live net
        (``make sp-spares-bad``); sign-off's ``sdc`` and ``exceptions``
        checks on release 1.4's layout (run 022).
+
+1.11 Release 1.5, map ready bits as a metal-only change
+-------------------------------------------------------
+
+The plan of release 1.5 adds the ``MAP_READY`` register and its dispatch
+rule (interface sections 2.4, 3.1, 4.2 and 4.3) on release 1.4's routed
+database, in metal alone and from spare cells. The review of the plan gave
+four findings, and their fixes were folded into the plan as below. The
+limits are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The layout stage cannot reconnect held spare cells in the order that
+       the plan gave. Every spare gate, tie cell and tie net is held from
+       placement on, and every spare flop once stitched, so the first edit
+       stops with the router's error for a held instance and the stage
+       writes nothing. The plan also began the incremental global route
+       after the edits.
+     - medium (operation)
+     - The stage starts the incremental global route, frees the 37 spare
+       cells and the ten tie nets of the five groups, moves the pins, holds
+       the cells and tie nets again, destroys the wires of the 66 touched
+       nets, ends the incremental global route and writes the patched
+       database (``make mr-edit``).
+     - The layout stage as ``make signoff`` runs it from a clean checkout,
+       and the spare check on the changed layout with the holds included
+       (832 holds, run 024).
+   * - R-2
+     - The plan assumed the clock wiring untouched, with 1.9 ps of skew
+       margin (run 022), while the router moves neighbouring nets and trunks when it
+       routes the changed nets.
+     - medium (budgets)
+     - Every other net (51,020 in run 024) is written as special wiring,
+       and the 66
+       changed nets are routed in a session of their own and their wiring
+       spliced into the patched layout (``make mr-route``). The step fails
+       when the wiring of any of the 1,333 clock nets differs from release
+       1.4's.
+     - That step, which passed with all 1,333 clock nets as in release 1.4
+       (run 024), and its bad case with one clock wire moved by one unit
+       (``make mr-wiring-bad``). Sign-off's ``frozen`` check, 66 nets
+       rerouted against the change's 66, and the project's clock check
+       (insertion, skew, port registers) on the changed layout.
+   * - R-3
+     - Release 1.5's part of CI left out checks that CI runs for every
+       level.
+     - low (budgets)
+     - CI synthesises the patched RTL and runs the early sign-off on its
+       netlist, with coverage and mutants (``make mr-test``, in every CI run
+       until the release).
+     - CI's record for release 1.5, with its wall time.
+   * - R-4
+     - The map read reaches two more endpoints than the plan said. With a
+       bit clear a miss is freed and counted as drop again, so the map read
+       reaches the free FIFO's write enable and clock gate enables and the
+       statistics class bit 0 again, as in release 1.0.
+     - low (budgets)
+     - The plan names both endpoints, and the map read's paths are
+       reported into each output FIFO and the statistics unit, with all the
+       endpoints that they reach, on both releases.
+     - ``make mr-map-read-paths`` at SS on releases 1.4 and 1.5, each with
+       the parasitics of its sign-off (figures in run 024).
+
+The same review worked through the five cases below, in which the change
+meets logic or timing that release 1.4 did not exercise. Each is covered as
+stated, and a case that was not simulated says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Item
+     - Case
+     - How the change meets it
+     - Covered by
+   * - R-5
+     - A ``MAP_READY`` write in the same core cycle as a map entry write's
+       release slot, and the two writes around it in both orders.
+     - The two writes cannot share a core cycle, because the bridge
+       performs one APB access at a time. Back to back, each write follows
+       the rule of interface section 4.2 by itself.
+     - The same-cycle case cannot occur and is not simulated. The closest
+       case, a map entry write and a ``MAP_READY`` write back to back in
+       both orders with misses on both keys in flight, is run in
+       ``ready_race``.
+   * - R-6
+     - A core reset while a ``MAP_READY`` write waits in the bridge.
+     - A core reset clears both bits and has priority over a write in the
+       same cycle. A write that reaches the core during the reset or the
+       sweep completes with ``PSLVERR`` and changes nothing, and one
+       performed before the reset is cleared by it, so both bits read 0
+       after the sweep either way.
+     - ``ready_reset``, with the reset at six points of the access. The
+       test fails unless both kinds of outcome occur, ``PSLVERR`` and a
+       write performed before the reset.
+   * - R-7
+     - Scan shift with both bits set, then a core reset and traffic.
+     - The two bits are held in spare scan flops, which shift with their
+       chains. After a shift, with ``scan_en`` low, a core reset gives the
+       bits' next state 0.
+     - Not simulated at gate level. Covered by analysis: the equivalence
+       proof holds that next state for the changed netlist, and
+       ``ready_reset`` shows the bits reading 0 and misses freed after a
+       core reset from both bits set. The scan shift simulation (32 of 32
+       chains, run 024) runs through both taken flops.
+   * - R-8
+     - The host FIFO is full when a miss on a map with its bit set reaches
+       the decide stage, or the free FIFO is full when a miss on a map with
+       its bit clear does.
+     - The release credit is granted before the decide stage, as before,
+       and counts every token in flight against all four FIFOs (finding
+       E-5), so a full host FIFO or a full free FIFO holds releases back as
+       in release 1.1.
+     - ``ready_misses``, with ``host_ready`` held low while misses on a
+       ready map are released and ``free_ready`` held low while misses on
+       the other map are, each until its FIFO is full, and eight words
+       leaving back to back afterwards. The output FIFO's overflow assertion
+       is checked in every run.
+   * - R-9
+     - Setup and hold of the two new registers at SS and FF, and the slew
+       and length of the change's nets.
+     - No repair may run on the changed layout, so the finish stage times
+       the changed paths and stops on a miss. Two changes followed the
+       first trial: the decode joins the error term on a spare pin of its
+       OA331 instead of through ``mapped``, whose read path then missed by
+       2.8 ps, and a ``BUFx4`` in group 20 repeats ``decide_map_select``,
+       whose slew at SS was past the 150 ps limit with four long loads.
+     - Run 024, the run record of the change, which gives the figures.

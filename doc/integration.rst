@@ -731,3 +731,125 @@ cells stay, since a change that needs a constant finds both in each group.
 A spare flop keeps its place in its chain and its clock leaf, so the chains
 and the tree stay as they are; the change reconnects only its ``D`` and its
 output's functional loads.
+
+12 Release 1.5, map ready bits as a metal-only change
+=====================================================
+
+12.1 Drop-in
+------------
+
+Release 1.5 adds the ``MAP_READY`` register, whose two bits decide whether a
+redirect with an invalid map entry leaves on host receive as a PASS or on
+buffer free as a drop (Verdict Engine Interface, sections 2.4 and 3.1). The
+change is made on release 1.4's routed database in the metal layers alone,
+from spare cells, and the release takes release 1.4's place. Its die, pins
+(places, layers and order), reserved tracks and supply pins are release
+1.4's, which are release 1.0's. Sign-off's ``frozen`` check finds no change
+to the ports, pins, pin order, outline, placement, clock tree, base layers,
+M8, M9 or V8, and no cell added, removed, moved or resized (run 024). The
+abstract written from the changed layout equals release 1.0's. The clock
+tree and its wiring are release 1.4's, since the wiring of all 1,333 clock
+nets was compared with release 1.4's and none differs (run 024). The limits
+are release 1.4's, which the release's sign-off configuration includes
+unchanged. The figures of release 1.5 below are from run 024.
+
+The table gives the sign-off figures that integration sees beside release
+1.4's.
+
+============================== ======================= ========================
+Figure                         Release 1.4 (run 022)   Release 1.5 (run 024)
+============================== ======================= ========================
+Setup at SS                    +36.4 ps                +36.5 ps
+Hold at FF and SS              +15.6 ps, +44.1 ps      +15.6 ps, +44.1 ps
+Scan shift setup               +740.6 ps               +740.5 ps
+Sign-off's ``power_mw``        47.665 mW               47.693 mW
+Static IR drop, worst rail     0.76%                   0.76% (VSS), VDD 0.62%
+============================== ======================= ========================
+
+The worst setup path at SS is in the statistics macros, the same path as in
+release 1.4. Power rests on the macros' typical-only views as before.
+
+12.2 What integration takes anew
+--------------------------------
+
+The table gives each view. ``make mr-views`` builds the GDS, the netlist and
+the SPEF from the changed layout under ``build/release_1_5/views/``, and the
+five timing models and two SDC files, which differ from release 1.4's, are
+kept under ``views/release_1_5/``.
+
+============ ================================================ ================================================
+View         Release 1.5                                      Integration
+============ ================================================ ================================================
+GDS, netlist ``build/release_1_5/views/``                     take anew: metal layers and connections changed
+SPEF         ``build/release_1_5/views/verdict_engine.spef``  take anew: 66 nets routed again
+Liberty      ``views/release_1_5/``, five models              take anew: they differ from release 1.4's
+SDC          ``views/release_1_5/``, both modes               take anew: they differ from release 1.4's
+Abstract LEF ``views/verdict_engine.lef``                     keep release 1.0's, which is equal
+============ ================================================ ================================================
+
+12.3 Masks
+----------
+
+Only metal and via masks change. ``runs/mask_layers_1_5.txt`` compares every
+layer of the release's GDS with release 1.4's, and the table sums it up.
+Every mask below M1 is release 1.4's, and so are the power layers.
+
+============== ============================================ ==================
+Layers         Masks                                        Against 1.4
+============== ============================================ ==================
+Below M1       well, fin, gate, gate cut, active, selects,  unchanged
+               LIG, LISD, V0, SDT, VT layers, boundary
+Signal metal   M1 to M7, V1 to V6                           changed, 13 masks
+Top signal via V7                                           unchanged
+Power          M8, V8, M9                                   unchanged
+============== ============================================ ==================
+
+On M1 to M7 only the drawn shapes change, and the pin and label shapes are
+as in release 1.4.
+
+12.4 Driver change
+------------------
+
+Both bits of ``MAP_READY`` read 0 after every core reset, and while a map's
+bit is clear every redirect that misses in that map is freed and counted as
+drop (Verdict Engine Interface, section 4.3). The top must allow for the
+following.
+
+* A driver written for release 1.1, which never writes ``MAP_READY``, sees
+  on release 1.5 every miss freed on buffer free and counted as drop, as on
+  release 1.0. Redirects with a valid entry are dispatched as before.
+* The driver change to plan is one register write. After loading a map,
+  software sets that map's bit, and it writes 3 once both maps are loaded.
+  Clearing a bit takes that map back to freeing its misses.
+* A driver that sets each bit only after loading its map keeps redirects
+  after a core reset from the host until the maps are loaded, so the top
+  need not hold its completion ports for that reason (section 7.1).
+* While a bit is set, that map's misses load host receive as in release
+  1.1. While it is clear, they load buffer free.
+* ``presetn`` alone keeps both bits, so a reset of the APB side needs no
+  new write.
+
+12.5 Spare cells left for a later change
+----------------------------------------
+
+The change takes 37 of the 728 spare cells, from groups 14, 20, 25, 39 and
+47, and adds, removes or moves none. The two taken flops, which hold the
+two bits, are ``spare_g25_flop_1`` and ``spare_g47_flop_1``, both on leaves
+of ``clk`` with no clock gate ahead. The other 47 groups are complete. The
+table gives the spare cells that remain, by the spare check on the changed
+layout (run 024).
+
+========================== =====================================
+Spare cells                Release 1.5 (run 024)
+========================== =====================================
+Gates left unused          485 of 520
+Flops left unused          102 of 104
+Tie cells with a load      104 of 104
+Reach of the groups        every row point within 19.99 um of a
+                           group's centre
+========================== =====================================
+
+``runs/spare_map_1_5.txt`` is the spare map of the changed layout. It lists
+every spare cell with its group, place and nets, as the map of release 1.4
+does, so a later change can tell which cells of the five groups are still
+free. The rules of section 11.4 hold for that change.

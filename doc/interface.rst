@@ -137,10 +137,11 @@ Bits    Field            Host receive   Egress transmit         CPU redirect
 95:89   reserved         0              0                       0
 ======= ================ ============== ======================= ==============
 
-The fields are the same in both releases. In release 1.1 host receive also
-carries a redirect whose map entry is invalid, with the fields of a PASS.
-For example, a redirect that reads the invalid entry 0x7FFF_E008 leaves on
-host receive with return code 2, target 0 and bit 88 clear.
+The fields are the same in every release. From release 1.1 host receive
+also carries a redirect whose map entry is invalid, where section 2.4 sends
+it there, with the fields of a PASS. For example, a redirect that reads the
+invalid entry 0x7FFF_E008 leaves on host receive with return code 2,
+target 0 and bit 88 clear.
 
 2.3 Map entry
 -------------
@@ -153,25 +154,32 @@ dispatch.
 -------------------------
 
 Every record that the block releases leaves on one output and is counted in
-one class, as the table shows. The last column gives release 1.0 where it
-differs.
+one class, as the table shows. The last column gives the releases in which
+each row holds. Only a redirect whose map entry is invalid has a rule that
+differs between releases.
 
-============================== ================ ========= ====================
-Return code and map entry      Output           Class     Release 1.0
-============================== ================ ========= ====================
-0 ABORTED, 1 DROP, 5 to 7      buffer free      drop
-2 PASS                         host receive     pass
-3 TX                           egress transmit  transmit
-4 REDIRECT, valid device entry egress transmit  redirect
-4 REDIRECT, valid CPU entry    CPU redirect     redirect
-4 REDIRECT, invalid entry      host receive     pass      buffer free, drop
-============================== ================ ========= ====================
+============================================== ================ ========= ==========
+Return code and map entry                      Output           Class     Releases
+============================================== ================ ========= ==========
+0 ABORTED, 1 DROP, 5 to 7                      buffer free      drop      all
+2 PASS                                         host receive     pass      all
+3 TX                                           egress transmit  transmit  all
+4 REDIRECT, valid device entry                 egress transmit  redirect  all
+4 REDIRECT, valid CPU entry                    CPU redirect     redirect  all
+4 REDIRECT, invalid entry                      buffer free      drop      1.0
+4 REDIRECT, invalid entry                      host receive     pass      1.1 to 1.4
+4 REDIRECT, invalid entry, map ready bit set   host receive     pass      from 1.5
+4 REDIRECT, invalid entry, map ready bit clear buffer free      drop      from 1.5
+============================================== ================ ========= ==========
 
 A redirect reads the map that its map select names, at its key, and the entry
-is valid when its bit 31 is set. Each record counts one packet and its length
-in bytes in ``PACKETS[n]`` and ``BYTES[n]`` of its queue and class
-(section 3.1). A record flushed by a ``HEAD_WRITE`` leaves on buffer free and
-counts as drop, whatever its return code. A discarded verdict counts only in
+is valid when its bit 31 is set. From release 1.5 the map ready bit is the
+bit of ``MAP_READY`` that belongs to the map read (section 3.1). It decides
+only where a redirect with an invalid entry leaves, and a redirect with a
+valid entry leaves by its entry whatever the bit. Each record counts one
+packet and its length in bytes in ``PACKETS[n]`` and ``BYTES[n]`` of its
+queue and class (section 3.1). A record flushed by a ``HEAD_WRITE`` leaves
+on buffer free and counts as drop, whatever its return code. A discarded verdict counts only in
 ``DISCARDS[q]``, and a buffer that it returns leaves on buffer free without
 being counted there.
 
@@ -190,6 +198,8 @@ Address             Name              Access Reset          Content
 0x0004              ``CONFIG``        RO     see content    7:0 ``WINDOW_DEPTH``, 15:8 queues
                                                             (32)
 0x0008              ``STATUS``        RO     0              0 ``READY``, 1 ``FLUSH_BUSY``
+0x000C              ``MAP_READY``     RW     0 (core reset) 0 device map ready, 1 CPU map
+                                                            ready, from release 1.5
 0x0010              ``QUEUE_ENABLE``  RW     0xFFFF_FFFF    bit q enables queue q
 0x0014              ``HEAD_WRITE``    WO     none           15:0 new head, 20:16 queue;
                                                             reads as 0
@@ -208,13 +218,20 @@ The counter index is ``n = {queue[4:0], class[1:0]}``, with class 0 drop,
 reset and the initialisation sweep has ended. The discard counters and the
 statistics counters wrap.
 
+``MAP_READY`` exists from release 1.5. Bit 0 belongs to the device map and
+bit 1 to the CPU map, and each selects the rule for redirects whose entry in
+its map is invalid (section 2.4). Bits 31:2 read 0 and are ignored on a
+write. Section 4.3 gives the bits after each reset.
+
 3.2 Errors
 ----------
 
 An access completes with ``PSLVERR`` and changes nothing in these cases.
 
-* The core is in reset or in its initialisation sweep.
-* The address is not in the map (a read returns 0).
+* The core is in reset or in its initialisation sweep. This holds for
+  every register, ``MAP_READY`` among them.
+* The address is not in the map (a read returns 0). 0x000C is such an
+  address in releases 1.0 to 1.4, and is ``MAP_READY`` from release 1.5.
 * A write to a read-only register.
 * A ``HEAD_WRITE`` for an enabled queue, or while a flush is running.
 
@@ -268,7 +285,15 @@ resource is given below.
   and key may read either entry, and it leaves and is counted by the entry it
   read. Among these redirects of one queue, taken in tag order, the outcome
   changes from the old entry to the new entry at most once, and never back.
-  The rule holds in both releases.
+  The rule holds in every release.
+* From release 1.5 a write to ``MAP_READY`` and the redirects that it
+  affects meet in the same way. A redirect with an invalid entry that is in
+  flight while the write is outstanding may leave by the old or the new
+  value of its map's bit. Among a map's redirects with an invalid entry of
+  one queue, taken in tag order, the outcome changes at most once for each
+  write. Every such redirect released after the cycle with ``apb_pready``
+  high leaves by the new value. A redirect with a valid entry, and one on a
+  map whose bit the write leaves unchanged, keeps its outcome.
 * A counter read and an update of the same counter are ordered by release
   slot in the same way.
 * ``QUEUE_ENABLE`` takes effect at the check stage of the first verdict
@@ -291,19 +316,25 @@ resource is given below.
   completes normally. Maps and counters read 0, the heads 0, and every queue
   is enabled.
 * After a core reset every map entry is invalid until software writes it.
-  In release 1.1 a redirect that reads such an entry leaves on host receive
-  as a PASS and counts as pass (section 2.4). In release 1.0 it left on
-  buffer free and counted as drop. Redirects therefore reach their targets
-  only after software has loaded the maps. Software cannot close this
-  window: the completion ports take verdicts from the end of the sweep,
-  every queue is then enabled, and each map entry takes an APB access of
-  its own, so a redirect that arrives before its entry is written leaves on
-  host receive. Disabling the queues first does not help, since that too is
-  an APB write, and a disabled queue discards its verdicts. Only the
-  system, by holding its completion ports until the maps are loaded, can
-  keep such redirects from the host.
+  In release 1.0 a redirect that reads such an entry leaves on buffer free
+  and counts as drop. In releases 1.1 to 1.4 it leaves on host receive as a
+  PASS and counts as pass (section 2.4). Redirects therefore reach their
+  targets only after software has loaded the maps. In releases 1.1 to 1.4
+  software cannot close this window: the completion ports take verdicts
+  from the end of the sweep, every queue is then enabled, and each map entry
+  takes an APB access of its own, so a redirect that arrives before its
+  entry is written leaves on host receive. Disabling the queues first does
+  not help, since that too is an APB write, and a disabled queue discards
+  its verdicts. Only the system, by holding its completion ports until the
+  maps are loaded, can keep such redirects from the host in those releases.
+* From release 1.5 both bits of ``MAP_READY`` read 0 after a core reset,
+  so a redirect with an invalid entry leaves on buffer free and counts as
+  drop until software has loaded its map and set that map's bit. Software
+  closes the window of release 1.1 in this way, by setting each map's bit
+  only after loading that map.
 * ``presetn`` alone: the APB side and the bridge are reset, and verdict
-  traffic continues without loss. An access in progress is abandoned without
+  traffic continues without loss. Both bits of ``MAP_READY`` keep their
+  values (release 1.5). An access in progress is abandoned without
   a response. A write that reached the core before ``presetn`` fell may have
   been performed. An access that starts in the first ``pclk`` cycle after
   ``presetn`` rises completes normally, after extra wait states while the

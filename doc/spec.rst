@@ -1137,3 +1137,143 @@ released. A change takes the gates and flops of the nearest groups from the
 spare map (``runs/spare_map_1_4.txt``), moves the inputs it needs from their
 tie nets to its own nets, and joins the outputs it uses. The base layers are
 then held by sign-off's ``frozen`` check with ``base_layers`` kept.
+
+20 Map ready bits, a metal-only change on release 1.4
+======================================================
+
+Release 1.5 adds the ``MAP_READY`` register to release 1.4 and lets its bits
+decide where a redirect with an invalid map entry leaves. The change is made
+on release 1.4's routed database in metal alone: it takes spare cells,
+moves pins and routes the changed nets, and adds, removes, moves or resizes
+no cell, so every layer below M1 and the power layers M8, V8 and M9 stay as
+released. Its clocks, die, pins, abstract and limits are release 1.4's, the
+power goal of 50 mW included. The RTL, model and testbench changes are
+patches on release 1.3's sources, and the patched RTL, synthesised, is the
+reference that equivalence holds the changed layout to. Its sign-off level
+is ``verdict_engine_spares-1_5``.
+
+20.1 Register and rule
+----------------------
+
+``MAP_READY`` stands at 0x000C, the free word of the register page. Bit 0
+belongs to the device map and bit 1 to the CPU map. A core reset clears both
+bits and has priority over a write in the same cycle, and ``presetn`` alone
+keeps them. The register is written and read through the bridge as
+``QUEUE_ENABLE`` is, so an access while the core is in reset or in its sweep
+completes with ``PSLVERR`` and changes nothing.
+
+In the decide stage the bit of the map that the record's map select names
+joins the registered redirect flag:
+
+.. code-block:: text
+
+   redirect_ready = decide_redirect & (decide_map_select ? map_ready[1] : map_ready[0])
+   write_host     = decide_host | (redirect_ready & !entry_valid)
+   write_free     = decide_free | (decide_redirect & !entry_valid & !ready bit)
+   class bit 0    = decide_host | redirect_hit | (redirect_ready & !entry_valid)
+
+The ready bit joins ahead of the entry's valid bit, so the map read keeps
+its depth into the host FIFO. With a bit clear a miss is freed and counted
+as drop, as in release 1.0, so the map read again reaches the free FIFO's
+write enable and clock gate enables and the statistics class bit 0. The
+release credit is unchanged: every token in flight is counted against all
+four FIFOs before the decide stage.
+
+20.2 Gate-level change
+----------------------
+
+The change is written in ``flow/release_1_5/map_ready.tcl``, which names
+each spare cell that it takes, the function that the cell builds and each
+pin that it moves. It takes 37 spare cells from five groups near the logic
+that they serve, as the table gives.
+
+===== ================== ===================================================================
+Group Centre (um)        Cells taken and what they build
+===== ================== ===================================================================
+14    (125.85, 48.47)    address decode (2 NAND2, NOR2), the writable term (XOR2), the
+                         execute-and-ready term (OAI22), the access term (AOI22), and a
+                         ``BUFx4`` that carries the access term 31 um to group 39
+39    (122.09, 24.70)    write strobe (NOR2) with a ``BUFx4`` that carries it to groups 25
+                         and 47, and the read-back of both bits into ``response_data[0]``
+                         and ``[1]`` (2 NAND2, NOR2, XOR2, OAI22, AOI22, INVx2)
+25    (125.85, 86.27)    bit 0 in ``spare_g25_flop_1`` with its next state (NOR2, AOI22), a
+                         ``BUFx4`` that carries it to groups 39 and 20, and both bits
+                         inverted (2 INVx2)
+47    (130.33, 85.72)    bit 1 in ``spare_g47_flop_1`` with its next state (AOI22) and its
+                         ``BUFx4``, the bit of the record's map (INVx2, OAI22, NAND2) and the
+                         host write and class terms (2 NOR2, XOR2)
+20    (144.61, 67.64)    a ``BUFx4`` that repeats ``decide_map_select``, the bit of the
+                         record's map again (INVx2, AOI22) and the free write (NAND2,
+                         OAI22, INVx2)
+===== ================== ===================================================================
+
+Each bit is held in a spare scan flop on a free-running leaf of ``clk``. The
+flop has only ``QN``, so it holds its bit inverted and ``QN`` is the bit. Its
+``D`` takes the complement of the next value from one AOI22:
+
+.. code-block:: text
+
+   next = write ? data : (core_reset ? 0 : bit)
+   D    = AOI22(write, data, hold, bit),  hold = !(write | core_reset)
+
+A write needs the core ready, so ``write`` and ``core_reset`` never meet.
+Each flop keeps its chain place, ``SE`` on ``scan_en`` and its clock leaf;
+only its ``D`` leaves its tie, and its output, which already drives the next
+scan input, gains the change's loads.
+
+Seven pins of release 1.4's cells move. The OA331 whose output is the
+complement of the access error carried ``mapped`` on two pins, so one of
+them takes the MAP_READY decode without a gate, and the one that carried the
+writable registers takes the writable term. ``mapped`` itself is left alone,
+so every other register keeps its read path. The ``D`` pins of
+``response_data[0]`` and ``[1]`` take the read-back terms, which add the
+bits to the next value that the register read path gives, 0 at this address.
+The host write's OA21 takes the complement of ``redirect_ready`` where it took
+the complement of ``decide_redirect``, the class NAND2 takes the new class
+term, and the inverter that carried ``decide_free`` to the free FIFO's write
+logic takes the complement of the free write. A change net longer than a
+group's reach of 20 um is driven by a spare ``BUFx4``. Each tie cell keeps a
+load, either an unused gate or a pin of a taken gate left on its tie.
+
+20.3 Layout stage
+-----------------
+
+The spare cells and tie nets are held in release 1.4's database, and the
+router cannot reconnect a pin of a held instance. ``make mr-edit`` therefore
+starts the incremental global route, frees the 37 cells and the ten tie nets
+of the five groups, moves the pins, holds the cells and tie nets again,
+destroys the wires of the 66 touched nets, ends the incremental global route
+and writes the patched database. The router also moves neighbouring wires
+and clock trunks on an incremental route, so ``make mr-route`` writes every
+other net of the patched DEF as special wiring, routes the 66 nets in a
+session of their own and splices their wiring into the patched DEF, and the
+step fails when the wiring of any clock net differs from release 1.4's. The
+final stage reads the spliced DEF, holds every spare cell and tie net again,
+times the changed paths at both corners and writes the database, DEF and
+netlist; it stops on a miss, since no repair may run. The first trial met a
+175 ps slew at SS on ``decide_map_select``'s QN, an x1 output that drove
+four long loads, so group 20's ``BUFx4`` now repeats it, and an XOR on the
+path of ``mapped`` cost 49 ps on the read path, so ``mapped`` is left alone.
+
+20.4 Cost
+---------
+
+The table gives the change by count.
+
+================================ =============================================
+Item                             Release 1.5 (run 024)
+================================ =============================================
+Spare cells taken                37 of 728, in 5 of 52 groups
+Pins of release 1.4's cells      7 moved
+Nets                             35 added, 31 of release 1.4's touched,
+                                 66 rerouted, the change's own count
+Wire on the 66 nets              1,000 um, the four ``BUFx4`` nets 32 to 87 um
+Cells added, removed, moved,     0
+resized
+Mask layers that differ          M1 to M7 and V1 to V6
+================================ =============================================
+
+The setup slack at SS, the hold slack at SS and FF, the clock tree and the
+power stay as in release 1.4 within a few tens of microwatts, since every
+changed path has margin and no clock net is touched. Run 024 gives the
+figures, the changed paths and the map read paths before and after.

@@ -1033,3 +1033,249 @@ the spare check on the placed layout with both bad cases and the early
 sign-off. It ran in full on every run until the release, and since then CI
 runs it in full whenever a file that it reads or its commands differ from
 commit 376220a.
+
+12 Release 1.5, map ready bits
+==============================
+
+Release 1.5 adds the ``MAP_READY`` register, whose bit for each map decides
+whether a redirect with an invalid entry in that map leaves on host receive
+as a PASS or on buffer free as a drop (interface specification, sections
+2.4, 3.1, 4.2 and 4.3). Its RTL, testbench and reference model are release
+1.3's with the change's three patches applied (``make mr-source``), and its
+layout is release 1.4's routed layout changed in metal alone. The testbench
+keeps a copy of the two bits beside its copy of the maps, and works out the
+expected outcome of each redirect from its entry and the bit of its map.
+The figures of this section are from run 024, the sign-off run of the
+change.
+
+12.1 New tests
+--------------
+
+Sign-off allows at most twelve runs, so the four new tests run inside
+existing runs. ``+test=`` takes a list of tests separated by commas, and
+the testbench applies a core reset and sets its settings back to their
+defaults between two tests. The table gives each new test, the run that
+holds it and what it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Test
+     - Run
+     - Checks
+   * - ``ready_register``
+     - ``registers,ready_register``
+     - The reset value is 0. Eight write patterns are read back at every
+       byte offset, with bits 31:2 ignored, and the register is separate
+       from ``QUEUE_ENABLE`` and ``STATUS``. ``presetn`` pulses of 10 ns and
+       200 ns, and ``presetn`` during a read, keep the bits, and a core
+       reset clears them. Accesses during the reset, in the first cycle
+       after it and during the sweep end with ``PSLVERR``, and none after.
+   * - ``ready_reset``
+     - ``core_reset,ready_reset``
+     - A core reset in mid-traffic with both bits set, while a
+       ``MAP_READY`` write waits in the bridge, at six points of its
+       access. At 0, 4, 9 and 15 cycles the write ends with ``PSLVERR``,
+       and at 24 and 32 cycles it is performed before the reset and ends
+       without. The test fails unless both kinds occur. The bits read 0
+       after the sweep either way, and an access to ``MAP_READY`` in the
+       first cycle after the reset ends with ``PSLVERR``. The 32 redirects
+       waiting at the ports enter within the first cycles after the sweep,
+       259 cycles after ``rst_n`` rises, and are freed, and their drop
+       class packets and bytes are read over APB. ``presetn`` alone in
+       traffic keeps the bits with one map ready and the other not, and
+       ``presetn`` during a ``MAP_READY`` write leaves the old or the new
+       value.
+   * - ``ready_misses``
+     - ``backpressure,ready_misses``
+     - One redirect at a time for every setting of the two bits, on both
+       maps, as a hit, an invalid entry with target bits, a zero entry and
+       a swept entry. Pass and drop counts are read exactly over APB, and
+       the PASS descriptor is compared whole. ``host_ready`` is held low
+       while misses on a ready map are released, and ``free_ready`` while
+       misses on the other map are, each until its FIFO is full, and 8 words
+       must then leave back to back. Sustained mixed traffic on all four
+       ports at full rate follows, with the bits rewritten in traffic (00,
+       10, 01, 11, 00). Each phase must reach 900 verdicts per 1,000
+       cycles, and each reached 1,000 (run 024).
+   * - ``ready_race``
+     - ``map_race,ready_race``
+     - Set and clear writes of each map's bit are stepped one cycle at a
+       time over 40 offsets, with misses on that map in flight. Each miss
+       may take either rule, the outcome changes at most once per queue in
+       tag order, and the new rule is required after ``apb_pready`` for
+       tags sent after it and for stored misses whose queue still lacked a
+       lower tag at that point. Misses on the other map and hits keep their
+       fixed outcome. Then a map entry write and a ``MAP_READY`` write run
+       back to back in both orders, with misses on both keys in flight.
+
+12.2 Changes to release 1.1's tests
+-----------------------------------
+
+Release 1.1's tests run with both bits set. The bench's ``setup_maps()``
+ends by setting them, as an updated release 1.1 driver would. Three checks
+of those tests change.
+
+* ``core_reset`` reads ``MAP_READY`` as 0 after the sweep. The redirects
+  sent right after the sweep to queues 1, 6, 11, 16, 21, 26 and 31
+  (section 7.5) are now expected on buffer free, and each of these queues
+  must read 8 packets and 800 bytes in the drop class and none in the pass
+  or redirect class. The bits are then set, and a second batch of 8
+  redirects to each queue must add 8 packets and 800 bytes in the pass
+  class.
+* ``registers`` reads ``MAP_READY`` among the reset values. Its list of
+  unmapped addresses held 0x000C, which is ``MAP_READY`` from release 1.5,
+  and takes 0x001C in its place.
+* The trace line ``TRACE READY`` is printed at the first clock edge after a
+  core reset at which all four ports are ready, ahead of any verdict
+  accepted then.
+
+12.3 Reference model and trace check
+------------------------------------
+
+The model patch adds ``MAP_READY`` to the model with its rule. Racing
+writes of ``MAP_READY`` and of map entries are marked as in release 1.1
+(section 7.6): a redirect still in the block while writes land may take the
+state before or after each, and never goes back per queue in tag order. The
+trace check compares ``MAP_READY`` reads, and accepts a write that started
+before a ``TRACE RESET`` line and completes without error.
+
+The model's and the trace check's tests number 87, where release 1.3's
+sources had 38, with 12 new model tests and 18 new trace-check tests among
+them. The bad trace ``tests/cases/trace_bad_map_ready.log`` holds a miss
+that switches back during a ``MAP_READY`` write and a miss freed after the
+write completed, and ``test_bad_map_ready_trace_fails`` shows that
+``tests/check_trace.py`` exits 1 on it with both messages.
+
+``make mr-bench-seeds`` runs the twelve bench runs with seeds 1 to 3 and
+compares each trace with the patched model. All 36 runs passed, and the 33
+traces that the model can follow matched it (run 024). As in releases 1.0
+and 1.1, ``duplicates`` is left out of the comparison. While the trace check
+was written, a scratch run of ``ready_race`` with its ``TRACE APB S 000c``
+lines removed failed the check with 212 problems, which shows that the
+marking of ``MAP_READY`` writes is what lets that run pass; that scratch run
+is not a make target.
+
+12.4 Sign-off checks
+--------------------
+
+Run 024 signed the change off with ``SIGNOFF PASS``, 30 checks passing and
+``record`` writing the level's figures. Its earlier trials, before two
+reset timings were added to the bench and before the abstract's pin order
+was fixed, are described there.
+
+* ``bench``: the twelve runs passed, with 988 verdicts per 1,000 cycles and
+  10 cycles of next-tag latency.
+* ``coverage``: 530 of 532 lines and 221 of 224 branches. The lines not
+  reached are ``apb_registers.sv`` lines 353 to 355 and 386, the bridge's
+  handling of an access that waits for a release slot, as in release 1.4.
+* ``mutants``: 29 of 30 over all modules, with 2 proved equivalent and 1
+  set aside, and 19 of 20 in control logic. The survivors are mutants 8
+  and 90, as in release 1.4 (section 11.2, with the reasons in sections 4.2
+  and 10.2). The draw placed four mutants on the changed lines (20, 22, 97
+  and 108), and each was caught.
+
+The table sets these figures beside release 1.4's.
+
+=================== ============================ ============================
+Figure              Release 1.4 (run 022)        Release 1.5 (run 024)
+=================== ============================ ============================
+Lines               523 of 525                   530 of 532
+Branches            217 of 220                   221 of 224
+Mutants, all        29 of 30                     29 of 30
+Mutants, control    19 of 20                     19 of 20
+Survivors           8 and 90                     8 and 90
+=================== ============================ ============================
+
+Sixteen mutants of the changed lines of ``action_dispatch.sv`` and
+``apb_registers.sv`` were also written by hand and run in a scratch copy,
+and each was caught. They are not part of sign-off, and sign-off does not
+repeat them.
+
+12.5 Gate-level checks
+----------------------
+
+The netlist synthesised from the patched RTL (``make mr-synth``, 30,759
+cells by sign-off's ``synth_cells`` against release 1.4's 30,689) is the
+reference for the changed layout. Run 024 gave the following.
+
+* ``equiv``: the changed layout's netlist is proved equal to that
+  synthesised netlist, 8,308 of 8,308 register next states, 362 outputs
+  and 978 macro inputs. ``rtl`` proves the same against the patched RTL.
+* ``gatesim``: the twelve runs passed on the synthesised netlist from each
+  of four start states.
+* ``structure``: 0 findings. DRC gave 0 markers, LVS passed and routing
+  gave 0 violations.
+
+The project's checks ran on the changed layout. The table gives their
+results in run 024.
+
+==================== ========================================================
+Check                Run 024
+==================== ========================================================
+Scan chains          32 chains of 91 to 266 flops, as in release 1.4
+Scan shift           32 of 32 chains shift through the kit's cell models,
+                     both taken flops among them
+Reset, four-state    0 unknown samples
+Spare check          groups passed, 485 unused gates, 102 unused flops, 104
+                     ties with a load, reach 19.99 um, 728 cells fixed, the
+                     change's 37 cells and 121 pins and 7 pins of other
+                     cells as its record gives them, 832 holds
+Cell mix             SLVT 0.8%
+Mask layers          13 layers differ (M1 to M7, V1 to V6), every layer
+                     below M1 and M8, V8 and M9 the same
+==================== ========================================================
+
+A scan shift with both bits set, followed by a core reset and traffic, was
+not simulated at gate level (section 12.7).
+
+12.6 CI
+-------
+
+``make mr-test`` is release 1.5's part of CI, and runs in every CI run
+until the release (finding R-3 of the design review, section 1.11). It
+applies the patches, synthesises the patched RTL and runs:
+
+* sign-off's lock, design and bench checks on the patched RTL,
+* sign-off's coverage and mutant checks,
+* the patched model's and trace check's tests, and
+* the early sign-off of the synthesised netlist.
+
+The layout stage needs release 1.4's routed database, so it runs in ``make
+signoff`` and not in CI.
+
+12.7 Weaknesses
+---------------
+
+The following weaknesses were found and are left as they are.
+
+* The trace model, after a write cut off by ``presetn``, assumes that the
+  write did not land if the next access is not a read of that register.
+  The bench always reads ``MAP_READY`` right after such a write.
+* Records already in an output FIFO when a write starts are treated as
+  racing, and either rule is accepted for them, as in release 1.1.
+* The order check is stricter than the rule of interface section 4.2. A
+  queue's state is never allowed to go back, so with two opposite writes
+  the outcomes host, free, host would be flagged. An in-order decide stage
+  cannot produce them.
+* The trace check would flag a read that completed without error after
+  ``TRACE RESET``. This is the older behaviour, and it was not seen.
+* In the bench a miss can race with one write at a time. A miss whose stay
+  spans both a map entry write and a ``MAP_READY`` write would be allowed
+  only the first write's outcomes. This does not occur, since the writes
+  are at least a ``pclk`` cycle apart and misses leave within a few
+  cycles.
+* The bench requires the new rule only where it can prove that a miss was
+  not yet released at ``apb_pready``. Other misses still in the block at
+  that point may take either rule.
+* A ``MAP_READY`` write in the same core cycle as a map entry write's slot
+  cannot occur, because the bridge performs one APB access at a time. The
+  closest case, the two writes back to back in both orders, is run in
+  ``ready_race``.
+* A scan shift with both bits set, followed by a core reset and traffic, is
+  not simulated at gate level. It is covered by analysis. After a shift,
+  with ``scan_en`` low, a core reset gives the bits' next state 0, which
+  the equivalence proof holds for the changed netlist, and ``ready_reset``
+  shows the bits reading 0 and misses freed after a core reset from both
+  bits set. The scan shift simulation runs through both taken flops.
