@@ -1203,8 +1203,8 @@ reference for the changed layout. Run 024 gave the following.
 * ``equiv``: the changed layout's netlist is proved equal to that
   synthesised netlist, 8,308 of 8,308 register next states, 362 outputs
   and 978 macro inputs. ``rtl`` proves the same against the patched RTL.
-* ``gatesim``: the twelve runs passed on the synthesised netlist from each
-  of four start states.
+* ``gatesim``: the twelve runs passed on the synthesised netlist and on the
+  changed layout's netlist, each from four start states.
 * ``structure``: 0 findings. DRC gave 0 markers, LVS passed and routing
   gave 0 violations.
 

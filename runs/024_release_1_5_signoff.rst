@@ -94,8 +94,8 @@ and V8, with ``cells_added``, ``cells_removed``, ``cells_moved`` and
 netlist equal to the patched RTL's synthesised netlist, the two taken spare
 flops among them, and ``rtl`` the same against the RTL. ``bench`` passed
 the twelve runs with 988 verdicts per 1,000 cycles and 10 cycles of
-latency, ``gatesim`` the twelve on the synthesised netlist from four start
-states, ``coverage`` gave 530 of 532 lines and 221 of 224 branches, and
+latency, ``gatesim`` the twelve on the synthesised netlist and on the changed
+layout's netlist, each from four start states, ``coverage`` gave 530 of 532 lines and 221 of 224 branches, and
 ``mutants`` 29 of 30, with 19 of 20 in control logic and mutants 8 and 90
 surviving as in release 1.4. The table gives the figures beside release
 1.4's.
