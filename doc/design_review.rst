@@ -803,7 +803,8 @@ limits are release 1.4's.
      - CI synthesises the patched RTL and runs the early sign-off on its
        netlist, with coverage and mutants (``make mr-test``, in every CI run
        until the release).
-     - CI's record for release 1.5, with its wall time.
+     - CI's record for release 1.5: CI of commit 007c022, with the part in
+       full beside releases 1.0, 1.1, 1.4 and 2.0, passed in 556 s (run 025).
    * - R-4
      - The map read reaches two more endpoints than the plan said. With a
        bit clear a miss is freed and counted as drop again, so the map read

@@ -50,6 +50,15 @@ The release is held in the files below:
 2 Build and sign-off
 ====================
 
+Release 1.5 is commit 007c022. Run 025 built that commit from a clean
+checkout with an empty build folder and ``HOME``, beside the specification's
+limits. ``make signoff`` exited 0 in 8,162 s with ``SIGNOFF PASS`` at all
+seven levels, each release's own checks and correlations passing, every
+committed view rebuilt equal, every sign-off figure equal to the README's and
+the checkout left clean. The final layouts of releases 1.0 to 1.4 came back
+byte for byte as in run 023, and release 1.5's as in run 024. The release run
+(``--release``) of release 1.5 passed with nothing open.
+
 Run 024 made the change and signed it off in the working tree, with
 ``SIGNOFF PASS`` (30 checks passed, antenna, levels and faults not
 applicable) and the project's checks, their bad cases, both correlations,
@@ -71,7 +80,8 @@ nets (``make mr-picture``).
 For release 1.5, ``make test`` applies the patches and runs the lock, design
 and bench checks, coverage and mutants on the patched RTL, the patched
 model's tests and the early sign-off of the patched RTL's netlist (``make
-mr-test``), in full on every run until the release. ``make signoff-1-5``
+mr-test``), in full on every run until the release and, since then, whenever a file
+that it reads or its commands differ from commit 007c022. ``make signoff-1-5``
 also runs the project's checks with the spare check on the change's record,
 the reference arrival's bad case, the spare check's bad cases, the clock
 wiring comparison's bad case, both correlations, the tight paths, the map
@@ -145,14 +155,17 @@ The following items are closed:
   releases; the free FIFO's, newly reached, has +105.3 ps.
 * Each review finding, R-1 to R-4, and each case of the change has its test,
   run or stated analysis (Verdict Engine Design Review, section 1.11).
+* The release is recorded. ``make signoff`` from a clean checkout of
+  007c022 exited 0 with all seven levels signed off and their views, figures
+  and layouts as released, and the release run passed (run 025). Since the
+  release, CI compares release 1.5's part with 007c022 and leaves it out when
+  nothing that it reads has changed.
 
 5 Open items
 ============
 
 The following items are open, and each is written down where it applies:
 
-* ``make signoff`` from a clean checkout with this release in it has not
-  been run yet; it is the release's record.
 * Skew with OCV is 78.1 ps, 1.9 ps below its limit, as in release 1.4.
 * A scan shift with both bits set, followed by a core reset and traffic, is
   covered by the equivalence proof and the bench's reset tests, not by a

@@ -1233,8 +1233,10 @@ not simulated at gate level (section 12.7).
 12.6 CI
 -------
 
-``make mr-test`` is release 1.5's part of CI, and runs in every CI run
-until the release (finding R-3 of the design review, section 1.11). It
+``make mr-test`` is release 1.5's part of CI. It ran in every CI run until
+the release (finding R-3 of the design review, section 1.11), and CI of
+commit 007c022 passed in 556 s with it in full (run 025); since then it runs
+whenever a file that it reads or its commands differ from 007c022. It
 applies the patches, synthesises the patched RTL and runs:
 
 * sign-off's lock, design and bench checks on the patched RTL,

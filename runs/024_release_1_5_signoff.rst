@@ -207,5 +207,4 @@ A scan shift with both bits set, followed by a core reset and traffic, was
 not simulated at gate level; the equivalence proof holds the bits' next
 state under a core reset, and the bench's reset tests show them reading 0.
 The GDS was compared with release 1.4's layer by layer, not by a DRC of the
-difference alone. ``make signoff`` from a clean checkout with this release
-in it is the release record, not this run.
+difference alone. The release record is run 025.

@@ -59,3 +59,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 022_release_1_4_signoff/signoff,a63f2db,signoff,36.4,,15.6,,0,7063.9
 023_release_1_4_clean/signoff,376220a,signoff,36.4,,15.6,,0,7063.9
 024_release_1_5_signoff/signoff,891e818+,signoff,36.5,,15.6,,0,7063.9
+025_release_1_5_clean/signoff,007c022,signoff,36.5,,15.6,,0,7063.9
