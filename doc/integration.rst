@@ -167,6 +167,7 @@ Reset pulse at power-up                      both resets low for at least four c
                                              their own clocks
 Reset order                                  free; either may be asserted alone
                                              (interface section 4.3)
+``rst_n`` pulse after power-up               at least four ``clk`` cycles
 ``presetn`` pulse after power-up             any width, one ``pclk`` cycle included
 ``test_mode``                                0 in functional use
 ============================================ ============================================

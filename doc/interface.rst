@@ -91,7 +91,10 @@ The APB port follows APB3. The slave takes an access in its access phase on
 the third ``pclk`` edge with ``apb_psel`` high, so every access has at least
 one wait state. ``apb_pready`` stays low while an access waits for the core,
 and ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is
-high. The interface has no byte strobes, and ``apb_paddr[1:0]`` is ignored.
+high. At the least ``pclk`` period every access completes by the 8th rising
+``pclk`` edge of its access phase. An access that starts in the first
+``pclk`` cycle after ``presetn`` rises completes by the 10th. The interface
+has no byte strobes, and ``apb_paddr[1:0]`` is ignored.
 
 2 Words
 =======
@@ -196,13 +199,13 @@ Address             Name              Access Reset          Content
 =================== ================= ====== ============== =================================
 0x0000              ``ID``            RO     0x5645_0001    block identifier
 0x0004              ``CONFIG``        RO     see content    7:0 ``WINDOW_DEPTH``, 15:8 queues
-                                                            (32)
+                                                            (32), 31:16 read 0
 0x0008              ``STATUS``        RO     0              0 ``READY``, 1 ``FLUSH_BUSY``
 0x000C              ``MAP_READY``     RW     0 (core reset) 0 device map ready, 1 CPU map
                                                             ready, from release 1.5
 0x0010              ``QUEUE_ENABLE``  RW     0xFFFF_FFFF    bit q enables queue q
-0x0014              ``HEAD_WRITE``    WO     none           15:0 new head, 20:16 queue;
-                                                            reads as 0
+0x0014              ``HEAD_WRITE``    WO     none           15:0 new head, 20:16 queue,
+                                                            31:21 ignored, reads as 0
 0x0100 + 4q         ``HEAD[q]``       RO     0              15:0 head tag of queue q
 0x0200 + 4q         ``DISCARDS[q]``   RO     0              discarded verdicts of queue q
 0x1000 + 4i         ``DEVICE_MAP[i]`` RW     0 (sweep)      device map entry i, 0 to 255
@@ -255,9 +258,10 @@ resource is given below.
 4.1 Verdicts
 ------------
 
-* Order among verdicts is the intake's grant order. Verdicts that arrive on
-  different ports in the same cycle are granted round-robin, so their order
-  is free, and rules that compare them use the order granted.
+* Order among verdicts is the intake's grant order. Verdicts waiting on
+  different ports are granted round-robin, so their order is free, whether
+  or not they arrived in the same cycle. Rules that compare them use the
+  order granted.
 * A duplicate of a stored record, or of a verdict granted up to two places
   earlier, is discarded and counted, and its buffer is not returned. The
   stored record leaves once.
@@ -296,9 +300,10 @@ resource is given below.
   map whose bit the write leaves unchanged, keeps its outcome.
 * A counter read and an update of the same counter are ordered by release
   slot in the same way.
-* ``QUEUE_ENABLE`` takes effect at the check stage of the first verdict
-  checked after the write completes. Verdicts checked earlier are stored or
-  discarded by the old value.
+* A ``QUEUE_ENABLE`` write takes effect at one check stage while the access
+  is outstanding. Verdicts checked before the access starts use the old
+  value, and verdicts checked after the cycle with ``apb_pready`` high use
+  the new value.
 * A ``HEAD_WRITE`` flushes the records stored when the flush starts, in tag
   order to buffer free, counted as drop, then loads the head. Verdicts for
   the disabled queue are discarded with their buffers returned, before,
@@ -309,9 +314,12 @@ resource is given below.
 
 * ``rst_n`` alone: all records, output words and counters in the block are
   lost. ``cmpN_ready`` and every output ``valid`` are low from the fourth
-  ``clk`` edge after ``rst_n`` falls until the sweep ends, 256 cycles after
-  the reset. A transfer on the first three edges is taken and then lost. APB accesses
-  complete with ``PSLVERR`` in that time, including one that starts in the
+  ``clk`` edge after ``rst_n`` falls until the sweep ends. ``cmpN_ready``
+  rises on the 259th ``clk`` edge after ``rst_n`` rises, so a word can
+  transfer from the 260th. Both can be one edge later when ``rst_n`` rises
+  inside the synchroniser's setup time. A transfer on the first three edges
+  after ``rst_n`` falls is taken and then lost. APB accesses complete with
+  ``PSLVERR`` in that time, including one that starts in the
   first cycle after ``rst_n`` rises. The first access after the sweep
   completes normally. Maps and counters read 0, the heads 0, and every queue
   is enabled.
@@ -333,12 +341,13 @@ resource is given below.
   closes the window of release 1.1 in this way, by setting each map's bit
   only after loading that map.
 * ``presetn`` alone: the APB side and the bridge are reset, and verdict
-  traffic continues without loss. Both bits of ``MAP_READY`` keep their
-  values (release 1.5). An access in progress is abandoned without
-  a response. A write that reached the core before ``presetn`` fell may have
-  been performed. An access that starts in the first ``pclk`` cycle after
-  ``presetn`` rises completes normally, after extra wait states while the
-  core half of the bridge leaves its reset.
+  traffic continues without loss. The counter snapshot register
+  (section 3.3) keeps its value, and only the core reset clears it. Both
+  bits of ``MAP_READY`` keep their values (release 1.5). An access in
+  progress is abandoned without a response. A write that reached the core
+  before ``presetn`` fell may have been performed. An access that starts in
+  the first ``pclk`` cycle after ``presetn`` rises completes normally, after
+  extra wait states while the core half of the bridge leaves its reset.
 * A ``presetn`` pulse of any width, including one ``pclk`` cycle, after any
   number of accesses, causes no access in the core.
 

@@ -286,8 +286,12 @@ set their bits. It then visits the ``WINDOW_DEPTH`` slots from the head in tag
 order, one slot for each flush step granted, two cycles a slot. A valid slot
 is released to buffer free and counted as drop for its queue, and its bit is
 cleared. An empty slot takes a step and sends nothing. The head is then
-loaded with the new value and ``STATUS.FLUSH_BUSY`` falls, about 134 cycles
-after the write at a depth of 64. ``HEAD[q]`` keeps the old head until then.
+loaded with the new value and ``STATUS.FLUSH_BUSY`` falls. The bit is high
+for 2 x ``WINDOW_DEPTH`` + 6 cycles from the cycle after the core performs
+the ``HEAD_WRITE``, 134 at a depth of 64 and 70 at 32. Each cycle in which a
+step waits for a slot of higher priority, for a write to its bank or for
+output credit adds one cycle. ``HEAD[q]`` keeps the old head until the flush
+ends.
 The queue counts as disabled until the flush ends, even when software enables
 it during the flush, and its verdicts are discarded with their buffers
 returned.
@@ -328,9 +332,14 @@ all ones), the discard counters, the output FIFOs, the pipelines, the return
 queue and the snapshot register. When it ends, an initialisation sweep writes
 zero to all 256 entries of both maps and all 128 entries of both counter
 macros, which takes 256 cycles. From the fourth ``clk`` edge after ``rst_n``
-falls, once the synchroniser has passed it, until the sweep ends, every ``cmpN_ready`` and every output ``valid`` is low, and every APB
-access completes with ``PSLVERR``. Records in the block when the reset starts
-are lost and never leave.
+falls, once the synchroniser has passed it, until the sweep ends, every
+``cmpN_ready`` and every output ``valid`` is low, and every APB access
+completes with ``PSLVERR``. Two synchroniser edges, the sweep and the ready
+register put the rise of ``cmpN_ready`` on the 259th ``clk`` edge after
+``rst_n`` rises. A rise of ``rst_n`` inside the synchroniser's setup time can
+delay it by one edge. Records in the block when the reset acts, on the
+fourth ``clk`` edge after ``rst_n`` falls, are lost and never leave. An output
+may still transfer on the first three edges.
 
 Every clock gate's enable includes the synchronised reset. A gate that only
 opens on its registers' writes would otherwise keep old valid rows, heads and
