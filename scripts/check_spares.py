@@ -166,6 +166,10 @@ def is_buffer(master):
     return re.match(r"(BUF|HB)", master) is not None
 
 
+def is_inverter(master):
+    return re.match(r"(CK)?INV", master) is not None
+
+
 def is_gate(master):
     return master.startswith("ICG")
 
@@ -460,9 +464,9 @@ def trace_back(layout, net):
         if driver is None or driver[0] == "PIN":
             return driver, inversions
         master = layout.master(driver[0])
-        if not (is_buffer(master) or master.startswith("INV")):
+        if not (is_buffer(master) or is_inverter(master)):
             return driver, inversions
-        inversions += master.startswith("INV")
+        inversions += is_inverter(master)
         net = layout.net_of.get((driver[0], "A"))
     return None, inversions
 
@@ -480,7 +484,7 @@ def trace_clock(layout, net):
         if is_gate(master):
             gates.append(driver[0])
             net = layout.net_of.get((driver[0], "CLK"))
-        elif re.match(r"(BUF|INV)", master):
+        elif is_buffer(master) or is_inverter(master):
             net = layout.net_of.get((driver[0], "A"))
         else:
             return driver, gates
@@ -497,7 +501,7 @@ def trace_forward(layout, net):
             return ends
         current = pending.pop()
         for inst, pin in layout.loads(current):
-            if inst != "PIN" and (is_buffer(layout.master(inst)) or layout.master(inst).startswith("INV")):
+            if inst != "PIN" and (is_buffer(layout.master(inst)) or is_inverter(layout.master(inst))):
                 outputs = [p for p, data in layout.lef["masters"][layout.master(inst)]["pins"].items()
                            if data["direction"] == "OUTPUT"]
                 following = layout.net_of.get((inst, outputs[0])) if outputs else None
