@@ -1,10 +1,13 @@
 # ----------------------------------------------------------------------------
 # 1_6_bench.patch  Release 1.6: bench for the bridge and flush repairs
 # ----------------------------------------------------------------------------
-# Two tests are added. apb_abandon pulses presetn while an access waits for
-# the core, at several pclk periods, and checks the access that starts just
-# after the pulse. flush_copies sends copies of flushed records, with their
-# own handles, before, during and after a flush, and times FLUSH_BUSY.
+# Two tests are added. apb_abandon pulses presetn while a map, counter or
+# head access waits for the core, at several pclk periods, and checks the
+# access that starts just after the pulse. At the least pclk period it also
+# holds every access to its length in pclk edges, with a longer bound for an
+# access started just after the pulse. flush_copies sends copies of flushed
+# records, with their own handles, before, during and after a flush, and
+# times FLUSH_BUSY.
 
 --- a/tb/verdict_engine_tb.sv
 +++ b/tb/verdict_engine_tb.sv
@@ -93,7 +96,7 @@
        if (apb_current.write)
          finish_map_write(apb_current.address, apb_current.data, !apb_abandoned && !apb_error);
        if (!apb_abandoned && $isunknown(apb_pslverr))
-@@ -3360,14 +3374,449 @@
+@@ -3360,14 +3374,534 @@
    endtask
  
    // ==========================================================================
@@ -109,20 +112,48 @@
 +  localparam int EDGES_NONE_RISE  = 3;
 +  localparam int EDGES_NONE_LATER = 4;
 +
++  // Accesses that wait for the core when presetn pulses
++  localparam int WAITING_MAP_READ     = 0;
++  localparam int WAITING_MAP_WRITE    = 1;
++  localparam int WAITING_COUNTER_READ = 2;
++  localparam int WAITING_HEAD_READ    = 3;
++  localparam int WAITING_DEVICE_WRITE = 4;
++  localparam int WAITING_KINDS        = 5;
++
 +  localparam int ABANDON_KEY      = 8'h5A;
 +  localparam int WAITING_KEY      = 8'h45;
 +  localparam int FOLLOW_KEY       = 8'h44;
++  localparam int DEVICE_KEY       = 8'h5B;
++  localparam int COUNTER_QUEUE    = 6;
++  localparam int COUNTER_INDEX    = COUNTER_QUEUE * 4 + CLASS_PASS;
++  localparam int HEAD_QUEUE       = 9;
++  localparam int HEAD_VALUE       = 16'h0A5C;
++
++  // Longest access at the least pclk period, in pclk edges. The bound after
++  // a presetn pulse is the longest measured on release 1.6.
++  localparam real LEAST_PCLK_RATIO   = 4.0;
++  localparam int  EDGES_BOUND        = 8;
++  localparam int  EDGES_BOUND_PULSE  = 13;
 +
 +  int          longest_edges [5];
 +  int          ratio_edges [5];
++  bit          edges_bounded;
 +  int          waiting_hits;
++  int          pulses;
 +  logic [31:0] abandon_value = 32'h4400_0000;
 +
-+  function automatic void record_edges(int kind);
++  // Every access at the least pclk period is held to its bound
++  function automatic void record_edges(int kind, string where = "");
++    int bound;
 +    if (apb_edges > ratio_edges[kind])
 +      ratio_edges[kind] = apb_edges;
 +    if (apb_edges > longest_edges[kind])
 +      longest_edges[kind] = apb_edges;
++    bound = kind == EDGES_ORDINARY ? EDGES_BOUND : EDGES_BOUND_PULSE;
++    if (edges_bounded && apb_edges > bound)
++      fail($sformatf("APB %s of %04h took %0d pclk edges at the least pclk period, bound %0d%s",
++                     apb_current.write ? string'("write") : string'("read"), apb_current.address, apb_edges, bound,
++                     kind == EDGES_ORDINARY ? "" : {", ", where}));
 +  endfunction
 +
 +  task automatic report_edges(string label, int edges [5], bit late_starts);
@@ -152,26 +183,60 @@
 +    pclk_half_ns -= extra_ns;
 +  endtask
 +
-+  task automatic ordinary_accesses();
-+    for (int i = 0; i < 3; i++) begin
-+      read_expect(ADDR_DEVICE_MAP + 16'(ABANDON_KEY * 4), device_map[ABANDON_KEY]);
-+      record_edges(EDGES_ORDINARY);
-+      read_expect(ADDR_MAP_READY, 32'(ready_bits));
-+      record_edges(EDGES_ORDINARY);
-+      abandon_value++;
-+      map_write(1, WAITING_KEY, abandon_value);
-+      record_edges(EDGES_ORDINARY);
++  function automatic bit waiting_write(int waiting);
++    return waiting == WAITING_MAP_WRITE || waiting == WAITING_DEVICE_WRITE;
++  endfunction
++
++  function automatic logic [15:0] waiting_address(int waiting);
++    case (waiting)
++      WAITING_MAP_READ:     return ADDR_DEVICE_MAP + 16'(ABANDON_KEY * 4);
++      WAITING_MAP_WRITE:    return ADDR_CPU_MAP + 16'(WAITING_KEY * 4);
++      WAITING_COUNTER_READ: return ADDR_BYTES + 16'(COUNTER_INDEX * 8);
++      WAITING_HEAD_READ:    return ADDR_HEAD + 16'(HEAD_QUEUE * 4);
++      default:              return ADDR_DEVICE_MAP + 16'(DEVICE_KEY * 4);
++    endcase
++  endfunction
++
++  // What a read returns, or the entry that a write replaces
++  function automatic logic [31:0] waiting_value(int waiting);
++    case (waiting)
++      WAITING_MAP_READ:     return device_map[ABANDON_KEY];
++      WAITING_MAP_WRITE:    return cpu_map[WAITING_KEY];
++      WAITING_COUNTER_READ: return 32'(shadow_bytes[COUNTER_INDEX]);
++      WAITING_HEAD_READ:    return 32'(HEAD_VALUE);
++      default:              return device_map[DEVICE_KEY];
++    endcase
++  endfunction
++
++  // Each kind undisturbed, which gives the edges at which its pulses fall
++  task automatic ordinary_accesses(int kinds, output int lengths [WAITING_KINDS]);
++    for (int waiting = 0; waiting < kinds; waiting++) begin
++      lengths[waiting] = 0;
++      for (int i = 0; i < 3; i++) begin
++        if (waiting_write(waiting)) begin
++          abandon_value++;
++          write_expect(waiting_address(waiting), abandon_value);
++        end else begin
++          read_expect(waiting_address(waiting), waiting_value(waiting));
++        end
++        record_edges(EDGES_ORDINARY);
++        if (apb_edges > lengths[waiting])
++          lengths[waiting] = apb_edges;
++      end
 +    end
++    read_expect(ADDR_MAP_READY, 32'(ready_bits));
++    record_edges(EDGES_ORDINARY);
 +  endtask
 +
-+  // A read of the device map entry or a write of a CPU map entry waits for
-+  // the core when presetn pulses, low across the given edge of its access
-+  // phase, or for a short pulse between that edge and the next. The master
-+  // drops the bus in the pulse and starts the next access as presetn rises
-+  // or one pclk edge later. That access must get its own response.
-+  task automatic abandon_step(bit waiting_write, int pulse_edge, bit short_pulse, bit next_write, bit start_late);
++  // An access of the given kind waits for the core when presetn pulses, low
++  // across the given edge of its access phase, or for a short pulse between
++  // that edge and the next. The master drops the bus in the pulse and starts
++  // the next access as presetn rises or one pclk edge later. That access must
++  // get its own response.
++  task automatic abandon_step(int waiting, int pulse_edge, bit short_pulse, bit next_write, bit start_late);
 +    real         pclk_ns;
 +    string       where;
++    logic [15:0] address;
 +    logic [31:0] data;
 +    logic [31:0] old_entry;
 +    logic [31:0] new_entry;
@@ -181,30 +246,28 @@
 +    bit          waiting_error;
 +    bit          waiting_abandoned;
 +    pclk_ns = 2.0 * pclk_half_ns;
-+    where   = $sformatf("pclk %0.1f clk periods, %s edge %0d of a waiting %s, %s started %s",
++    address = waiting_address(waiting);
++    where   = $sformatf("pclk %0.1f clk periods, %s edge %0d of a waiting %s of %04h, %s started %s",
 +                        pclk_ns / period_ns,
 +                        short_pulse ? string'("presetn pulse after") : string'("presetn low over"), pulse_edge,
-+                        waiting_write ? string'("write") : string'("read"),
++                        waiting_write(waiting) ? string'("write") : string'("read"), address,
 +                        next_write ? string'("write") : string'("read"),
 +                        start_late ? string'("one pclk edge later") : string'("as presetn rose"));
 +
-+    // The bridge's last read data is the map entry, never the next response
-+    read_expect(ADDR_DEVICE_MAP + 16'(ABANDON_KEY * 4), device_map[ABANDON_KEY]);
++    // The bridge's last read data is the waiting register or the map entry,
++    // never the next response
++    if (waiting_write(waiting))
++      read_expect(ADDR_DEVICE_MAP + 16'(ABANDON_KEY * 4), device_map[ABANDON_KEY]);
++    else
++      read_expect(address, waiting_value(waiting));
 +    record_edges(EDGES_ORDINARY);
-+    old_entry = cpu_map[WAITING_KEY];
++    old_entry = waiting_value(waiting);
 +    abandon_value++;
-+    new_entry = abandon_value;
-+    if (waiting_write) begin
-+      fork
-+        apb_access(1, ADDR_CPU_MAP + 16'(WAITING_KEY * 4), new_entry, waiting_data, waiting_error,
-+                   waiting_abandoned);
-+      join_none
-+    end else begin
-+      fork
-+        apb_access(0, ADDR_DEVICE_MAP + 16'(ABANDON_KEY * 4), 0, waiting_data, waiting_error,
-+                   waiting_abandoned);
-+      join_none
-+    end
++    new_entry = waiting_write(waiting) ? abandon_value : 32'h0;
++    pulses++;
++    fork
++      apb_access(waiting_write(waiting), address, new_entry, waiting_data, waiting_error, waiting_abandoned);
++    join_none
 +    wait (apb_psel === 1'b1 && apb_penable === 1'b1);
 +
 +    // Pulse
@@ -234,6 +297,8 @@
 +    wait (apb_busy == 0 && apb_requests.size() == 0);
 +    if (apb_abandoned)
 +      waiting_hits++;
++    else
++      record_edges(EDGES_ORDINARY);
 +
 +    // Next access
 +    abandon_value++;
@@ -248,7 +313,7 @@
 +    end
 +    if (!abandoned)
 +      record_edges(short_pulse ? (start_late ? EDGES_NONE_LATER : EDGES_NONE_RISE)
-+                               : (start_late ? EDGES_ONE_LATER : EDGES_ONE_RISE));
++                               : (start_late ? EDGES_ONE_LATER : EDGES_ONE_RISE), where);
 +
 +    // Entries after both writes
 +    if (next_write) begin
@@ -258,64 +323,87 @@
 +        fail($sformatf("%s: write not performed, entry %08h, expected %08h", where, data, abandon_value));
 +      cpu_map[FOLLOW_KEY] = data;
 +    end
-+    if (waiting_write) begin
-+      apb_read(ADDR_CPU_MAP + 16'(WAITING_KEY * 4), data, error);
++    if (waiting_write(waiting)) begin
++      apb_read(address, data, error);
 +      record_edges(EDGES_ORDINARY);
 +      if (error || (data !== old_entry && data !== new_entry))
 +        fail($sformatf("%s: interrupted write left %08h, expected %08h or %08h", where, data,
 +                       old_entry, new_entry));
-+      cpu_map[WAITING_KEY] = data;
++      if (waiting == WAITING_MAP_WRITE)
++        cpu_map[WAITING_KEY] = data;
++      else
++        device_map[DEVICE_KEY] = data;
 +    end
 +  endtask
 +
-+  // Every edge from the first of the access phase to the one at which an
-+  // undisturbed access completes, with short pulses between them. The next
-+  // access starts one edge after presetn rises only where late_starts is set.
-+  task automatic abandon_at_ratio(real ratio, bit late_starts);
++  // For each kind, every edge from the first of the access phase to the one
++  // at which an undisturbed access completes, and short pulses in every gap
++  // before it. Only every_case brings in the counter, head and device map
++  // accesses, and the next access started one edge after presetn rises.
++  task automatic abandon_at_ratio(real ratio, bit every_case);
 +    int hits_before;
-+    int last_edge;
++    int pulses_before;
++    int lengths [WAITING_KINDS];
++    int kinds;
 +    int stride;
-+    hits_before = waiting_hits;
-+    ratio_edges = '{0, 0, 0, 0, 0};
++    hits_before   = waiting_hits;
++    pulses_before = pulses;
++    ratio_edges   = '{0, 0, 0, 0, 0};
 +    set_pclk_period(ratio * period_ns);
-+    ordinary_accesses();
-+    last_edge = ratio_edges[EDGES_ORDINARY];
-+    stride    = late_starts ? 1 : 2;
++    edges_bounded = ratio == LEAST_PCLK_RATIO;
++    kinds  = every_case ? WAITING_KINDS : WAITING_MAP_WRITE + 1;
++    stride = every_case ? 1 : 2;
++    ordinary_accesses(kinds, lengths);
 +
-+    for (int pulse_edge = 1; pulse_edge <= last_edge; pulse_edge++)
-+      for (int step = 0; step < 8; step += stride)
-+        abandon_step(step[2], pulse_edge, 0, step[1], step[0]);
-+    for (int pulse_edge = 1; pulse_edge < last_edge; pulse_edge++)
-+      for (int step = 0; step < 8; step += stride)
-+        abandon_step(step[2], pulse_edge, 1, step[1], step[0]);
++    for (int waiting = 0; waiting < kinds; waiting++) begin
++      for (int pulse_edge = 1; pulse_edge <= lengths[waiting]; pulse_edge++)
++        for (int step = 0; step < 4; step += stride)
++          abandon_step(waiting, pulse_edge, 0, step[1], step[0]);
++      for (int pulse_edge = 0; pulse_edge < lengths[waiting]; pulse_edge++)
++        for (int step = 0; step < 4; step += stride)
++          abandon_step(waiting, pulse_edge, 1, step[1], step[0]);
++    end
++    edges_bounded = 0;
 +
 +    note($sformatf("pclk %0.1f clk periods: %0d of %0d pulses met a waiting access", ratio,
-+                   waiting_hits - hits_before, (2 * last_edge - 1) * 8 / stride));
-+    report_edges("  longest", ratio_edges, late_starts);
++                   waiting_hits - hits_before, pulses - pulses_before));
++    report_edges("  longest", ratio_edges, every_case);
 +    if (waiting_hits == hits_before)
 +      fail($sformatf("bench: no presetn pulse met a waiting access at %0.1f clk periods a pclk period", ratio));
 +  endtask
 +
 +  task automatic test_apb_abandon();
-+    // The default ratio first, with the late starts. At 6.5 the pclk edges
-+    // fall at two phases of clk in turn, at the others always at one.
++    // Every case at the default ratio and the least period, which come
++    // first. At 6.5 the pclk edges fall at two phases of clk in turn, at the
++    // others always at one.
 +    real ratios [6] = '{10.0, 4.0, 5.0, 6.5, 8.0, 12.0};
 +    setup_maps();
 +    map_write(0, ABANDON_KEY, 32'hA5A5_C3C3);
++    map_write(0, DEVICE_KEY, 32'h5B00_0000);
 +    map_write(1, WAITING_KEY, 32'h4500_0000);
 +    map_write(1, FOLLOW_KEY, 32'h4400_0000);
 +    set_map_ready(2'b10);
++
++    // A counter and a head that no other register read returns
++    send_in_order(COUNTER_QUEUE, observed_head[COUNTER_QUEUE], 3, PASS, 16'h03A5);
++    wait_quiet();
++    set_head(HEAD_QUEUE, HEAD_VALUE);
 +    longest_edges = '{0, 0, 0, 0, 0};
 +    waiting_hits  = 0;
++    pulses        = 0;
 +
 +    foreach (ratios[i])
-+      abandon_at_ratio(ratios[i], i == 0);
++      abandon_at_ratio(ratios[i], i < 2);
 +    set_pclk_period(2.0 * PCLK_HALF_NS);
 +
-+    report_edges("longest at any ratio", longest_edges, 0);
++    report_edges("longest at any ratio", longest_edges, 1);
++    note($sformatf("bounds at the least pclk period: %0d pclk edges for an ordinary access, %0d after a pulse",
++                   EDGES_BOUND, EDGES_BOUND_PULSE));
 +    read_expect(ADDR_MAP_READY, 2);
 +    read_expect(ADDR_DEVICE_MAP + 16'(ABANDON_KEY * 4), 32'hA5A5_C3C3);
 +    read_expect(ADDR_CPU_MAP + 16'(FOLLOW_KEY * 4), cpu_map[FOLLOW_KEY]);
++    read_expect(ADDR_BYTES + 16'(COUNTER_INDEX * 8), 32'(shadow_bytes[COUNTER_INDEX]));
++    read_expect(ADDR_HEAD + 16'(HEAD_QUEUE * 4), HEAD_VALUE);
 +  endtask
 +
 +  // ==========================================================================
@@ -545,7 +633,7 @@
  
    int test_selected = -1;
    bit test_done     = 0;
-@@ -3388,6 +3837,8 @@
+@@ -3388,6 +3922,8 @@
    initial begin wait (test_selected == 13); test_ready_reset();   test_done = 1; end
    initial begin wait (test_selected == 14); test_ready_misses();  test_done = 1; end
    initial begin wait (test_selected == 15); test_ready_race();    test_done = 1; end
@@ -554,7 +642,7 @@
  
    // A run may name several tests, separated by commas. Each after the first
    // starts from a core reset with the bench's settings at their defaults.
-@@ -3455,7 +3906,7 @@
+@@ -3455,7 +3991,7 @@
        forever #(period_ns / 2.0) clk = ~clk;
        begin
          #2.7;
