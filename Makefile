@@ -7,7 +7,7 @@ include tools/grade_1_2.mk
 include tools/release_2_0.mk
 include tools/release_1_3.mk
 include tools/release_1_4.mk
-include tools/release_1_5.mk
+include tools/release_1_6.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -292,8 +292,8 @@ rule-results:
 # (release 1.2); a failure of one does not keep the others from running.
 # The derivative (release 2.0) has a layout of its own and runs beside them,
 # and the low-power drop-in (release 1.3), the ECO-ready base (release 1.4)
-# and its metal-only change (release 1.5) after it. All read release 1.0's
-# final layout, which is built first.
+# and the repair (release 1.6) after it. All read release 1.0's final
+# layout, which is built first.
 .PHONY: signoff-1-x signoff-2-x
 
 signoff: $(FLOW_DIR)/final.gds
@@ -304,7 +304,7 @@ signoff-2-x:
 	$(MAKE) --no-print-directory signoff-2-0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-4 || status=1; \
-	$(MAKE) --no-print-directory signoff-1-5 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-6 || status=1; \
 	exit $$status
 
 signoff-1-x:
@@ -599,7 +599,7 @@ check-reset-x-bad:
 POWER_LEVELS       ?= 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/verdict_engine-1_1:32 \
                       1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24 \
                       1.3:build/signoff/verdict_engine_lp:32 1.4:build/signoff/verdict_engine_spares:32 \
-                      1.5:build/signoff/verdict_engine_spares-1_5:32
+                      1.6:build/signoff/verdict_engine_spares-1_6:32
 POWER_TABLE_FORMAT ?= plain
 POWER_CASE         := $(CHECK_CASES)/power_table
 
@@ -658,10 +658,10 @@ CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLO
 # to run. The shared sources and release 1.0's floorplan, which the grade and
 # release 1.3 start from, come first; then the chosen parts run side by side,
 # release 1.0 and the grade in turn when both run. CI_ALWAYS names a part that
-# runs in full on every run (an unreleased level's; none since release 1.5).
+# runs in full on every run (an unreleased level's).
 CI_MANIFEST_DIR := tools/ci_manifests
 CI_DIR          := build/ci
-CI_ALWAYS       :=
+CI_ALWAYS       := rp-test
 CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
 
 .PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
@@ -700,8 +700,6 @@ ci-manifests:
 	    -o $(CI_MANIFEST_DIR)/release_1_3.manifest
 	@$(CI_MANIFEST) --level 1.4 --commit 376220a --part sp-test --goals "$(FLOW_DIR)/2_1_floorplan.def sp-test" \
 	    -o $(CI_MANIFEST_DIR)/release_1_4.manifest
-	@$(CI_MANIFEST) --level 1.5 --commit 007c022 --part mr-test --goals mr-test \
-	    -o $(CI_MANIFEST_DIR)/release_1_5.manifest
 
 # The comparison must stop CI on a manifest that is cut short, altered or
 # unreadable, and must run the grade's part in full when one byte of a file
@@ -2001,28 +1999,22 @@ $(SP_DIR)/spares.png: $(SP_DIR)/final.gds scripts/patch_picture.py
 	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
 
 # ----------------------------------------------------------------------------
-# Release 1.5: map ready bits, a metal-only change on release 1.4
+# Release 1.5: map ready bits, sources
 # ----------------------------------------------------------------------------
-# The change adds the MAP_READY register and its rule in the decide stage
+# Release 1.5 adds the MAP_READY register and its rule in the decide stage
 # (eco/1_5_rtl.patch), with the model and bench patched to match
-# (eco/1_5_model.patch, eco/1_5_bench.patch). The patches apply to a copy of
-# release 1.3's sources as lp-source writes them, which release 1.4 lays out.
-# The patched RTL is synthesised as the reference for equivalence and run
-# through the bench, coverage and mutants; the layout is release 1.4's routed
-# database changed in metal alone by a scripted stage that takes only spare
-# cells. Releases 1.0 to 1.4 keep their own files and builds.
-MR_DESIGN        := eco/verdict_engine_1_5.json
+# (eco/1_5_model.patch, eco/1_5_bench.patch), on a copy of release 1.3's
+# sources as lp-source writes them. Its sources are the base of release 1.6.
+# Its layout was release 1.4's routed database changed in metal alone. That
+# stage, its views, checks and sign-off run at the release commit 007c022;
+# their scripts stay in flow/release_1_5/ and scripts/, outside this build
+# and CI, since release 1.6 lays out the repaired RTL anew.
 MR_DIR           := build/release_1_5
-MR_LOG_DIR       := $(MR_DIR)/logs
 MR_SRC           := $(MR_DIR)/src
 MR_PATCHES       := eco/1_5_rtl.patch eco/1_5_model.patch eco/1_5_bench.patch
-MR_RTL           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(MR_DESIGN)"))["files"]))')
 
-.PHONY: mr-source mr-synth
+.PHONY: mr-source
 
-# ----------------------------------------------------------------------------
-# Release 1.5: sources
-# ----------------------------------------------------------------------------
 mr-source: $(MR_SRC)/applied
 
 $(MR_DIR)/source.inputs: $(LP_SRC)/applied FORCE
@@ -2039,319 +2031,279 @@ $(MR_SRC)/applied: $(MR_DIR)/source.inputs
 	@echo "mr-source: $(words $(MR_PATCHES)) patches applied on release 1.3's sources in $(MR_SRC)"
 
 # ----------------------------------------------------------------------------
-# Release 1.5: synthesis of the patched RTL, the reference for equivalence
+# Release 1.6: repair of the APB bridge after a presetn pulse and of a copy of
+# a flushed record
 # ----------------------------------------------------------------------------
-mr-synth: $(MR_DIR)/synth.v
+# The repair patches release 1.5's sources (eco/1_6_rtl.patch), with the
+# model and bench patched to match (eco/1_6_model.patch, eco/1_6_bench.patch).
+# Its RTL is synthesised and laid out anew by release 1.4's stages, spare
+# groups included, on release 1.0's die and pins, with release 1.3's
+# constraints. Release 1.5's metal-only stage is not part of it.
+RP_DESIGN        := eco/verdict_engine_1_6.json
+RP_DIR           := build/release_1_6
+RP_LOG_DIR       := $(RP_DIR)/logs
+RP_SRC           := $(RP_DIR)/src
+RP_PATCHES       := eco/1_6_rtl.patch eco/1_6_model.patch eco/1_6_bench.patch
+RP_RTL           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(RP_DESIGN)"))["files"]))')
+RP_COMMON        := $(SP_COMMON) tools/release_1_6.mk
+RP_LATE          := $(RP_COMMON) $(LP_LAYOUT_SDC) flow/reports.tcl
+RP_ENV           = LAYOUT_HOOKS=$(RP_HOOKS)
 
-$(MR_DIR)/synth.inputs: $(MR_SRC)/applied FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(MR_RTL) $(MR_SYNTH_SCRIPT) $(LP_COMMON) tools/release_1_5.mk --words $(MR_RTL)
-
-$(MR_DIR)/synth.v: $(MR_DIR)/synth.inputs
-	@mkdir -p $(MR_LOG_DIR) $(MR_DIR)/reports
-	RTL_FILES="$(MR_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(MR_DIR)/synth_stages SYNTH_REPORTS=$(MR_DIR)/reports \
-	SYNTH_SDC=$(LP_FUNC_SDC) $(SYNTH_CMD) $(MR_SYNTH_SCRIPT) > $(MR_LOG_DIR)/1_synth.log 2>&1 \
-	    || { tail -30 $(MR_LOG_DIR)/1_synth.log; exit 1; }
-	@grep "^synth: \|FLOW-040" $(MR_LOG_DIR)/1_synth.log || true
-
-# ----------------------------------------------------------------------------
-# Release 1.5: metal-only change on release 1.4's routed database
-# ----------------------------------------------------------------------------
-# 1_map_ready: the netlist edit on release 1.4's final database, inside an
-# incremental global route, with the touched nets' wires destroyed.
-MR_EDIT          := flow/release_1_5/map_ready.tcl
-MR_ENV           = LAYOUT_HOOKS=$(MR_HOOKS)
-
-.PHONY: mr-edit
-
-mr-edit: $(MR_DIR)/1_map_ready.odb
-
-$(MR_DIR)/1_map_ready.inputs: $(SP_DIR)/final.odb FORCE
-	@mkdir -p $(MR_DIR)
-	@$(PYTHON) scripts/stamp.py $@ $(SP_DIR)/final.odb $(MR_EDIT) $(SP_LATE) tools/release_1_5.mk
-
-$(MR_DIR)/1_map_ready.odb: $(MR_DIR)/1_map_ready.inputs
-	@mkdir -p $(MR_LOG_DIR)
-	@start=$$(date +%s); \
-	$(MR_ENV) STAGE_INPUT=$(SP_DIR)/final.odb STAGE_OUTPUT=$(MR_DIR)/1_map_ready FLOW_SDC=$(LP_LAYOUT_SDC) \
-	    $(PNR_CMD) $(MR_EDIT) > $(MR_LOG_DIR)/1_map_ready.log 2>&1 || { tail -30 $(MR_LOG_DIR)/1_map_ready.log; exit 1; }; \
-	grep -h "^map_ready: " $(MR_LOG_DIR)/1_map_ready.log; \
-	echo "mr 1_map_ready: $$(( $$(date +%s) - start )) s"
-
-# 2_held: the patched DEF with every net but the touched ones written as
-# special wiring, so that the router holds them.
-# 3_route_change: the touched nets routed in a session of their own.
-# 4_spliced: their wiring spliced into the patched DEF. The step fails when
-# the wiring of any clock net differs from release 1.4's.
-MR_ROUTE         := flow/release_1_5/route_change.tcl
-MR_FINISH        := flow/release_1_5/finish.tcl
-MR_HELD          := $(PYTHON) scripts/held_routing.py
-
-.PHONY: mr-route mr-finish mr-wiring-bad
-
-$(MR_DIR)/2_held.def: $(MR_DIR)/1_map_ready.odb scripts/held_routing.py
-	$(MR_HELD) special $(MR_DIR)/1_map_ready.def $(MR_DIR)/1_map_ready.nets $(TECH_LEF) $@
-
-$(MR_DIR)/3_route_change.inputs: $(MR_DIR)/2_held.def FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(MR_DIR)/2_held.def $(MR_ROUTE) $(SP_LATE) tools/release_1_5.mk
-
-$(MR_DIR)/3_route_change.def: $(MR_DIR)/3_route_change.inputs
-	@start=$$(date +%s); \
-	$(MR_ENV) STAGE_INPUT=$(MR_DIR)/2_held.def STAGE_OUTPUT=$(MR_DIR)/3_route_change \
-	    $(PNR_CMD) $(MR_ROUTE) > $(MR_LOG_DIR)/3_route_change.log 2>&1 || { tail -30 $(MR_LOG_DIR)/3_route_change.log; exit 1; }; \
-	grep -h "^route_change: " $(MR_LOG_DIR)/3_route_change.log; \
-	echo "mr 3_route_change: $$(( $$(date +%s) - start )) s"
-
-$(MR_DIR)/4_spliced.def: $(MR_DIR)/3_route_change.def scripts/held_routing.py
-	$(MR_HELD) splice $(MR_DIR)/1_map_ready.def $(MR_DIR)/1_map_ready.nets $(MR_DIR)/3_route_change.def $@.tmp
-	$(MR_HELD) compare $(SP_DIR)/final.def $@.tmp $(MR_DIR)/wiring.txt --use CLOCK
-	@mv $@.tmp $@
-
-mr-route: $(MR_DIR)/4_spliced.def
-
-# The clock wiring comparison must fail when one clock net's wire moves by
-# one database unit.
-mr-wiring-bad: $(MR_DIR)/4_spliced.def
-	@mkdir -p $(MR_DIR)/bad
-	@$(PYTHON) -c "import re,sys; t=open(sys.argv[1]).read(); \
-	    m=re.search(r'(\n    - clknet_leaf_\S+ [^;]*?\+ ROUTED M\d \( )(\d+)', t); \
-	    sys.exit('mr-wiring-bad: no clock leaf net with wiring') if not m else None; \
-	    open(sys.argv[2],'w').write(t[:m.start(2)] + str(int(m.group(2)) + 1) + t[m.end(2):])" \
-	    $(MR_DIR)/4_spliced.def $(MR_DIR)/bad/moved_clock.def
-	@$(MR_HELD) compare $(SP_DIR)/final.def $(MR_DIR)/bad/moved_clock.def $(MR_DIR)/bad/wiring.txt --use CLOCK \
-	    > $(MR_DIR)/bad/compare.txt 2>&1 && { cat $(MR_DIR)/bad/compare.txt; echo "$@: the comparison passed"; exit 1; } || true
-	@grep "^wiring: FAIL .* 1 with other wiring" $(MR_DIR)/bad/compare.txt \
-	    || { cat $(MR_DIR)/bad/compare.txt; echo "$@: no clock net named as moved"; exit 1; }
-	@echo "$@: the comparison failed on its bad input, as it must"
-
-# final: the spliced DEF read back, every spare cell and tie net held again,
-# the changed paths timed, and the database, DEF and netlist written.
-$(MR_DIR)/final.inputs: $(MR_DIR)/4_spliced.def FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(MR_DIR)/4_spliced.def $(MR_FINISH) $(SP_LATE) tools/release_1_5.mk
-
-$(MR_DIR)/final.odb: $(MR_DIR)/final.inputs
-	@start=$$(date +%s); \
-	$(MR_ENV) STAGE_INPUT=$(MR_DIR)/4_spliced.def STAGE_OUTPUT=$(MR_DIR)/final CHANGE_NETS=$(MR_DIR)/1_map_ready.nets \
-	FLOW_SDC=$(LP_LAYOUT_SDC) MODE_SDCS="$(LP_SHIFT_SDC) $(LP_FUNC_SDC)" \
-	    $(PNR_CMD) $(MR_FINISH) > $(MR_LOG_DIR)/final.log 2>&1 || { grep "^finish: \|^change" $(MR_LOG_DIR)/final.log; tail -5 $(MR_LOG_DIR)/final.log; exit 1; }; \
-	grep -h "^finish: \|^change[a-z_]*: .*corner, \(max\|min\) path" $(MR_LOG_DIR)/final.log; \
-	echo "mr final: $$(( $$(date +%s) - start )) s"
-
-$(MR_DIR)/final.gds: $(MR_DIR)/final.odb scripts/merge_gds.py
-	$(GDS_PYTHON) scripts/merge_gds.py $(MR_DIR)/final.def $(KLAYOUT_TECH) $@ \
-	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
-	    > $(MR_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(MR_LOG_DIR)/final_gds.log; exit 1; }
-	@tail -1 $(MR_LOG_DIR)/final_gds.log
-
-mr-finish: $(MR_DIR)/final.gds
+.PHONY: rp-source rp-synth
 
 # ----------------------------------------------------------------------------
-# Release 1.5: views, checks and sign-off
+# Release 1.6: sources and synthesis
 # ----------------------------------------------------------------------------
-# As release 1.4's, on the changed layout with release 1.3's constraints. The
-# spare check holds every unused spare cell to release 1.4's plan and every
-# taken one to the change's record, with the final database's holds. The
-# chains are release 1.4's.
-MR_VIEW_DIR      := $(MR_DIR)/views
-MR_CHECK_DIR     := $(MR_DIR)/checks
-MR_REPORT_DIR    := $(MR_DIR)/reports
-MR_SIGNOFF_DIR   := build/signoff/verdict_engine_spares-1_5
-MR_RELEASE_DIR   := views/release_1_5
-MR_CHANGES       := $(MR_DIR)/map_ready_changes.txt
-MR_LAYOUT        := LAYOUT_DIR=$(MR_DIR) VIEW_DIR=$(MR_VIEW_DIR) VIEW_LOG_DIR=$(MR_LOG_DIR) $(LP_SDCS) \
-                    LAYOUT_HOOKS=$(MR_HOOKS)
-MR_CHECKS        := CHECK_DIR=$(MR_CHECK_DIR) CHECK_DEF=$(MR_DIR)/final.def CHECK_NETLIST=$(MR_DIR)/final.v \
-                    CHECK_CHAINS=$(SP_DIR)/scan_chains.txt CHECK_LEF=$(MR_VIEW_DIR)/$(DESIGN_TOP).lef \
-                    RTL_FILES="$(MR_RTL)" CHECK_SIGNOFF_LAYOUT=$(MR_DIR)/final.def \
-                    CHECK_SIGNOFF_DIR=$(MR_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(LP_REFERENCE_PS) $(LP_SDCS) \
-                    CHECK_SPARE_SETTINGS=$(SP_ALL_SETTINGS) \
-                    CHECK_SPARE_OPTIONS="--change $(MR_CHANGES) --holds $(MR_DIR)/final.holds" \
-                    CHECKS="$(CHECKS) check-spares"
+rp-source: $(RP_SRC)/applied
 
-.PHONY: mr-views mr-checks mr-correlation mr-release-views mr-rule-results signoff-1-5 mr-clock-reference-bad \
-        mr-spare-map mr-spares-bad mr-tight-paths mr-map-read-paths mr-spare-arrivals mr-mask-layers mr-picture
+$(RP_DIR)/source.inputs: $(MR_SRC)/applied FORCE
+	@mkdir -p $(RP_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE) $(ECO_PATCHES) $(LP_PATCHES) $(MR_PATCHES) $(RP_PATCHES)
 
-mr-views: mr-finish
-	@$(MAKE) --no-print-directory views $(MR_LAYOUT)
-
-mr-checks: $(SP_ALL_SETTINGS)
-	@$(MAKE) --no-print-directory checks $(MR_CHECKS)
-
-mr-correlation: mr-views
-	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(MR_LAYOUT)
-
-# The spare map of the changed layout, committed as runs/spare_map_1_5.txt
-mr-spare-map: $(MR_DIR)/final.odb $(SP_ALL_SETTINGS)
-	$(PYTHON) scripts/check_spares.py $(MR_DIR)/final.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) \
-	    --change $(MR_CHANGES) --holds $(MR_DIR)/final.holds --map runs/spare_map_1_5.txt
-
-# The spare check on the changed layout must fail on two bad copies: a taken
-# spare gate with an input put back on its tie, and an unused one with an
-# input moved onto a change net.
-MR_BAD_DIR := $(MR_CHECK_DIR)/bad_spares
-
-mr-spares-bad: $(MR_DIR)/final.odb $(SP_ALL_SETTINGS)
-	@rm -rf $(MR_BAD_DIR) && mkdir -p $(MR_BAD_DIR)
-	@$(PYTHON) scripts/spare_bad_cases.py $(MR_DIR)/final.def $(SP_ALL_SETTINGS) $(MR_BAD_DIR) --change $(MR_CHANGES)
-	@for case in taken_pin_on_tie unused_pin_on_change; do \
-	    $(PYTHON) scripts/check_spares.py $(MR_BAD_DIR)/$$case.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) \
-	        --change $(MR_CHANGES) --holds $(MR_DIR)/final.holds > $(MR_BAD_DIR)/$$case.txt 2>&1; status=$$?; \
-	    [ $$status -eq 1 ] || { cat $(MR_BAD_DIR)/$$case.txt; echo "$@: the $$case layout exited $$status, not 1"; exit 1; }; \
+$(RP_SRC)/applied: $(RP_DIR)/source.inputs
+	@rm -rf $(RP_SRC) && mkdir -p $(RP_SRC)
+	@cd $(MR_SRC) && tar cf - --exclude=./applied . | tar xf - -C $(CURDIR)/$(RP_SRC)
+	@for patch in $(RP_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(RP_SRC) < $$patch || { echo "rp-source: $$patch does not apply"; exit 1; }; \
 	done
-	@grep -h "^spares_change: FAIL .*as the change moves it" $(MR_BAD_DIR)/taken_pin_on_tie.txt \
-	    || { echo "$@: no taken pin off its change net is named"; exit 1; }
-	@grep -h "^spares_gates: FAIL .*not on its group's" $(MR_BAD_DIR)/unused_pin_on_change.txt \
-	    || { echo "$@: no unused gate input off its tie is named"; exit 1; }
+	@echo "$(ECO_PATCHES) $(LP_PATCHES) $(MR_PATCHES) $(RP_PATCHES)" > $@
+	@echo "rp-source: $(words $(RP_PATCHES)) patches applied on release 1.5's sources in $(RP_SRC)"
+
+rp-synth: $(RP_DIR)/synth.v
+
+$(RP_DIR)/synth.inputs: $(RP_SRC)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(RP_RTL) $(RP_SYNTH_SCRIPT) $(LP_COMMON) tools/release_1_6.mk --words $(RP_RTL)
+
+$(RP_DIR)/synth.v: $(RP_DIR)/synth.inputs
+	@mkdir -p $(RP_LOG_DIR) $(RP_DIR)/reports
+	RTL_FILES="$(RP_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(RP_DIR)/synth_stages SYNTH_REPORTS=$(RP_DIR)/reports \
+	SYNTH_SDC=$(LP_FUNC_SDC) $(SYNTH_CMD) $(RP_SYNTH_SCRIPT) > $(RP_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(RP_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(RP_LOG_DIR)/1_synth.log || true
+
+# ----------------------------------------------------------------------------
+# Release 1.6: layout stages
+# ----------------------------------------------------------------------------
+# Release 1.4's stages and settings on the repaired netlist: spare groups set
+# after the power grid and before global placement, and spare flops held once
+# the chains are stitched. The tree stage is release 1.4's with each spare
+# flop held to a band around the registers' mean arrival.
+RP_CTS           := flow/release_1_6/cts.tcl
+
+define rp_stage
+$(RP_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(RP_DIR)
+	@$(PYTHON) scripts/stamp.py $$@ $(2) $(3) $(4) $(LP_DROP_IN)
+
+$(RP_DIR)/$(1).odb: $(RP_DIR)/$(1).inputs
+	@mkdir -p $(RP_LOG_DIR)
+	@start=$$$$(date +%s); \
+	$(RP_ENV) GRADE_DROP_IN=$(LP_DROP_IN) STAGE_INPUT=$(2) STAGE_OUTPUT=$(RP_DIR)/$(1) FLOW_SDC=$(5) \
+	MODE_SDCS="$(LP_SHIFT_SDC) $(LP_FUNC_SDC)" $(PNR_CMD) $(3) > $(RP_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(RP_LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_0-9]*: " $(RP_LOG_DIR)/$(1).log; \
+	echo "rp $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call rp_stage,2_1_floorplan,$(RP_DIR)/synth.v,$(LP_FLOORPLAN),$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,2_2_scan_swap,$(RP_DIR)/2_1_floorplan.odb,flow/scan_swap.tcl,$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,2_3_pdn,$(RP_DIR)/2_2_scan_swap.odb,flow/pdn.tcl,$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,2_floorplan,$(RP_DIR)/2_3_pdn.odb,$(SP_SPARES),$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,3_1_global_place,$(RP_DIR)/2_floorplan.odb,$(LP_GLOBAL_PLACE),$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,3_2_scan_stitch,$(RP_DIR)/3_1_global_place.odb,flow/scan_stitch.tcl,$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,3_2_1_hold_spares,$(RP_DIR)/3_2_scan_stitch.odb,$(SP_HOLD),$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,3_3_repair_design,$(RP_DIR)/3_2_1_hold_spares.odb,$(LP_REPAIR_DESIGN),$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,3_place,$(RP_DIR)/3_3_repair_design.odb,$(LP_DETAIL_PLACE),$(RP_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call rp_stage,4_cts,$(RP_DIR)/3_place.odb,$(RP_CTS),$(RP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call rp_stage,5_1_global_route,$(RP_DIR)/4_cts.odb,$(LP_GLOBAL_ROUTE),$(RP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call rp_stage,5_route,$(RP_DIR)/5_1_global_route.odb,$(LP_ROUTE),$(RP_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call rp_stage,final,$(RP_DIR)/5_route.odb,$(LP_FINISH),$(RP_LATE),$(LP_LAYOUT_SDC)))
+
+.PHONY: rp-floorplan rp-place rp-cts rp-global-route rp-route rp-finish
+
+rp-floorplan: $(RP_DIR)/2_floorplan.odb
+rp-place: $(RP_DIR)/3_place.odb
+rp-cts: $(RP_DIR)/4_cts.odb
+rp-global-route: $(RP_DIR)/5_1_global_route.odb
+rp-route: $(RP_DIR)/5_route.odb
+rp-finish: $(RP_DIR)/final.gds
+
+$(RP_DIR)/final.gds: $(RP_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(RP_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(RP_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(RP_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(RP_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 1.6: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# As release 1.4's, on the repaired layout with release 1.3's constraints,
+# with the spare check among the project's checks. The clock check reads the
+# parasitics of the release's sign-off run, which must come first, and holds
+# every port register to release 1.0's mean arrival at SS.
+RP_VIEW_DIR      := $(RP_DIR)/views
+RP_CHECK_DIR     := $(RP_DIR)/checks
+RP_REPORT_DIR    := $(RP_DIR)/reports
+RP_SIGNOFF_DIR   := build/signoff/verdict_engine_spares-1_6
+RP_RELEASE_DIR   := views/release_1_6
+RP_LAYOUT        := LAYOUT_DIR=$(RP_DIR) VIEW_DIR=$(RP_VIEW_DIR) VIEW_LOG_DIR=$(RP_LOG_DIR) $(LP_SDCS) \
+                    LAYOUT_HOOKS=$(RP_HOOKS)
+RP_CHECKS        := CHECK_DIR=$(RP_CHECK_DIR) CHECK_DEF=$(RP_DIR)/final.def CHECK_NETLIST=$(RP_DIR)/final.v \
+                    CHECK_CHAINS=$(RP_DIR)/scan_chains.txt CHECK_LEF=$(RP_VIEW_DIR)/$(DESIGN_TOP).lef \
+                    RTL_FILES="$(RP_RTL)" CHECK_SIGNOFF_LAYOUT=$(RP_DIR)/final.def \
+                    CHECK_SIGNOFF_DIR=$(RP_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(LP_REFERENCE_PS) $(LP_SDCS) \
+                    CHECK_SPARE_SETTINGS=$(SP_ALL_SETTINGS) CHECKS="$(CHECKS) check-spares"
+
+.PHONY: rp-views rp-checks rp-correlation rp-release-views rp-rule-results signoff-1-6 rp-check-floorplan \
+        rp-clock-reference-bad rp-spares-bad rp-check-spares-placed rp-tight-paths rp-spare-arrivals \
+        rp-spare-arrivals-bad rp-spare-map rp-pictures rp-picture
+
+rp-views: rp-finish
+	@$(MAKE) --no-print-directory views $(RP_LAYOUT)
+
+rp-checks: $(SP_ALL_SETTINGS)
+	@$(MAKE) --no-print-directory checks $(RP_CHECKS)
+
+rp-correlation: rp-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(RP_LAYOUT)
+
+# The spare map of the final layout, committed as runs/spare_map_1_6.txt
+rp-spare-map: $(RP_DIR)/final.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(RP_DIR)/final.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --map runs/spare_map_1_6.txt
+
+# The spare check on the placed layout, before the tree, as CI runs it
+rp-check-spares-placed: $(RP_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(RP_DIR)/3_place.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --placed
+
+# The floorplan check on the placed layout, with the spares in the floorplan
+# that it takes the starting utilization from
+rp-check-floorplan: $(RP_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	$(CHECK_FLOORPLAN) $(RP_DIR)/2_floorplan.def $(RP_DIR)/3_place.def $(SP_ALL_SETTINGS) \
+	    $(RP_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The spare check must fail on each of its two bad layouts, written from the
+# placed layout: a group missing a cell, and a spare gate input moved from
+# its tie to a live net.
+RP_BAD_DIR := $(RP_CHECK_DIR)/bad_spares
+
+rp-spares-bad: $(RP_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	@rm -rf $(RP_BAD_DIR) && mkdir -p $(RP_BAD_DIR)
+	@$(PYTHON) scripts/spare_bad_cases.py $(RP_DIR)/3_place.def $(SP_ALL_SETTINGS) $(RP_BAD_DIR)
+	@for case in missing_cell live_input; do \
+	    $(PYTHON) scripts/check_spares.py $(RP_BAD_DIR)/$$case.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --placed \
+	        > $(RP_BAD_DIR)/$$case.txt 2>&1; status=$$?; \
+	    [ $$status -eq 1 ] || { cat $(RP_BAD_DIR)/$$case.txt; echo "$@: the $$case layout exited $$status, not 1"; exit 1; }; \
+	done
+	@grep -h "^spares_groups: FAIL .*lacks" $(RP_BAD_DIR)/missing_cell.txt \
+	    || { echo "$@: no missing cell is named"; exit 1; }
+	@grep -h "^spares_gates: FAIL .*not on its group's" $(RP_BAD_DIR)/live_input.txt \
+	    || { echo "$@: no gate input off its tie is named"; exit 1; }
 	@echo "$@: the check failed on both bad inputs, as it must"
 
-mr-clock-reference-bad:
-	@mkdir -p $(MR_CHECK_DIR)/bad
-	@$(MAKE) --no-print-directory -s check-clock-tree $(MR_CHECKS) CHECK_DIR=$(MR_CHECK_DIR)/bad \
+rp-clock-reference-bad:
+	@mkdir -p $(RP_CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -s check-clock-tree $(RP_CHECKS) CHECK_DIR=$(RP_CHECK_DIR)/bad \
 	    CHECK_PORT_REFERENCE_PS=$$(awk "BEGIN { print $(LP_REFERENCE_PS) - 60 }"); \
 	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
-	@grep -q "^port_reference: FAIL [-+][0-9]" $(MR_CHECK_DIR)/bad/check-clock-tree.txt \
+	@grep -q "^port_reference: FAIL [-+][0-9]" $(RP_CHECK_DIR)/bad/check-clock-tree.txt \
 	    || { echo "$@: no port_reference failure with a figure"; exit 1; }
 	@echo "$@: the check failed on its bad input, as it must"
 
-signoff-1-5: mr-synth mr-views
-	@mkdir -p $(MR_CHECK_DIR) && rm -f $(MR_CHECK_DIR)/signoff_failed
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml || touch $(MR_CHECK_DIR)/signoff_failed
-	@$(MAKE) --no-print-directory mr-checks || { echo "signoff-1-5: the project's own checks failed, see $(MR_CHECK_DIR)/figures.txt"; exit 1; }
-	@$(MAKE) --no-print-directory mr-clock-reference-bad || exit 1
-	@$(MAKE) --no-print-directory mr-spares-bad || exit 1
-	@$(MAKE) --no-print-directory mr-wiring-bad || exit 1
-	@$(MAKE) --no-print-directory mr-correlation || { echo "signoff-1-5: a view does not time like the block"; exit 1; }
-	@$(MAKE) --no-print-directory mr-tight-paths || { echo "signoff-1-5: the tight paths could not be reported"; exit 1; }
-	@$(MAKE) --no-print-directory mr-map-read-paths || { echo "signoff-1-5: the map read paths could not be reported"; exit 1; }
-	@$(MAKE) --no-print-directory mr-change-paths || { echo "signoff-1-5: the changed paths could not be reported"; exit 1; }
-	@$(MAKE) --no-print-directory mr-spare-arrivals || { echo "signoff-1-5: a spare flop arrives outside the registers' window"; exit 1; }
-	@$(MAKE) --no-print-directory mr-mask-layers || { echo "signoff-1-5: a base or power layer differs from release 1.4's"; exit 1; }
-	@if [ -e $(MR_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-5: sign-off did not pass"; exit 1; fi
+signoff-1-6: rp-synth rp-views
+	@mkdir -p $(RP_CHECK_DIR) && rm -f $(RP_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_6.toml || touch $(RP_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory rp-checks || { echo "signoff-1-6: the project's own checks failed, see $(RP_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory rp-clock-reference-bad || exit 1
+	@$(MAKE) --no-print-directory rp-spares-bad || exit 1
+	@$(MAKE) --no-print-directory rp-check-floorplan || { echo "signoff-1-6: the floorplan check failed"; exit 1; }
+	@$(MAKE) --no-print-directory rp-correlation || { echo "signoff-1-6: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory rp-tight-paths || { echo "signoff-1-6: the tight paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory rp-spare-arrivals || { echo "signoff-1-6: a spare flop arrives outside the registers' window"; exit 1; }
+	@$(MAKE) --no-print-directory rp-spare-arrivals-bad || exit 1
+	@if [ -e $(RP_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-6: sign-off did not pass"; exit 1; fi
 
-# The plan's three tight paths on the changed layout, with the parasitics of
+# The plan's three tight paths on the repaired layout, with the parasitics of
 # its sign-off run, which must come first.
-mr-tight-paths:
-	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
-	@$(MR_ENV) STAGE_INPUT=$(MR_DIR)/final.odb PATHS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.5 \
-	PATHS_REPORT=$(MR_REPORT_DIR)/tight_paths_1_5.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
-	    > $(MR_LOG_DIR)/tight_paths_1_5.log 2>&1 || { grep "^tight_paths: " $(MR_LOG_DIR)/tight_paths_1_5.log || tail -20 $(MR_LOG_DIR)/tight_paths_1_5.log; exit 1; }
-	@grep -h "^tight_paths: " $(MR_LOG_DIR)/tight_paths_1_5.log
+rp-tight-paths:
+	@mkdir -p $(RP_REPORT_DIR) $(RP_LOG_DIR)
+	@$(RP_ENV) STAGE_INPUT=$(RP_DIR)/final.odb PATHS_SPEF=$(RP_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.6 \
+	PATHS_REPORT=$(RP_REPORT_DIR)/tight_paths_1_6.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(RP_LOG_DIR)/tight_paths_1_6.log 2>&1 || { grep "^tight_paths: " $(RP_LOG_DIR)/tight_paths_1_6.log || tail -20 $(RP_LOG_DIR)/tight_paths_1_6.log; exit 1; }
+	@grep -h "^tight_paths: " $(RP_LOG_DIR)/tight_paths_1_6.log
 
-# The map valid bits' paths at SS into each output FIFO and the statistics
-# unit, and every endpoint that they reach, on release 1.4's layout and on
-# the changed one, each with the parasitics of its sign-off run.
-mr-map-read-paths:
-	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
-	@$(SP_ENV) STAGE_INPUT=$(SP_DIR)/final.odb PATHS_SPEF=$(SP_SIGNOFF_DIR)/parasitics/SS.spef PATHS_RELEASE=1.4 \
-	PATHS_MORE=statistics PATHS_EVERY=1 PATHS_REPORT=$(MR_REPORT_DIR)/map_read_paths_1_4.txt FLOW_SDC=$(LP_FUNC_SDC) \
-	    $(PNR_CMD) scripts/map_read_paths.tcl > $(MR_LOG_DIR)/map_read_paths_1_4.log 2>&1 \
-	    || { grep "^map_read_paths: " $(MR_LOG_DIR)/map_read_paths_1_4.log || tail -20 $(MR_LOG_DIR)/map_read_paths_1_4.log; exit 1; }
-	@$(MR_ENV) STAGE_INPUT=$(MR_DIR)/final.odb PATHS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/SS.spef PATHS_RELEASE=1.5 \
-	PATHS_MORE=statistics PATHS_EVERY=1 PATHS_REPORT=$(MR_REPORT_DIR)/map_read_paths_1_5.txt FLOW_SDC=$(LP_FUNC_SDC) \
-	    $(PNR_CMD) scripts/map_read_paths.tcl > $(MR_LOG_DIR)/map_read_paths_1_5.log 2>&1 \
-	    || { grep "^map_read_paths: " $(MR_LOG_DIR)/map_read_paths_1_5.log || tail -20 $(MR_LOG_DIR)/map_read_paths_1_5.log; exit 1; }
-	@grep -h "^map_read_paths: " $(MR_LOG_DIR)/map_read_paths_1_4.log $(MR_LOG_DIR)/map_read_paths_1_5.log
-
-# Each spare flop's clock arrival at SS against the registers' window, as
-# release 1.4 reports it, on the changed layout.
-mr-spare-arrivals:
-	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
-	@$(MR_ENV) STAGE_INPUT=$(MR_DIR)/final.odb ARRIVALS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/SS.spef \
-	ARRIVALS_REPORT=$(MR_REPORT_DIR)/spare_arrivals.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/spare_arrivals.tcl \
-	    > $(MR_LOG_DIR)/spare_arrivals.log 2>&1; status=$$?; \
-	    grep "^spare_arrivals: " $(MR_LOG_DIR)/spare_arrivals.log || { tail -20 $(MR_LOG_DIR)/spare_arrivals.log; exit 1; }; \
+# Each spare flop's clock arrival at SS against the registers' window, with
+# the parasitics of the release's sign-off run, which must come first.
+rp-spare-arrivals:
+	@mkdir -p $(RP_REPORT_DIR) $(RP_LOG_DIR)
+	@$(RP_ENV) STAGE_INPUT=$(RP_DIR)/final.odb ARRIVALS_SPEF=$(RP_SIGNOFF_DIR)/parasitics/SS.spef \
+	ARRIVALS_REPORT=$(RP_REPORT_DIR)/spare_arrivals.txt $(if $(ARRIVALS_LATE_PS),ARRIVALS_LATE_PS=$(ARRIVALS_LATE_PS)) FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/spare_arrivals.tcl \
+	    > $(RP_LOG_DIR)/spare_arrivals.log 2>&1; status=$$?; \
+	    grep "^spare_arrivals: " $(RP_LOG_DIR)/spare_arrivals.log || { tail -20 $(RP_LOG_DIR)/spare_arrivals.log; exit 1; }; \
 	    exit $$status
 
-# The mask layers of the changed GDS against release 1.4's: every layer
-# below M1, and the power layers M8, V8 and M9, must be the same. The list is
-# committed as runs/mask_layers_1_5.txt. The comparison must fail on a copy
-# with one cell moved by one database unit.
-MR_LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp
-MR_KEPT_LAYERS      := M8 V8 M9
+# The arrival report must fail when the registers' window is closed from
+# above at 220 ps, below every spare flop.
+rp-spare-arrivals-bad:
+	@$(MAKE) --no-print-directory -s rp-spare-arrivals ARRIVALS_LATE_PS=220 RP_REPORT_DIR=$(RP_CHECK_DIR)/bad \
+	    > $(RP_CHECK_DIR)/spare_arrivals_bad.txt 2>&1 && { echo "$@: the report passed"; exit 1; } || true
+	@grep "^spare_arrivals: FAIL [0-9]* spare flops .* [1-9][0-9]* outside" $(RP_CHECK_DIR)/spare_arrivals_bad.txt \
+	    || { cat $(RP_CHECK_DIR)/spare_arrivals_bad.txt; echo "$@: no spare flop outside the window"; exit 1; }
+	@echo "$@: the report failed on its bad input, as it must"
 
-mr-mask-layers: $(MR_DIR)/final.gds
-	@$(GDS_PYTHON) scripts/compare_mask_layers.py $(SP_DIR)/final.gds $(MR_DIR)/final.gds $(MR_LAYER_PROPERTIES) \
-	    runs/mask_layers_1_5.txt --keep $(MR_KEPT_LAYERS)
-	@mkdir -p $(MR_CHECK_DIR)/bad
-	@$(GDS_PYTHON) scripts/compare_mask_layers.py $(SP_DIR)/final.gds $(MR_DIR)/final.gds $(MR_LAYER_PROPERTIES) \
-	    /dev/null --bad $(MR_CHECK_DIR)/bad/moved_cell.gds > /dev/null
-	@$(GDS_PYTHON) scripts/compare_mask_layers.py $(SP_DIR)/final.gds $(MR_CHECK_DIR)/bad/moved_cell.gds $(MR_LAYER_PROPERTIES) \
-	    $(MR_CHECK_DIR)/bad/mask_layers.txt --keep $(MR_KEPT_LAYERS) > $(MR_CHECK_DIR)/bad/mask_layers.log 2>&1 \
-	    && { cat $(MR_CHECK_DIR)/bad/mask_layers.log; echo "mr-mask-layers: the comparison passed a moved cell"; exit 1; } || true
-	@grep -q "^mask_layers: FAIL .*Active" $(MR_CHECK_DIR)/bad/mask_layers.log \
-	    || { cat $(MR_CHECK_DIR)/bad/mask_layers.log; echo "mr-mask-layers: no base layer named on the moved cell"; exit 1; }
-	@echo "mr-mask-layers: the comparison failed on a moved cell, as it must"
-
-# A view equal to release 1.4's is not kept again; release 1.4 keeps only
-# those that differ from release 1.0's.
-mr-release-views: mr-views
-	@mkdir -p $(MR_RELEASE_DIR)
+# A view equal to release 1.0's is not kept again.
+rp-release-views: rp-views
+	@mkdir -p $(RP_RELEASE_DIR)
 	@for view in $(RELEASE_VIEWS); do \
-	    base=views/$$view; [ -e $(SP_RELEASE_DIR)/$$view ] && base=$(SP_RELEASE_DIR)/$$view; \
-	    if cmp -s $(MR_VIEW_DIR)/$$view $$base; then \
-	        rm -f $(MR_RELEASE_DIR)/$$view; echo "mr-release-views: $$view equals release 1.4's"; \
+	    if cmp -s $(RP_VIEW_DIR)/$$view views/$$view; then \
+	        rm -f $(RP_RELEASE_DIR)/$$view; echo "rp-release-views: $$view equals release 1.0's"; \
 	    else \
-	        cp $(MR_VIEW_DIR)/$$view $(MR_RELEASE_DIR)/ && echo "mr-release-views: $$view kept for release 1.5"; \
+	        cp $(RP_VIEW_DIR)/$$view $(RP_RELEASE_DIR)/ && echo "rp-release-views: $$view kept for release 1.6"; \
 	    fi; \
 	done
 
-mr-rule-results:
-	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(MR_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_5.txt
+rp-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(RP_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_6.txt
 
-# The changed layout with every spare cell that the change takes outlined
-mr-picture: $(MR_DIR)/change.png
+rp-pictures: rp-finish
+	PICTURE_DEF=$(RP_DIR)/final.def PICTURE_PNG=$(RP_DIR)/final.png PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
+	    > $(RP_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(RP_LOG_DIR)/final_picture.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(RP_DIR)/5_1_global_route.def $(RP_DIR)/5_1_global_route.guide \
+	    $(RP_DIR)/congestion.png $(MACRO_LEFS)
 
-$(MR_DIR)/change.png: $(MR_DIR)/final.gds scripts/patch_picture.py
-	$(GDS_PYTHON) scripts/patch_picture.py $(MR_DIR)/final.gds $(MR_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
-	    --lef $(CELL_LEFS) --prefix spare_g --record $(MR_CHANGES) --nets $(MR_DIR)/1_map_ready.nets \
-	    --margin 4 --size 1000 1300 --layers 20/0 --dim
+# The release's layout with every spare cell outlined
+rp-picture: $(RP_DIR)/spares.png
+
+$(RP_DIR)/spares.png: $(RP_DIR)/final.gds scripts/patch_picture.py
+	$(GDS_PYTHON) scripts/patch_picture.py $(RP_DIR)/final.gds $(RP_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
+	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
 
 # ----------------------------------------------------------------------------
-# Release 1.5 in CI
+# Release 1.6 in CI
 # ----------------------------------------------------------------------------
-# The change's lock, design and bench checks on the patched RTL, with
-# coverage and mutants, the patched model's tests, and the early sign-off of
-# the patched RTL's netlist, as release 1.1's part runs them. The layout
-# stage needs release 1.4's routed database and runs in make signoff.
-.PHONY: mr-test
+# The release's lock, design and bench checks on the repaired RTL, with
+# coverage and mutants, and the patched model's tests; its flow through
+# placement with the floorplan check on the fixed die, the spare check on the
+# placed layout with its two bad cases, and the early sign-off of the placed
+# layout.
+.PHONY: rp-test
 
-mr-test: mr-source mr-synth
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/mr_bench
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/mr_mutants
-	cd $(MR_SRC) && $(PYTHON) -m pytest -q tests
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_5.toml --early $(MR_DIR)/synth.v --out $(CI_SIGNOFF_DIR)/mr_early
-
-# The worst setup and hold paths through the change's nets, and at the two
-# taken registers, at SS and at FF, with the parasitics of the sign-off run.
-MR_REGISTERS := spare_g25_flop_1 spare_g47_flop_1
-
-.PHONY: mr-change-paths mr-change-nets
-
-mr-change-paths:
-	@mkdir -p $(MR_REPORT_DIR) $(MR_LOG_DIR)
-	@for corner in slow fast; do \
-	    if [ $$corner = fast ]; then libs="$(FAST_PNR_LIBERTY)"; spef=FF; else libs="$(PNR_LIBERTY)"; spef=SS; fi; \
-	    $(MR_ENV) PNR_LIBERTY="$$libs" STAGE_INPUT=$(MR_DIR)/final.odb PATHS_CORNER=$$corner \
-	    PATHS_SPEF=$(MR_SIGNOFF_DIR)/parasitics/$$spef.spef PATHS_REPORT=$(MR_REPORT_DIR)/change_paths_$$corner.txt \
-	    CHANGE_NETS=$(MR_DIR)/1_map_ready.nets CHANGE_REGISTERS="$(MR_REGISTERS)" FLOW_SDC=$(LP_FUNC_SDC) \
-	        $(PNR_CMD) scripts/change_paths.tcl > $(MR_LOG_DIR)/change_paths_$$corner.log 2>&1 \
-	        || { grep "^change_paths: " $(MR_LOG_DIR)/change_paths_$$corner.log || tail -20 $(MR_LOG_DIR)/change_paths_$$corner.log; exit 1; }; \
-	    grep -h "^change_paths: " $(MR_LOG_DIR)/change_paths_$$corner.log; \
-	done
-
-# The routed length and layers of each of the change's nets, committed as
-# runs/change_nets_1_5.txt
-mr-change-nets: $(MR_DIR)/final.odb
-	$(PYTHON) scripts/net_lengths.py $(MR_DIR)/final.def $(MR_DIR)/1_map_ready.nets runs/change_nets_1_5.txt
+rp-test: rp-source rp-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_6.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/rp_bench
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_6.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/rp_mutants
+	cd $(RP_SRC) && $(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory rp-check-floorplan
+	$(MAKE) --no-print-directory rp-check-spares-placed rp-spares-bad
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_6.toml --early $(RP_DIR)/3_place.def --out $(CI_SIGNOFF_DIR)/rp_early
 
 # The bench's twelve runs with seeds 1 to 3, four at a time, each with its
 # trace compared with the patched model by the trace check, and CONFIG
 # giving a window depth of 64.
-MR_SEEDS_DIR    := $(MR_DIR)/bench_seeds
-MR_SEEDS_MODELS := $(GATE_MODEL) $(MACRO_MODELS)
+RP_SEEDS_DIR    := $(RP_DIR)/bench_seeds
+RP_SEEDS_MODELS := $(GATE_MODEL) $(MACRO_MODELS)
 
-.PHONY: mr-bench-seeds
+.PHONY: rp-bench-seeds
 
-mr-bench-seeds: mr-source
-	$(PYTHON) scripts/bench_seeds.py --design $(MR_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
-	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(MR_SRC)/tests/check_trace.py --work $(MR_SEEDS_DIR) \
-	    --depth 64 --seeds 3 --jobs $(CHECK_THREADS) $(MR_SEEDS_MODELS)
+rp-bench-seeds: rp-source
+	$(PYTHON) scripts/bench_seeds.py --design $(RP_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
+	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(RP_SRC)/tests/check_trace.py --work $(RP_SEEDS_DIR) \
+	    --depth 64 --seeds 3 --jobs $(CHECK_THREADS) $(RP_SEEDS_MODELS)
