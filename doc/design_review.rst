@@ -882,3 +882,108 @@ stated, and a case that was not simulated says so.
        2.8 ps, and a ``BUFx4`` in group 20 repeats ``decide_map_select``,
        whose slew at SS was past the 150 ps limit with four long loads.
      - Run 024, the run record of the change, which gives the figures.
+
+1.12 Release 1.6, repair of the APB bridge and of the flush
+-----------------------------------------------------------
+
+Release 1.6 repairs the APB bridge after a ``presetn`` pulse and the
+handling of a copy of a flushed record (specification section 21, interface
+sections 1.3, 4.2 and 4.3), and lays the repaired RTL out anew with spare
+groups. The cases below were worked through against the repair and its
+layout. Each is covered as stated. The limits are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Item
+     - Case
+     - How the repair meets it
+     - Covered by
+   * - A-1
+     - The drop term fires in a legal access.
+     - It cannot. ``apb_psel`` and ``apb_penable`` stay high from the
+       access's start until the edge that samples ``apb_pready``, and
+       ``waiting`` clears on the edge that raises ``apb_pready``.
+     - All twelve bench runs at RTL and gate level (sign-off's ``bench``
+       and ``gatesim``).
+   * - A-2
+     - The abandoned access's acknowledge arrives on the edge of the drop,
+       before ``abandoned`` is set.
+     - ``apb_pready`` and ``apb_pslverr`` are gated by the drop term as well
+       as by ``abandoned``.
+     - ``apb_abandon``, with one-edge pulses at every edge of each waiting
+       access.
+   * - A-3
+     - The next access toggles the request before the old acknowledge has
+       returned, which sets the request equal to the acknowledge and ends
+       the new access at once.
+     - ``waiting`` stays set until the old acknowledge returns, so the next
+       access is taken only after it.
+     - ``apb_abandon``, with pulses that span no edge in every gap of each
+       waiting access (longest access 13 edges).
+   * - A-4
+     - The pulse also reaches the APB half's reset after the drop.
+     - The reset clears ``waiting`` and ``abandoned`` with the request
+       toggle, and the core half is reset after it as before.
+     - ``apb_abandon``, with one-edge pulses at every edge, and
+       ``apb_reset``.
+   * - A-5
+     - The bound on an access's length changes.
+     - Interface section 1.3 gives the new bound.
+     - ``apb_abandon``, which checks it at 4 ``clk`` periods a ``pclk``
+       period, and its bad case, the bound lowered by one edge, which
+       fails.
+   * - F-1
+     - The bits of flushed records are left set until the head load.
+     - A copy that arrives during the flush finds its bit set and is a
+       duplicate. The flush reads each slot once, so a set bit behind the
+       flush is not read again.
+     - ``flush_copies``, and the model's tests.
+   * - F-2
+     - The head load's row clear meets a set or a release clear of the same
+       queue.
+     - It cannot: the queue is disabled and counted as flushing from the
+       flush's start, the flush waits 4 cycles for verdicts past the check
+       stage, and a flushing queue takes no queue release. The clear has
+       priority in any case.
+     - ``flush`` and ``flush_copies``, and the equivalence proof.
+   * - F-3
+     - The missing head arrives during the flush.
+     - Its slot was empty, so it is discarded as a verdict of a disabled
+       queue and its buffer is returned once.
+     - ``flush_copies``.
+   * - F-4
+     - A new head inside the old window lets a copy of a released tag in
+       the new window be taken again (every release).
+     - Documented as a rule for software (interface section 4.2): a new
+       head at least ``WINDOW_DEPTH`` past the old one while copies can
+       arrive.
+     - The model's test of a released tag in the new window.
+   * - F-5
+     - The check stage no longer takes a flushed slot as cleared, and the
+       intake loses the flush grant and slot ports.
+     - The layout is made from the repaired RTL, and no other logic
+       changes.
+     - Sign-off's ``equiv`` and ``rtl``: the layout proved equal to the
+       synthesised netlist and to the repaired RTL.
+   * - L-1
+     - Spare flops land just outside the routed registers' window after the
+       first layout.
+     - The tree stage holds each spare flop to a band of -12 to +13 ps
+       around the registers' mean, where a leaf in reach allows
+       (specification section 21.3).
+     - The project's spare arrival report (``make rp-spare-arrivals``) and
+       its bad case.
+   * - L-2
+     - A spare flop behind the bridge's response gate left its next state
+       undecided in sign-off's ``equiv``.
+     - The leaves behind the bridge's access and response gates take no
+       spare flop.
+     - Sign-off's ``equiv`` on the release's layout.
+   * - L-3
+     - With the band, more spare flops sit behind clock gates than in
+       release 1.4.
+     - A change that needs a free-running flop takes one whose spare map
+       entry names no gate.
+     - Open. The Verdict Engine Release 1.6 gives the count.

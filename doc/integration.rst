@@ -773,10 +773,11 @@ release 1.4. Power rests on the macros' typical-only views as before.
 12.2 What integration takes anew
 --------------------------------
 
-The table gives each view. ``make mr-views`` builds the GDS, the netlist and
-the SPEF from the changed layout under ``build/release_1_5/views/``, and the
-five timing models and two SDC files, which differ from release 1.4's, are
-kept under ``views/release_1_5/``.
+The table gives each view. ``make mr-views``, at release 1.5's commit
+007c022, builds the GDS, the netlist and the SPEF from the changed layout
+under ``build/release_1_5/views/``, and the five timing models and two SDC
+files, which differ from release 1.4's, are kept under
+``views/release_1_5/``.
 
 ============ ================================================ ================================================
 View         Release 1.5                                      Integration
@@ -854,3 +855,94 @@ Reach of the groups        every row point within 19.99 um of a
 every spare cell with its group, place and nets, as the map of release 1.4
 does, so a later change can tell which cells of the five groups are still
 free. The rules of section 11.4 hold for that change.
+
+13 Release 1.6, repair of the APB bridge and of the flush
+=========================================================
+
+13.1 Drop-in
+------------
+
+Release 1.6 repairs two faults of release 1.5 that every earlier release
+keeps. After a ``presetn`` pulse the next APB access could take the answer of
+the access that the pulse abandoned, and a copy of a record that a flush had
+released, arriving during the flush, had its buffer returned a second time
+(Verdict Engine Specification, section 21, and Verdict Engine Interface,
+sections 4.2 and 4.3). Its function, ports and registers are otherwise
+release 1.5's, ``MAP_READY`` included, and it takes release 1.5's place.
+
+The repaired RTL is synthesised and laid out anew by release 1.4's stages,
+with spare groups, on release 1.0's die. Its die, pins (places, layers and
+order), reserved tracks and supply pins are release 1.0's. Sign-off's
+``frozen`` check compares the ports, pins, pin order and outline with release
+1.4's final layout, which release 1.5 keeps, and the abstract that the
+release builds is held equal to the committed ``views/verdict_engine.lef``,
+release 1.0's. The constraints are release 1.3's and the limits release
+1.4's, so the port registers are held within 30 ps of release 1.0's mean
+arrival at SS, 238.9 ps, as in releases 1.3 to 1.5. The Verdict Engine
+Release 1.6 gives the sign-off figures.
+
+13.2 What integration takes anew
+--------------------------------
+
+The table gives each view. ``make rp-views`` builds the GDS, the netlist and
+the SPEF under ``build/release_1_6/views/``, and the five timing models and
+two SDC files, which differ from release 1.0's, are kept under
+``views/release_1_6/``.
+
+============ ================================================ ================================================
+View         Release 1.6                                      Integration
+============ ================================================ ================================================
+GDS, netlist ``build/release_1_6/views/``                     take anew: a new netlist, placement and routing
+SPEF         ``build/release_1_6/views/verdict_engine.spef``  take anew
+Liberty      ``views/release_1_6/``, five models              take anew: arcs at the release's layout
+SDC          ``views/release_1_6/``, both modes               take anew: the budgets count from the
+                                                              release's own clock reference registers
+Abstract LEF ``views/verdict_engine.lef``                     keep release 1.0's, which is equal
+============ ================================================ ================================================
+
+The top's own constraints are release 1.0's: ``clk`` at 1.0 GHz, 400 ps on
+the completion inputs, 500 ps on the dispatch outputs and 5 ns on APB.
+
+13.3 Masks
+----------
+
+Every mask layer is new, since the release is placed and routed anew. Unlike
+release 1.5, which kept release 1.4's base and power layers (section 12.3),
+the release takes a full mask set.
+
+13.4 Driver change
+------------------
+
+The repair needs no driver change. The top must allow for the following,
+and the rule for a new head holds in every release.
+
+* A ``presetn`` pulse may fall at any point of an APB access and have any
+  width, one shorter than a ``pclk`` period included. The abandoned access
+  ends without a response, and the master's next access gets its own
+  answer, after extra wait states, within the bound of the Verdict Engine
+  Interface, section 1.3. Software need not keep a pulse away from any point
+  of an access. In releases before 1.6 a pulse at the third or fourth
+  ``pclk`` edge of an access that waits for the core, or one that spans no
+  ``pclk`` edge, gives the next access the abandoned access's answer.
+* An abandoned write that reached the core may have been performed, as in
+  every release, so software that must know reads the register back.
+* A copy of a flushed record that arrives before the flush loads the new
+  head is a duplicate. It is counted in ``DISCARDS[q]``, and its buffer is
+  not returned. In releases before 1.6 the buffer manager receives the
+  buffer of such a copy a second time on buffer free.
+* Software must write a new head at least ``WINDOW_DEPTH`` past the old one
+  (``CONFIG`` bits 7:0, 64) while copies of flushed records can still
+  arrive. A flushed tag that lies in the new window is taken as a new verdict
+  after the head load, so its buffer can leave again.
+* The ``MAP_READY`` rules of section 12.4 hold unchanged.
+
+13.5 Spare cells
+----------------
+
+The layout holds spare groups placed by release 1.4's spare stage, and the
+repair takes none of them, so the rules of section 11.4 hold for a later
+change on this release. ``make rp-spare-map`` writes the spare map of the
+release's layout (``runs/spare_map_1_6.txt``), which names the clock gate, if
+any, ahead of each spare flop. More spare flops sit behind a clock gate than
+in release 1.4, and none behind the APB bridge's access or response gate.
+The Verdict Engine Release 1.6 gives the counts.

@@ -92,9 +92,9 @@ the third ``pclk`` edge with ``apb_psel`` high, so every access has at least
 one wait state. ``apb_pready`` stays low while an access waits for the core,
 and ``apb_pslverr`` is valid in the cycle in which ``apb_pready`` is
 high. At the least ``pclk`` period every access completes by the 8th rising
-``pclk`` edge of its access phase. An access that starts in the first
-``pclk`` cycle after ``presetn`` rises completes by the 10th. The interface
-has no byte strobes, and ``apb_paddr[1:0]`` is ignored.
+``pclk`` edge of its access phase, or by the 14th rising ``pclk`` edge after
+``presetn`` rises when that is later (release 1.6). The interface has no byte
+strobes, and ``apb_paddr[1:0]`` is ignored.
 
 2 Words
 =======
@@ -253,7 +253,13 @@ reads.
 ==============================
 
 The outcome of every case in which two requests meet on one address or
-resource is given below.
+resource is given below. The rules for an APB access abandoned across a
+``presetn`` pulse and for copies of flushed records are those of release 1.6.
+Releases 1.0 to 1.5 and 2.0 keep two faults there, which the README lists as
+open. After a ``presetn`` pulse at the third or fourth ``pclk`` edge of an
+access that waits for the core, or one that spans no ``pclk`` edge, the next
+access can take the abandoned access's answer. A copy of a flushed record
+that arrives during the flush has its buffer returned a second time.
 
 4.1 Verdicts
 ------------
@@ -264,7 +270,8 @@ resource is given below.
   order granted.
 * A duplicate of a stored record, or of a verdict granted up to two places
   earlier, is discarded and counted, and its buffer is not returned. The
-  stored record leaves once.
+  stored record leaves once. While a flush runs, a copy of a record that the
+  flush has released is such a duplicate (section 4.2).
 * A verdict whose tag equals the tag being released in the same cycle is
   behind the head once it is checked, so it is a duplicate.
 * A copy of a verdict that was itself discarded is classified on its own,
@@ -305,9 +312,21 @@ resource is given below.
   value, and verdicts checked after the cycle with ``apb_pready`` high use
   the new value.
 * A ``HEAD_WRITE`` flushes the records stored when the flush starts, in tag
-  order to buffer free, counted as drop, then loads the head. Verdicts for
-  the disabled queue are discarded with their buffers returned, before,
-  during and after the flush.
+  order to buffer free, counted as drop, then loads the head. Until the head
+  is loaded, a copy of a stored record, whether or not the flush has
+  released it yet, is a duplicate. It is discarded and counted in
+  ``DISCARDS[q]``, its buffer is not returned, and the record leaves once,
+  on buffer free. Any other verdict for the disabled queue that is not
+  behind its head, the missing head among them, is discarded with its buffer
+  returned once, before, during and after the flush. After the head load a
+  copy behind the new head is a duplicate.
+* A flushed tag that lies in the new window, with a new head less than
+  ``WINDOW_DEPTH`` past the old one, is taken as a new verdict after the head
+  load. It is discarded with its buffer returned while the queue is
+  disabled, and accepted once it is enabled, so its buffer can leave again.
+  Software must therefore write a new head at least ``WINDOW_DEPTH`` past
+  the old one if copies of flushed records can still arrive. This holds in
+  every release.
 
 4.3 Resets
 ----------
@@ -345,9 +364,16 @@ resource is given below.
   (section 3.3) keeps its value, and only the core reset clears it. Both
   bits of ``MAP_READY`` keep their values (release 1.5). An access in
   progress is abandoned without a response. A write that reached the core
-  before ``presetn`` fell may have been performed. An access that starts in
-  the first ``pclk`` cycle after ``presetn`` rises completes normally, after
-  extra wait states while the core half of the bridge leaves its reset.
+  before ``presetn`` fell may have been performed.
+* APB holds ``apb_psel`` and ``apb_penable`` high until ``apb_pready``, so a
+  ``pclk`` edge that finds either low while an access waits for the core
+  means that the master abandoned it across a ``presetn`` pulse, whether or
+  not the pulse spanned a ``pclk`` edge. The block then ends that access.
+  Its answer, when it comes back from the core, raises neither
+  ``apb_pready`` nor ``apb_pslverr``, and the master's next access, which
+  may start as ``presetn`` rises, is taken only after it, with extra wait
+  states, and gets its own answer (release 1.6). Section 1.3 bounds its
+  length.
 * A ``presetn`` pulse of any width, including one ``pclk`` cycle, after any
   number of accesses, causes no access in the core.
 

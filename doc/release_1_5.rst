@@ -43,9 +43,15 @@ The release is held in the files below:
   locked limits, with a ``[frozen]`` table against release 1.4's final
   layout and goals of no cell added, removed, moved or resized and at most
   66 nets rerouted.
-* ``make signoff`` builds and signs off all seven releases and fails if any
-  fails (``signoff-1-5`` for this release alone), with release 1.5 after
-  release 1.4.
+* At the release commit, ``make signoff`` builds and signs off all seven
+  releases and fails if any fails (``signoff-1-5`` for this release alone),
+  with release 1.5 after release 1.4.
+
+Release 1.6 repairs two faults of this release and lays out the repaired RTL
+anew (Verdict Engine Release 1.6). From release 1.6 on, the Makefile holds
+only this release's sources (``make mr-source``), which release 1.6 patches.
+The other targets named here, the stage's scripts and this release's CI part
+run at the release commit 007c022, and their files stay in the tree.
 
 2 Build and sign-off
 ====================
@@ -80,8 +86,9 @@ nets (``make mr-picture``).
 For release 1.5, ``make test`` applies the patches and runs the lock, design
 and bench checks, coverage and mutants on the patched RTL, the patched
 model's tests and the early sign-off of the patched RTL's netlist (``make
-mr-test``), in full on every run until the release and, since then, whenever a file
-that it reads or its commands differ from commit 007c022. ``make signoff-1-5``
+mr-test``), in full on every run until the release and then whenever a file
+that it reads or its commands differed from commit 007c022, until release
+1.6 took the part out of CI. ``make signoff-1-5``
 also runs the project's checks with the spare check on the change's record,
 the reference arrival's bad case, the spare check's bad cases, the clock
 wiring comparison's bad case, both correlations, the tight paths, the map
@@ -180,3 +187,9 @@ The following items are open, and each is written down where it applies:
   Engine Verification, section 12.7, stand.
 * Every power figure rests on the macros' typical-only views and is an
   estimate, as are the macros' timing paths.
+* After a ``presetn`` pulse at the third or fourth ``pclk`` edge of an APB
+  access that waits for the core, or one that spans no ``pclk`` edge, the
+  next access can take the abandoned access's answer, and a write started
+  there is acknowledged and not performed. A copy of a record that the flush
+  has released, arriving during the flush, has its buffer returned a second
+  time. Release 1.6 repairs both (Verdict Engine Specification, section 21).

@@ -26,8 +26,10 @@ and each queue holds half as many packets in flight.
 
 The ports, word formats and registers are specified in the Verdict Engine
 Interface. This document gives the function, the pipeline and the
-implementation plan. Its rules are those of release 1.1, and section 15
-gives what release 1.0 did differently.
+implementation plan. Its rules are those of release 1.1, with the APB bridge
+and the queue recovery as repaired in release 1.6 (section 21). Section 15
+gives what release 1.0 did differently, and section 20 the map ready bits of
+release 1.5.
 
 1.1 Main figures
 ----------------
@@ -149,7 +151,7 @@ Edge  Stage      Work registered at this edge
 4     release    slot grant (APB, return, queue, flush) under the credit
                  and the bank mask, head advanced
 5     address    bank read input register loaded from the granted head
-6     read       bank read edge, valid bit cleared
+6     read       bank read edge, valid bit cleared for a queue release
 7     record     8:1 bank mux into the record register
 8     lookup     map read edge with the key from the record register,
                  return code decoded
@@ -212,14 +214,19 @@ Class        Condition                               Record    Buffer
 ============ ======================================= ========= ============
 accepted     ``d < W``, queue enabled, no duplicate  written   leaves later
 duplicate    ``d >= 32768``, or ``d < W`` with the   none      not returned
-             slot valid or the same tag in flight
+             slot valid or the same tag in flight,
+             or, during a flush, the slot of a
+             record that the flush released
 ahead        ``W <= d < 32768``                      none      returned
 disabled     queue disabled and not a duplicate      none      returned
 ============ ======================================= ========= ============
 
 Here ``W`` is ``WINDOW_DEPTH``. A verdict behind the head (``d >= 32768``) is
 a duplicate of a tag that has already been released, and the first verdict
-returned that buffer. Every discarded verdict increments the 32-bit discard
+returned that buffer. A flush leaves the valid bits of the records that it
+releases set until it loads the new head (section 7), so a copy of such a
+record is a duplicate and its buffer, which the flush sends, is not returned
+again (release 1.6). Every discarded verdict increments the 32-bit discard
 counter of its queue.
 
 5.2 Duplicate check
@@ -227,12 +234,13 @@ counter of its queue.
 
 The duplicate check refers to one cycle. In the arbitrate stage the slot's
 valid bit is read from the valid flops of that cycle, with a bit that a
-release clears in the same cycle taken as clear, and the verdict is compared
-by queue and tag with the accepted verdicts in the check and write stages,
-whose bits are not set yet. A verdict that was itself discarded does not make
-a later copy a duplicate. The result moves to the check stage with the verdict.
-Comparing a registered row of one cycle with the stages of the next would let
-a duplicate two cycles behind its original pass.
+queue release clears in the same cycle taken as clear, and the verdict is
+compared by queue and tag with the accepted verdicts in the check and write
+stages, whose bits are not set yet. A verdict that was itself discarded does
+not make a later copy a duplicate. The result moves to the check stage with
+the verdict. Comparing a registered row of one cycle with the stages of the
+next would let a duplicate two cycles behind its original pass. A flush step
+clears no bit (section 7).
 
 5.3 Buffer returns
 ------------------
@@ -284,17 +292,32 @@ accepted only while the queue is disabled and no flush is running.
 The flush waits 4 cycles, so that verdicts already past the check stage have
 set their bits. It then visits the ``WINDOW_DEPTH`` slots from the head in tag
 order, one slot for each flush step granted, two cycles a slot. A valid slot
-is released to buffer free and counted as drop for its queue, and its bit is
-cleared. An empty slot takes a step and sends nothing. The head is then
-loaded with the new value and ``STATUS.FLUSH_BUSY`` falls. The bit is high
-for 2 x ``WINDOW_DEPTH`` + 6 cycles from the cycle after the core performs
-the ``HEAD_WRITE``, 134 at a depth of 64 and 70 at 32. Each cycle in which a
-step waits for a slot of higher priority, for a write to its bank or for
-output credit adds one cycle. ``HEAD[q]`` keeps the old head until the flush
-ends.
+is released to buffer free and counted as drop for its queue, and its bit
+stays set. An empty slot takes a step and sends nothing. The head is then
+loaded with the new value, the queue's whole valid row is cleared on the same
+edge, and ``STATUS.FLUSH_BUSY`` falls. The bit is high for
+2 x ``WINDOW_DEPTH`` + 6 cycles from the cycle after the core performs the
+``HEAD_WRITE``, 134 at a depth of 64 and 70 at 32. Each cycle in which a step
+waits for a slot of higher priority, for a write to its bank or for output
+credit adds one cycle. ``HEAD[q]`` keeps the old head until the flush ends.
+
 The queue counts as disabled until the flush ends, even when software enables
-it during the flush, and its verdicts are discarded with their buffers
-returned.
+it during the flush. Its verdicts are classified against the old head until
+the head load (section 5.1). A copy of a stored record, before or during the
+flush, finds its slot's bit set and is a duplicate: it is discarded and
+counted, its buffer is not returned, and the record leaves once, on buffer
+free. Any other verdict in the window, such as the missing head itself, is
+discarded as a verdict of a disabled queue and its buffer is returned once.
+After the head load a copy of a flushed record that lies behind the new head
+is a duplicate. These rules are those of release 1.6 (section 21).
+
+A released tag that falls inside the new window, with a new head less than
+``WINDOW_DEPTH`` past the old one, is no longer a duplicate once the head is
+loaded. It is taken as a new verdict, discarded with its buffer returned
+while the queue is disabled and accepted once it is enabled, so its buffer
+can leave again. Software must therefore write a new head at least
+``WINDOW_DEPTH`` past the old one while copies of flushed records can still
+arrive. This holds in every release.
 
 Without the flush, stale records of tags below the new head would stay valid
 and later leave under tags one window higher.
@@ -352,6 +375,13 @@ counters through the reset, and old records would leave afterwards.
 running, and verdict traffic is not affected. A pending APB access is
 abandoned, and a write that reached the core before ``presetn`` fell may have
 been performed.
+
+A ``pclk`` edge that finds ``PSEL`` or ``PENABLE`` low while an access waits
+for the core ends that access, whether or not the ``presetn`` pulse spanned
+a ``pclk`` edge. Its answer raises neither ``PREADY`` nor ``PSLVERR``, and
+the master's next access is taken after it and gets its own answer (release
+1.6, section 21.1, and the Verdict Engine Interface, section 4.3). A pulse
+that spans a ``pclk`` edge also resets both halves as below.
 
 ``presetn`` enters a two-flop ``pclk`` synchroniser, whose output resets the
 APB half. That reset, stretched by one more ``pclk`` cycle, enters a two-flop
@@ -585,6 +615,12 @@ Release     Content
 1.3         The low-power drop-in: release 1.1's function with a clock gate
             in front of each macro clock pin, laid out anew at 1.0 GHz on
             release 1.0's die and pins (section 18).
+1.4         Release 1.3 laid out again with groups of spare cells, on release
+            1.0's die and pins (section 19).
+1.5         The ``MAP_READY`` register, made on release 1.4's routed layout in
+            metal alone (section 20).
+1.6         Release 1.5 with the APB bridge and the flush repaired, laid out
+            anew with spare groups as a drop-in for release 1.5 (section 21).
 =========== ===================================================================
 
 Release 1.1 is made as an ECO on the routed database of release 1.0. No state
@@ -1286,3 +1322,101 @@ The setup slack at SS, the hold slack at SS and FF, the clock tree and the
 power stay as in release 1.4 within a few tens of microwatts, since every
 changed path has margin and no clock net is touched. Run 024 gives the
 figures, the changed paths and the map read paths before and after.
+
+21 Repair of the APB bridge and of the flush
+=============================================
+
+Release 1.6 repairs two faults of release 1.5. Both are present in every
+earlier release, 1.0 to 1.5 and 2.0, which keep them, and the README lists
+them as open faults of those releases.
+
+* After a ``presetn`` pulse the next APB access took the answer of the
+  abandoned one: ``PREADY`` rose at once with the old read data, and a write
+  was acknowledged and never performed. This happened when the pulse came at
+  the third or fourth ``pclk`` edge of an access that waited for the core,
+  or was shorter than a ``pclk`` period and spanned no ``pclk`` edge.
+* A copy (the same handle) of a record that the recovery flush had released,
+  arriving while the flush still ran, was discarded as a verdict of a
+  disabled queue, and its buffer was returned a second time.
+
+The rules that replace them are given in sections 5.1, 7 and 8.3 and in the
+Verdict Engine Interface, sections 1.3, 4.2 and 4.3. The RTL, model and
+testbench changes are patches on release 1.5's sources. The repaired RTL is
+synthesised and laid out anew by release 1.4's stages with spare groups
+(section 19), on release 1.0's die and pins, as a drop-in for release 1.5.
+Sign-off's ``frozen`` check keeps the ports, pins, pin order and outline of
+release 1.4's final layout, which release 1.5 keeps. The constraints are
+release 1.3's, the limits release 1.4's (locked), and the power goal is
+50 mW. Its sign-off level is ``verdict_engine_spares-1_6``. Release 1.5's
+metal-only stage (section 20.3) is no longer part of the build or of CI, and
+runs at release 1.5's commit 007c022.
+
+21.1 APB bridge
+---------------
+
+APB holds ``PSEL`` and ``PENABLE`` high from the start of an access until
+``PREADY``. A ``pclk`` edge that finds either low while an access waits for
+the core therefore means that the master abandoned the access across a
+``presetn`` pulse, whether or not the pulse spanned a ``pclk`` edge.
+The APB half holds a new register, ``abandoned``, which its reset clears
+together with ``waiting`` and the request toggle. The drop term below sets
+it, it holds until the abandoned access's acknowledge arrives, and
+``PREADY`` and ``PSLVERR`` are gated by both:
+
+.. code-block:: text
+
+   access_dropped = waiting & !abandoned & !(apb_psel & apb_penable)
+   abandoned     <= (abandoned | access_dropped) & !response_arrived
+   apb_pready    <= response_arrived & !abandoned & !access_dropped
+   apb_pslverr   <= response_arrived & !abandoned & !access_dropped & response_error
+
+``waiting`` stays set until the abandoned access's acknowledge returns, so
+the master's next access is not taken before it, and its own request toggle
+cannot meet the old acknowledge. A pulse that spans a ``pclk`` edge resets
+the APB half, which clears ``waiting`` and ``abandoned`` with the request
+toggle, and the core half is reset after it as before (section 8.3). An
+abandoned write that reached the core may have been performed. The access
+bound of the Verdict Engine Interface, section 1.3, covers the extra wait
+states of the access after a pulse.
+
+21.2 Flush
+----------
+
+The clear stage of the valid array takes queue releases only, so a flush
+step leaves the bit of the record that it releases set. The lookup's mask of
+bits still on their way to the flops, which the duplicate check reads
+(section 5.2), likewise counts queue releases only. The check stage no
+longer takes the slot of a flush step as cleared, and the flush grant and
+slot leave the intake's ports.
+
+When the flush loads the new head, the head load clears the queue's whole
+valid row on the same edge, with priority over any set or clear of that row.
+No set or clear can meet it. The queue counts as disabled and flushing from
+the flush's start, so none of its verdicts is accepted, and the flush waits
+4 cycles for verdicts already past the check stage to set their bits
+(section 7). A flushing queue takes no queue release. The row's clock gate
+opens for the head load.
+
+21.3 Layout
+-----------
+
+The layout is made by release 1.4's stages and settings on the repaired
+netlist: the spare groups set after the power grid and before global
+placement, the spare flops held once the chains are stitched, and release
+1.3's constraints. The tree stage is release 1.4's with two differences.
+
+* A spare flop that arrives outside a band of -12 to +13 ps around the
+  registers' mean arrival at the tree stage moves to a leaf inside the band
+  where one is in reach. The estimate at that stage put the latest
+  registers about 13 ps later than the routed layout did, and a first
+  layout, placed against the registers' whole window, left three spare flops
+  up to 0.2 ps outside the routed window. A flop that finds no leaf inside
+  the band stays where it is, and the stage still fails on one outside the
+  registers' window.
+* The leaves behind the bridge's access and response gates take no spare
+  flop. The enables of those gates leave out the core reset, so a spare flop
+  there kept an unknown value through reset, which left its next state
+  undecided in the equivalence check.
+
+The Verdict Engine Release 1.6 gives the figures of the layout and of its
+sign-off.

@@ -10,7 +10,7 @@ This document records the verification of release 1.0 in sections 1 to 6
 and what release 1.1 changes in section 7. Sections 1 to 6 hold for both
 releases except where a statement names one of them. Section 8 gives the
 1,100 MHz grade (release 1.2) and section 9 the derivative with a 32-entry
-window (release 2.0).
+window (release 2.0). Sections 10 to 13 give releases 1.3 to 1.6.
 
 1 Testbench
 ===========
@@ -444,7 +444,8 @@ release only names it.
 
 * Scan: ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
 * Clock ratios other than 10 ns ``pclk`` against the ``+period_ns`` core
-  clock.
+  clock. In release 1.6 ``apb_abandon`` also runs ``pclk`` at 4, 5, 6.5, 8
+  and 12 core periods (section 13.1).
 * In release 1.0, a map write that changes an entry while records using it
   are in flight. Map writes in traffic go to entries that no verdict uses or
   rewrite the same value, and a changed entry is looked up only after the
@@ -1233,11 +1234,10 @@ not simulated at gate level (section 12.7).
 12.6 CI
 -------
 
-``make mr-test`` is release 1.5's part of CI. It ran in every CI run until
+``make mr-test`` was release 1.5's part of CI. It ran in every CI run until
 the release (finding R-3 of the design review, section 1.11), and CI of
-commit 007c022 passed in 556 s with it in full (run 025); since then it runs
-whenever a file that it reads or its commands differ from 007c022. It
-applies the patches, synthesises the patched RTL and runs:
+commit 007c022 passed in 556 s with it in full (run 025). It applies the
+patches, synthesises the patched RTL and runs:
 
 * sign-off's lock, design and bench checks on the patched RTL,
 * sign-off's coverage and mutant checks,
@@ -1245,7 +1245,9 @@ applies the patches, synthesises the patched RTL and runs:
 * the early sign-off of the synthesised netlist.
 
 The layout stage needs release 1.4's routed database, so it runs in ``make
-signoff`` and not in CI.
+signoff`` and not in CI. From release 1.6 neither the part nor the layout
+stage is in the build or in CI, and both run at commit 007c022
+(section 13.4).
 
 12.7 Weaknesses
 ---------------
@@ -1281,3 +1283,175 @@ The following weaknesses were found and are left as they are.
   the equivalence proof holds for the changed netlist, and ``ready_reset``
   shows the bits reading 0 and misses freed after a core reset from both
   bits set. The scan shift simulation runs through both taken flops.
+
+13 Release 1.6
+==============
+
+Release 1.6 repairs the APB bridge after a ``presetn`` pulse and the
+handling of a copy of a flushed record (Verdict Engine Specification,
+section 21, and interface specification, sections 1.3, 4.2 and 4.3). Its
+RTL, testbench and reference model are release 1.5's with the repair's three
+patches applied (``make rp-source``), and its layout is new. The Verdict
+Engine Release 1.6 gives the sign-off figures, coverage and mutants
+included.
+
+13.1 New tests
+--------------
+
+The two new tests run inside existing runs, so the testbench keeps twelve
+runs. The table gives each new test, the run that holds it and what it
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Test
+     - Run
+     - Checks
+   * - ``apb_abandon``
+     - ``apb_reset,apb_abandon``
+     - ``presetn`` pulses while one of five accesses waits for the core: a
+       read of a device map entry, a write of a CPU map entry, a read of a
+       byte counter, a read of a ``HEAD`` register and a write of another
+       device map entry. Each pulse is either low across one ``pclk`` edge,
+       at every edge from the first of the access phase to the one at which
+       an undisturbed access completes, or shorter than a ``pclk`` period
+       and between two edges, in every gap before that edge. The master
+       drops the bus in the pulse and starts a read of ``MAP_READY`` or a
+       map write as ``presetn`` rises or one ``pclk`` edge later. That
+       access must end without ``PSLVERR`` and with its own answer, and the
+       write is read back. An interrupted write must leave the old or the
+       new entry. The ``pclk`` period is 4, 5, 6.5, 8, 10 and 12 ``clk``
+       periods in turn. Every case runs at 10 and 4, and at the other
+       ratios the two map accesses with the next access started as
+       ``presetn`` rises. At 4 ``clk`` periods every access is held to its
+       length in ``pclk`` edges of its access phase, 8 for an ordinary
+       access and 13 for one started as ``presetn`` rises or one edge
+       later. The test fails unless some pulse meets a waiting access at
+       each ratio.
+   * - ``flush_copies``
+     - ``flush,flush_copies``
+     - Queue 10 stores tags 1 to 63 behind its lost tag 0 and is disabled
+       and flushed. Copies with the original handles are sent before the
+       flush, during it, 0 to 7 cycles after each of the first eight records
+       left, and after it, behind the new head. The lost head is sent
+       during the flush and again after it. A second flush has every record
+       copied 4 cycles after it left, and the lost head sent during it.
+       ``DISCARDS`` must be exact, and every handle must leave on buffer
+       free once. ``FLUSH_BUSY`` is timed for a full window and an empty one
+       by ``STATUS`` reads started a set number of cycles after the
+       ``HEAD_WRITE`` access, and the queue then runs from its new head.
+
+13.2 Results on releases 1.5 and 1.6
+------------------------------------
+
+Both tests fail on release 1.5's RTL and pass on release 1.6's. On release
+1.5 ``apb_abandon`` fails with messages that contain the following, the first
+for a read of ``MAP_READY`` that returned the abandoned map read's data and
+the second for a write acknowledged and never performed:
+
+.. code-block:: text
+
+   read a5a5c3c3, PSLVERR 0, expected 00000002
+   write not performed
+
+``flush_copies`` fails on release 1.5 with the scoreboard's message for a
+buffer that leaves again, ``handle 01000001 left, but it was discarded or
+reset``.
+
+The table gives the longest access that ``apb_abandon`` measured on release
+1.6, in ``pclk`` edges of its access phase, at the least ``pclk`` period and
+at the planned one, beside the bench's bounds.
+
+============================================= ========== ========== ========
+Access                                        4 ``clk``  10 ``clk`` Bound at
+                                              periods    periods    4
+============================================= ========== ========== ========
+Ordinary                                      8          7          8
+One-edge pulse, started as ``presetn`` rises  11         9          13
+One-edge pulse, started one edge later        10         8          13
+No-edge pulse, started as ``presetn`` rises   13         10         13
+No-edge pulse, started one edge later         12         9          13
+============================================= ========== ========== ========
+
+A one-edge pulse holds ``presetn`` low across one ``pclk`` edge, and a
+no-edge pulse is shorter than a ``pclk`` period and spans none. With the
+bounds lowered by one edge the test fails at 4 ``clk`` periods, which shows
+that they are checked. That bad case is not a make target. On release 1.5's
+RTL the same test measured at most 8 edges for an ordinary access, 11 after
+a one-edge pulse and 9 after a no-edge pulse, wrong answers included, so the
+bounds alone would not catch release 1.5's fault.
+
+13.3 Reference model and trace check
+------------------------------------
+
+The model patch keeps the tags that a running flush has released, so that a
+copy of one is a duplicate with its buffer kept until ``finish_flush``, which
+stands for the head load and drops them. From then on the window rule
+against the new head alone applies. The trace check now also fails a buffer
+freed more often than the model frees it.
+
+The model's and the trace check's tests number 93, where release 1.5's
+sources had 87. Four are new model tests: a copy of a flushed record is a
+duplicate, the missing head during the flush is returned once, a copy stays a
+duplicate before, during and after the flush, and a released tag in the new
+window is taken again. Two are new trace-check tests on the bad trace
+``tests/cases/trace_bad_flush_copy.log``, a flush during which a copy's
+buffer is freed a second time. With that free removed the trace passes, and
+as it stands ``tests/check_trace.py`` exits 1 on it with the message
+``free handle 06000001: sent 2, model 1``.
+
+``make rp-bench-seeds`` runs the twelve bench runs with seeds 1 to 3 and
+compares each trace with the patched model. All 36 runs passed, and the 33
+traces that the model can follow matched it. As in earlier releases,
+``duplicates`` is left out of the comparison by design.
+
+13.4 Sign-off and CI
+--------------------
+
+The repaired RTL is held by sign-off's ``bench`` (the twelve runs),
+``gatesim`` (the twelve runs on the synthesised netlist and on the layout's),
+``equiv`` and ``rtl`` (the layout against the synthesised netlist and the
+repaired RTL), ``coverage`` and ``mutants``. ``make rp-test`` is the
+release's part of CI and runs on every landing. It applies the patches,
+synthesises the repaired RTL and runs:
+
+* sign-off's lock, design and bench checks on the repaired RTL,
+* sign-off's coverage and mutant checks,
+* the patched model's and trace check's tests,
+* the flow through placement with the floorplan check, the spare check on
+  the placed layout with its two bad cases, and
+* the early sign-off of the placed layout.
+
+Release 1.5's part of CI (section 12.6) and its layout stage are no longer
+part of the build or of CI, and run at release 1.5's commit 007c022.
+
+13.5 Weaknesses
+---------------
+
+The following are weak or not covered, and are left as they are.
+
+* Copies of one tag on several ports in the same cycle during a flush are
+  not sent.
+* The length of a flush whose steps are held up by traffic or by a bank
+  write is not measured. ``flush_copies`` only prints the span of
+  ``FLUSH_BUSY`` with no other traffic, and nothing fails on it.
+* ``presetn`` pulses with verdict traffic running are only in the older
+  ``apb_reset`` test. ``apb_abandon`` runs with the block quiet.
+* ``pclk`` periods of 6, 7, 9 and 11 ``clk`` periods are not run.
+* The length of an access started 2 to 5 ``pclk`` edges after ``presetn``
+  rises was measured once, up to 11 edges of its access phase and within the
+  14th edge after ``presetn`` rises, in a run that is not kept in the bench.
+* The bounds on an access's length are checked only at 4 ``clk`` periods a
+  ``pclk`` period, and only inside ``apb_abandon``. For an access started
+  one edge after ``presetn`` rises the bench allows 13 edges of its access
+  phase, which ends at the 15th edge after the rise, one edge past the
+  interface's bound. The measured 12 edges meet the interface's bound.
+* The bounds would not catch release 1.5's fault (section 13.2). Only the
+  check of each access's answer does.
+* ``flush_copies``'s failure on release 1.5 shows as the scoreboard's
+  generic message, which does not name the flush.
+* The trace check still files buffer-free words by the last kind seen for a
+  handle, so a handle that was both flushed and returned would be filed
+  under the wrong kind.
