@@ -95,6 +95,22 @@ verdict_engine_spares-1_5,setup_slack_ns,0.036481
 verdict_engine_spares-1_5,synth_cells,30759
 verdict_engine_spares-1_5,timed_endpoints,44299
 verdict_engine_spares-1_5,wire_length_um,388797
+verdict_engine_spares-1_6,bench_cycles,32512
+verdict_engine_spares-1_6,bench_latency_cycles,10
+verdict_engine_spares-1_6,bench_verdicts_per_kcycle,988
+verdict_engine_spares-1_6,cell_area_um2,7114.24
+verdict_engine_spares-1_6,core_area_um2,23816.4
+verdict_engine_spares-1_6,die_area_um2,24497.5
+verdict_engine_spares-1_6,excepted_endpoints,340
+verdict_engine_spares-1_6,exceptions,11
+verdict_engine_spares-1_6,hold_slack_ns,0.011645
+verdict_engine_spares-1_6,max_delays_ns,1
+verdict_engine_spares-1_6,period_ns,1
+verdict_engine_spares-1_6,power_mw,47.6604
+verdict_engine_spares-1_6,setup_slack_ns,0.04376
+verdict_engine_spares-1_6,synth_cells,30133
+verdict_engine_spares-1_6,timed_endpoints,44310
+verdict_engine_spares-1_6,wire_length_um,393461
 verdict_engine_w32,bench_cycles,32472
 verdict_engine_w32,bench_latency_cycles,10
 verdict_engine_w32,bench_verdicts_per_kcycle,988
