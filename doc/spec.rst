@@ -1411,7 +1411,8 @@ placement, the spare flops held once the chains are stitched, and release
   registers about 13 ps later than the routed layout did, and a first
   layout, placed against the registers' whole window, left three spare flops
   up to 0.2 ps outside the routed window. A flop that finds no leaf inside
-  the band stays where it is, and the stage still fails on one outside the
+  the band moves to the leaf in reach nearest the mean when that brings it
+  at least 2 ps closer, and the stage still fails on one outside the
   registers' window.
 * The leaves behind the bridge's access and response gates take no spare
   flop. The enables of those gates leave out the core reset, so a spare flop

@@ -64,3 +64,11 @@ sign-off's slack run alone on a trial layout. In the run table, a commit
 with ``+`` is that commit with the trial's uncommitted change to the flow.
 Run 023 built all six releases from a clean checkout of release 1.4's
 commit, 376220a, and checked release 1.4's release bars.
+
+``hand_off_rules_1_6.txt`` holds the figure lines of the project's own
+checks on the layout of release 1.6, the repair of the APB bridge and of the
+flush, written by ``make rp-rule-results``. ``spare_map_1_6.txt`` is the
+spare map of its final layout, written by ``make rp-spare-map``, and
+``layout_1_6.png`` is its routed block with every spare cell outlined, drawn
+by ``make rp-picture``. Run 026 is the release's. In the run table, a commit
+with ``+`` is that commit with the trial's uncommitted tree stage.

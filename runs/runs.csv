@@ -60,3 +60,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 023_release_1_4_clean/signoff,376220a,signoff,36.4,,15.6,,0,7063.9
 024_release_1_5_signoff/signoff,891e818+,signoff,36.5,,15.6,,0,7063.9
 025_release_1_5_clean/signoff,007c022,signoff,36.5,,15.6,,0,7063.9
+026_release_1_6_signoff/trial_1_release_1_4_tree,6aaddb7+,signoff,39.2,,12.2,,0,7109.9
+026_release_1_6_signoff/trial_3_band,6aaddb7+,signoff,38.5,,13.2,,0,7125.6
+026_release_1_6_signoff/trial_4_bridge_gates,6aaddb7+,signoff,27.0,,16.3,,0,7110.8
+026_release_1_6_signoff/signoff,53a2822,signoff,43.8,,11.6,,0,7114.2
