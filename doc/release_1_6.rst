@@ -48,6 +48,17 @@ run at release 1.5's commit 007c022 (Verdict Engine Release 1.5).
 2 Build and sign-off
 ====================
 
+Release 1.6 is commit eef8b4f. Run 027 built commit 1909dfa, which differs
+from it only in the README, the documents and the run records, from a clean
+checkout with an empty build folder and ``HOME``, beside the specification's
+limits. Every level's sign-off passed, each release's own checks and
+correlations passed, every committed view rebuilt equal and every final
+layout came back byte for byte as in runs 025 and 026. ``make signoff``
+itself exited 2, because release 1.0's sign-off was killed for lack of
+memory while CI ran beside it, and ``make signoff-1-0`` on the same build
+passed. The release run (``--release``) of release 1.6 passed with nothing
+open.
+
 Run 026 laid the repair out and signed it off in the working tree, with
 ``SIGNOFF PASS`` (30 checks passed, antenna, levels, faults and record not
 applicable on the ``--record`` run) and the project's checks, their bad
@@ -151,6 +162,9 @@ The following items are closed:
 * Each case of the repair has its test, run or stated analysis (Verdict
   Engine Design Review, section 1.12, and Verdict Engine Verification,
   section 13).
+* The release is recorded (run 027). Since the release, CI compares release
+  1.6's part with eef8b4f and leaves it out when nothing that it reads has
+  changed.
 
 5 Open items
 ============
@@ -161,6 +175,8 @@ The following items are open, and each is written down where it applies:
   because the free-running leaves in reach of many groups arrive late and
   the tree stage moves those flops to leaves nearer the registers' mean.
 * Hold at FF is +11.6 ps, from ``scan_in[2]`` into a chain's first flop.
+* Run 027's ``make signoff`` did not exit 0 on one build: release 1.0's
+  sign-off was killed for lack of memory and passed when run again alone.
 * Mutants 8 and 90 survive as in release 1.5.
 * The weaknesses of the bench and the trace check listed in the Verdict
   Engine Verification, section 13, stand. The access bound for an access
