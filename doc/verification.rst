@@ -1414,7 +1414,9 @@ The repaired RTL is held by sign-off's ``bench`` (the twelve runs),
 ``gatesim`` (the twelve runs on the synthesised netlist and on the layout's),
 ``equiv`` and ``rtl`` (the layout against the synthesised netlist and the
 repaired RTL), ``coverage`` and ``mutants``. ``make rp-test`` is the
-release's part of CI and runs on every landing. It applies the patches,
+release's part of CI. It ran in full on every landing until the release and
+runs since then whenever a file that it reads or its commands differ from
+the release commit eef8b4f. It applies the patches,
 synthesises the repaired RTL and runs:
 
 * sign-off's lock, design and bench checks on the repaired RTL,
