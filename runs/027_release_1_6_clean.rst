@@ -47,7 +47,7 @@ Each sign-off's ``rebuilt`` check found the committed hand-off views equal
 to those built, release 1.6's under ``views/release_1_6/`` among them, with
 the abstract equal to release 1.0's, and each ``record`` check found its
 figures equal to ``runs/signoff.csv``. ``make power-table`` gave the README's
-power table for all six levels. The final layouts and netlists of releases
+power table for all seven levels. The final layouts and netlists of releases
 1.0 to 1.4 are byte for byte those of run 025, and release 1.6's those of
 run 026. The first 16 hex digits of their SHA-256:
 
