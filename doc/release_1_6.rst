@@ -176,7 +176,8 @@ The following items are open, and each is written down where it applies:
   the tree stage moves those flops to leaves nearer the registers' mean.
 * Hold at FF is +11.6 ps, from ``scan_in[2]`` into a chain's first flop.
 * Run 027's ``make signoff`` did not exit 0 on one build: release 1.0's
-  sign-off was killed for lack of memory and passed when run again alone.
+  sign-off was killed for lack of memory and passed when run again alone,
+  and a second whole run was stopped unfinished.
 * Mutants 8 and 90 survive as in release 1.5.
 * The weaknesses of the bench and the trace check listed in the Verdict
   Engine Verification, section 13, stand. The access bound for an access

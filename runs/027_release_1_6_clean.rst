@@ -37,8 +37,11 @@ it but release 1.6's chain, exited 0 in 1,227 s:
    SIGNOFF PASS verdict_engine_spares: 31 passed; not applicable: antenna, levels, faults
    SIGNOFF PASS verdict_engine_spares-1_6: 31 passed; not applicable: antenna, levels, faults
 
-The whole ``make signoff`` was not run again to an exit of 0 on one
-build, for lack of time in the session.
+A second ``make signoff`` on the same build, with nothing beside it, found
+every stage up to date and signed off releases 1.0, 1.1, 2.0 and 1.3 again
+(``SIGNOFF PASS`` with the counts above) before it was stopped at the end of
+the session, with releases 1.2, 1.4 and 1.6 still to run. So ``make
+signoff`` has not exited 0 on one build for this release.
 
 Equal to the release
 ====================
