@@ -8,6 +8,7 @@ include tools/release_2_0.mk
 include tools/release_1_3.mk
 include tools/release_1_4.mk
 include tools/release_1_6.mk
+include tools/release_1_7.mk
 
 DESIGN_TOP   := verdict_engine
 FLOW_DIR     := build/flow
@@ -290,21 +291,29 @@ rule-results:
 # stays on a line of its own that make -n only prints.
 # Release 1.0 first, then each ECO on its layout, then the 1,100 MHz grade
 # (release 1.2); a failure of one does not keep the others from running.
-# The derivative (release 2.0) has a layout of its own and runs beside them,
-# and the low-power drop-in (release 1.3), the ECO-ready base (release 1.4)
-# and the repair (release 1.6) after it. All read release 1.0's final
-# layout, which is built first.
-.PHONY: signoff-1-x signoff-2-x
+# Release 1.4's layout, whose ports, pins and outline the repairs (releases
+# 1.6 and 1.7) are held to, is built next to that chain. Then the derivative
+# (release 2.0), the low-power drop-in (release 1.3) and the ECO-ready base
+# (release 1.4) run in a second chain, and the repairs in a third. All read
+# release 1.0's final layout, which is built first. The two later chains wait
+# for release 1.4's layout (the prerequisite is set after its rules, at the
+# end of release 1.7's section).
+.PHONY: signoff-1-x signoff-2-x signoff-3-x
 
 signoff: $(FLOW_DIR)/final.gds
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-1-x signoff-2-x
+	@$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-1-x signoff-2-x signoff-3-x
 
 signoff-2-x:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-2-0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1-4 || status=1; \
+	exit $$status
+
+signoff-3-x:
+	@status=0; \
 	$(MAKE) --no-print-directory signoff-1-6 || status=1; \
+	$(MAKE) --no-print-directory signoff-1-7 || status=1; \
 	exit $$status
 
 signoff-1-x:
@@ -599,7 +608,7 @@ check-reset-x-bad:
 POWER_LEVELS       ?= 1.0:build/signoff/verdict_engine:32 1.1:build/signoff/verdict_engine-1_1:32 \
                       1.2:build/signoff/verdict_engine_1100:35.2 2.0:build/signoff/verdict_engine_w32:24 \
                       1.3:build/signoff/verdict_engine_lp:32 1.4:build/signoff/verdict_engine_spares:32 \
-                      1.6:build/signoff/verdict_engine_spares-1_6:32
+                      1.6:build/signoff/verdict_engine_spares-1_6:32 1.7:build/signoff/verdict_engine_spares-1_7:32
 POWER_TABLE_FORMAT ?= plain
 POWER_CASE         := $(CHECK_CASES)/power_table
 
@@ -658,10 +667,10 @@ CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLO
 # to run. The shared sources and release 1.0's floorplan, which the grade and
 # release 1.3 start from, come first; then the chosen parts run side by side,
 # release 1.0 and the grade in turn when both run. CI_ALWAYS names a part that
-# runs in full on every run (an unreleased level's; none since release 1.6).
+# runs in full on every run (an unreleased level's: release 1.7's until its release).
 CI_MANIFEST_DIR := tools/ci_manifests
 CI_DIR          := build/ci
-CI_ALWAYS       :=
+CI_ALWAYS       := hl-test
 CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
 
 .PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
@@ -2309,3 +2318,302 @@ rp-bench-seeds: rp-source
 	$(PYTHON) scripts/bench_seeds.py --design $(RP_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
 	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(RP_SRC)/tests/check_trace.py --work $(RP_SEEDS_DIR) \
 	    --depth 64 --seeds 3 --jobs $(CHECK_THREADS) $(RP_SEEDS_MODELS)
+# Release 1.7: repair of a late verdict stored against the old head in the
+# cycle in which a flush loads the new head
+# ----------------------------------------------------------------------------
+# The repair patches release 1.6's sources (eco/1_7_rtl.patch), with the
+# model and bench patched to match (eco/1_7_model.patch, eco/1_7_bench.patch).
+# Its RTL is synthesised and laid out anew by release 1.6's stages, spare
+# groups included, on release 1.0's die and pins, with release 1.3's
+# constraints.
+HL_DESIGN        := eco/verdict_engine_1_7.json
+HL_DIR           := build/release_1_7
+HL_LOG_DIR       := $(HL_DIR)/logs
+HL_SRC           := $(HL_DIR)/src
+HL_PATCHES       := eco/1_7_rtl.patch
+HL_RTL           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(HL_DESIGN)"))["files"]))')
+HL_COMMON        := $(SP_COMMON) tools/release_1_7.mk
+HL_LATE          := $(HL_COMMON) $(LP_LAYOUT_SDC) flow/reports.tcl
+HL_ENV           = LAYOUT_HOOKS=$(HL_HOOKS)
+
+.PHONY: hl-source hl-synth
+
+# ----------------------------------------------------------------------------
+# Release 1.7: sources and synthesis
+# ----------------------------------------------------------------------------
+hl-source: $(HL_SRC)/applied
+
+$(HL_DIR)/source.inputs: $(RP_SRC)/applied FORCE
+	@mkdir -p $(HL_DIR)
+	@$(PYTHON) scripts/stamp.py $@ $(ECO_BASE) $(ECO_PATCHES) $(LP_PATCHES) $(MR_PATCHES) $(RP_PATCHES) $(HL_PATCHES)
+
+$(HL_SRC)/applied: $(HL_DIR)/source.inputs
+	@rm -rf $(HL_SRC) && mkdir -p $(HL_SRC)
+	@cd $(RP_SRC) && tar cf - --exclude=./applied . | tar xf - -C $(CURDIR)/$(HL_SRC)
+	@for patch in $(HL_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(HL_SRC) < $$patch || { echo "hl-source: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "$(ECO_PATCHES) $(LP_PATCHES) $(MR_PATCHES) $(RP_PATCHES) $(HL_PATCHES)" > $@
+	@echo "hl-source: $(words $(HL_PATCHES)) patches applied on release 1.6's sources in $(HL_SRC)"
+
+hl-synth: $(HL_DIR)/synth.v
+
+$(HL_DIR)/synth.inputs: $(HL_SRC)/applied FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(HL_RTL) $(HL_SYNTH_SCRIPT) $(LP_COMMON) tools/release_1_7.mk --words $(HL_RTL)
+
+$(HL_DIR)/synth.v: $(HL_DIR)/synth.inputs
+	@mkdir -p $(HL_LOG_DIR) $(HL_DIR)/reports
+	RTL_FILES="$(HL_RTL)" SYNTH_NETLIST=$@ SYNTH_STAGES=$(HL_DIR)/synth_stages SYNTH_REPORTS=$(HL_DIR)/reports \
+	SYNTH_SDC=$(LP_FUNC_SDC) $(SYNTH_CMD) $(HL_SYNTH_SCRIPT) > $(HL_LOG_DIR)/1_synth.log 2>&1 \
+	    || { tail -30 $(HL_LOG_DIR)/1_synth.log; exit 1; }
+	@grep "^synth: \|FLOW-040" $(HL_LOG_DIR)/1_synth.log || true
+
+# ----------------------------------------------------------------------------
+# Release 1.7: layout stages
+# ----------------------------------------------------------------------------
+# Release 1.6's stages and settings on the repaired netlist: spare groups set
+# after the power grid and before global placement, spare flops held once the
+# chains are stitched, and release 1.6's tree stage, which holds each spare
+# flop to a band around the registers' mean arrival.
+HL_CTS           := $(RP_CTS)
+
+define hl_stage
+$(HL_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(HL_DIR)
+	@$(PYTHON) scripts/stamp.py $$@ $(2) $(3) $(4) $(LP_DROP_IN)
+
+$(HL_DIR)/$(1).odb: $(HL_DIR)/$(1).inputs
+	@mkdir -p $(HL_LOG_DIR)
+	@start=$$$$(date +%s); \
+	$(HL_ENV) GRADE_DROP_IN=$(LP_DROP_IN) STAGE_INPUT=$(2) STAGE_OUTPUT=$(HL_DIR)/$(1) FLOW_SDC=$(5) \
+	MODE_SDCS="$(LP_SHIFT_SDC) $(LP_FUNC_SDC)" $(PNR_CMD) $(3) > $(HL_LOG_DIR)/$(1).log 2>&1 \
+	    || { tail -30 $(HL_LOG_DIR)/$(1).log; exit 1; }; \
+	grep -h "^[a-z_0-9]*: " $(HL_LOG_DIR)/$(1).log; \
+	echo "hl $(1): $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call hl_stage,2_1_floorplan,$(HL_DIR)/synth.v,$(LP_FLOORPLAN),$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,2_2_scan_swap,$(HL_DIR)/2_1_floorplan.odb,flow/scan_swap.tcl,$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,2_3_pdn,$(HL_DIR)/2_2_scan_swap.odb,flow/pdn.tcl,$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,2_floorplan,$(HL_DIR)/2_3_pdn.odb,$(SP_SPARES),$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,3_1_global_place,$(HL_DIR)/2_floorplan.odb,$(LP_GLOBAL_PLACE),$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,3_2_scan_stitch,$(HL_DIR)/3_1_global_place.odb,flow/scan_stitch.tcl,$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,3_2_1_hold_spares,$(HL_DIR)/3_2_scan_stitch.odb,$(SP_HOLD),$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,3_3_repair_design,$(HL_DIR)/3_2_1_hold_spares.odb,$(LP_REPAIR_DESIGN),$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,3_place,$(HL_DIR)/3_3_repair_design.odb,$(LP_DETAIL_PLACE),$(HL_COMMON),$(LP_FUNC_SDC)))
+$(eval $(call hl_stage,4_cts,$(HL_DIR)/3_place.odb,$(HL_CTS),$(HL_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call hl_stage,5_1_global_route,$(HL_DIR)/4_cts.odb,$(LP_GLOBAL_ROUTE),$(HL_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call hl_stage,5_route,$(HL_DIR)/5_1_global_route.odb,$(LP_ROUTE),$(HL_LATE),$(LP_LAYOUT_SDC)))
+$(eval $(call hl_stage,final,$(HL_DIR)/5_route.odb,$(LP_FINISH),$(HL_LATE),$(LP_LAYOUT_SDC)))
+
+.PHONY: hl-floorplan hl-place hl-cts hl-global-route hl-route hl-finish
+
+hl-floorplan: $(HL_DIR)/2_floorplan.odb
+hl-place: $(HL_DIR)/3_place.odb
+hl-cts: $(HL_DIR)/4_cts.odb
+hl-global-route: $(HL_DIR)/5_1_global_route.odb
+hl-route: $(HL_DIR)/5_route.odb
+hl-finish: $(HL_DIR)/final.gds
+
+$(HL_DIR)/final.gds: $(HL_DIR)/final.odb scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(HL_DIR)/final.def $(KLAYOUT_TECH) $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --black-box $(MACROS) \
+	    > $(HL_LOG_DIR)/final_gds.log 2>&1 || { tail -20 $(HL_LOG_DIR)/final_gds.log; exit 1; }
+	@tail -1 $(HL_LOG_DIR)/final_gds.log
+
+# ----------------------------------------------------------------------------
+# Release 1.7: views, checks and sign-off
+# ----------------------------------------------------------------------------
+# As release 1.4's, on the repaired layout with release 1.3's constraints,
+# with the spare check among the project's checks. The clock check reads the
+# parasitics of the release's sign-off run, which must come first, and holds
+# every port register to release 1.0's mean arrival at SS.
+HL_VIEW_DIR      := $(HL_DIR)/views
+HL_CHECK_DIR     := $(HL_DIR)/checks
+HL_REPORT_DIR    := $(HL_DIR)/reports
+HL_SIGNOFF_DIR   := build/signoff/verdict_engine_spares-1_7
+HL_RELEASE_DIR   := views/release_1_7
+HL_LAYOUT        := LAYOUT_DIR=$(HL_DIR) VIEW_DIR=$(HL_VIEW_DIR) VIEW_LOG_DIR=$(HL_LOG_DIR) $(LP_SDCS) \
+                    LAYOUT_HOOKS=$(HL_HOOKS)
+HL_CHECKS        := CHECK_DIR=$(HL_CHECK_DIR) CHECK_DEF=$(HL_DIR)/final.def CHECK_NETLIST=$(HL_DIR)/final.v \
+                    CHECK_CHAINS=$(HL_DIR)/scan_chains.txt CHECK_LEF=$(HL_VIEW_DIR)/$(DESIGN_TOP).lef \
+                    RTL_FILES="$(HL_RTL)" CHECK_SIGNOFF_LAYOUT=$(HL_DIR)/final.def \
+                    CHECK_SIGNOFF_DIR=$(HL_SIGNOFF_DIR) CHECK_PORT_REFERENCE_PS=$(LP_REFERENCE_PS) $(LP_SDCS) \
+                    CHECK_SPARE_SETTINGS=$(SP_ALL_SETTINGS) CHECKS="$(CHECKS) check-spares"
+
+.PHONY: hl-views hl-checks hl-correlation hl-release-views hl-rule-results signoff-1-7 hl-check-floorplan \
+        hl-clock-reference-bad hl-spares-bad hl-check-spares-placed hl-tight-paths hl-spare-arrivals \
+        hl-spare-arrivals-bad hl-spare-map hl-pictures hl-picture
+
+hl-views: hl-finish
+	@$(MAKE) --no-print-directory views $(HL_LAYOUT)
+
+hl-checks: $(SP_ALL_SETTINGS)
+	@$(MAKE) --no-print-directory checks $(HL_CHECKS)
+
+hl-correlation: hl-views
+	@$(MAKE) --no-print-directory model-correlation sdc-correlation $(HL_LAYOUT)
+
+# The spare map of the final layout, committed as runs/spare_map_1_7.txt
+hl-spare-map: $(HL_DIR)/final.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(HL_DIR)/final.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --map runs/spare_map_1_7.txt
+
+# The spare check on the placed layout, before the tree, as CI runs it
+hl-check-spares-placed: $(HL_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	$(PYTHON) scripts/check_spares.py $(HL_DIR)/3_place.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --placed
+
+# The floorplan check on the placed layout, with the spares in the floorplan
+# that it takes the starting utilization from
+hl-check-floorplan: $(HL_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	$(CHECK_FLOORPLAN) $(HL_DIR)/2_floorplan.def $(HL_DIR)/3_place.def $(SP_ALL_SETTINGS) \
+	    $(HL_DIR)/scan_chains.txt $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# The spare check must fail on each of its two bad layouts, written from the
+# placed layout: a group missing a cell, and a spare gate input moved from
+# its tie to a live net.
+HL_BAD_DIR := $(HL_CHECK_DIR)/bad_spares
+
+hl-spares-bad: $(HL_DIR)/3_place.odb $(SP_ALL_SETTINGS)
+	@rm -rf $(HL_BAD_DIR) && mkdir -p $(HL_BAD_DIR)
+	@$(PYTHON) scripts/spare_bad_cases.py $(HL_DIR)/3_place.def $(SP_ALL_SETTINGS) $(HL_BAD_DIR)
+	@for case in missing_cell live_input; do \
+	    $(PYTHON) scripts/check_spares.py $(HL_BAD_DIR)/$$case.def $(SP_ALL_SETTINGS) $(LAYOUT_LEFS) --placed \
+	        > $(HL_BAD_DIR)/$$case.txt 2>&1; status=$$?; \
+	    [ $$status -eq 1 ] || { cat $(HL_BAD_DIR)/$$case.txt; echo "$@: the $$case layout exited $$status, not 1"; exit 1; }; \
+	done
+	@grep -h "^spares_groups: FAIL .*lacks" $(HL_BAD_DIR)/missing_cell.txt \
+	    || { echo "$@: no missing cell is named"; exit 1; }
+	@grep -h "^spares_gates: FAIL .*not on its group's" $(HL_BAD_DIR)/live_input.txt \
+	    || { echo "$@: no gate input off its tie is named"; exit 1; }
+	@echo "$@: the check failed on both bad inputs, as it must"
+
+hl-clock-reference-bad:
+	@mkdir -p $(HL_CHECK_DIR)/bad
+	@$(MAKE) --no-print-directory -s check-clock-tree $(HL_CHECKS) CHECK_DIR=$(HL_CHECK_DIR)/bad \
+	    CHECK_PORT_REFERENCE_PS=$$(awk "BEGIN { print $(LP_REFERENCE_PS) - 60 }"); \
+	    [ $$? -ne 0 ] || { echo "$@: the check passed"; exit 1; }
+	@grep -q "^port_reference: FAIL [-+][0-9]" $(HL_CHECK_DIR)/bad/check-clock-tree.txt \
+	    || { echo "$@: no port_reference failure with a figure"; exit 1; }
+	@echo "$@: the check failed on its bad input, as it must"
+
+signoff-1-7: hl-synth hl-views
+	@mkdir -p $(HL_CHECK_DIR) && rm -f $(HL_CHECK_DIR)/signoff_failed
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml || touch $(HL_CHECK_DIR)/signoff_failed
+	@$(MAKE) --no-print-directory hl-checks || { echo "signoff-1-7: the project's own checks failed, see $(HL_CHECK_DIR)/figures.txt"; exit 1; }
+	@$(MAKE) --no-print-directory hl-clock-reference-bad || exit 1
+	@$(MAKE) --no-print-directory hl-spares-bad || exit 1
+	@$(MAKE) --no-print-directory hl-check-floorplan || { echo "signoff-1-7: the floorplan check failed"; exit 1; }
+	@$(MAKE) --no-print-directory hl-correlation || { echo "signoff-1-7: a view does not time like the block"; exit 1; }
+	@$(MAKE) --no-print-directory hl-tight-paths || { echo "signoff-1-7: the tight paths could not be reported"; exit 1; }
+	@$(MAKE) --no-print-directory hl-spare-arrivals || { echo "signoff-1-7: a spare flop arrives outside the registers' window"; exit 1; }
+	@$(MAKE) --no-print-directory hl-spare-arrivals-bad || exit 1
+	@if [ -e $(HL_CHECK_DIR)/signoff_failed ]; then echo "signoff-1-7: sign-off did not pass"; exit 1; fi
+
+# The plan's three tight paths on the repaired layout, with the parasitics of
+# its sign-off run, which must come first.
+hl-tight-paths:
+	@mkdir -p $(HL_REPORT_DIR) $(HL_LOG_DIR)
+	@$(HL_ENV) STAGE_INPUT=$(HL_DIR)/final.odb PATHS_SPEF=$(HL_SIGNOFF_DIR)/parasitics/SS.spef PATHS_LABEL=1.7 \
+	PATHS_REPORT=$(HL_REPORT_DIR)/tight_paths_1_7.txt FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/tight_paths.tcl \
+	    > $(HL_LOG_DIR)/tight_paths_1_7.log 2>&1 || { grep "^tight_paths: " $(HL_LOG_DIR)/tight_paths_1_7.log || tail -20 $(HL_LOG_DIR)/tight_paths_1_7.log; exit 1; }
+	@grep -h "^tight_paths: " $(HL_LOG_DIR)/tight_paths_1_7.log
+
+# Each spare flop's clock arrival at SS against the registers' window, with
+# the parasitics of the release's sign-off run, which must come first.
+hl-spare-arrivals:
+	@mkdir -p $(HL_REPORT_DIR) $(HL_LOG_DIR)
+	@$(HL_ENV) STAGE_INPUT=$(HL_DIR)/final.odb ARRIVALS_SPEF=$(HL_SIGNOFF_DIR)/parasitics/SS.spef \
+	ARRIVALS_REPORT=$(HL_REPORT_DIR)/spare_arrivals.txt $(if $(ARRIVALS_LATE_PS),ARRIVALS_LATE_PS=$(ARRIVALS_LATE_PS)) FLOW_SDC=$(LP_FUNC_SDC) $(PNR_CMD) scripts/spare_arrivals.tcl \
+	    > $(HL_LOG_DIR)/spare_arrivals.log 2>&1; status=$$?; \
+	    grep "^spare_arrivals: " $(HL_LOG_DIR)/spare_arrivals.log || { tail -20 $(HL_LOG_DIR)/spare_arrivals.log; exit 1; }; \
+	    exit $$status
+
+# The arrival report must fail when the registers' window is closed from
+# above at 220 ps, below every spare flop.
+hl-spare-arrivals-bad:
+	@$(MAKE) --no-print-directory -s hl-spare-arrivals ARRIVALS_LATE_PS=220 HL_REPORT_DIR=$(HL_CHECK_DIR)/bad \
+	    > $(HL_CHECK_DIR)/spare_arrivals_bad.txt 2>&1 && { echo "$@: the report passed"; exit 1; } || true
+	@grep "^spare_arrivals: FAIL [0-9]* spare flops .* [1-9][0-9]* outside" $(HL_CHECK_DIR)/spare_arrivals_bad.txt \
+	    || { cat $(HL_CHECK_DIR)/spare_arrivals_bad.txt; echo "$@: no spare flop outside the window"; exit 1; }
+	@echo "$@: the report failed on its bad input, as it must"
+
+# A view equal to release 1.0's is not kept again.
+hl-release-views: hl-views
+	@mkdir -p $(HL_RELEASE_DIR)
+	@for view in $(RELEASE_VIEWS); do \
+	    if cmp -s $(HL_VIEW_DIR)/$$view views/$$view; then \
+	        rm -f $(HL_RELEASE_DIR)/$$view; echo "hl-release-views: $$view equals release 1.0's"; \
+	    else \
+	        cp $(HL_VIEW_DIR)/$$view $(HL_RELEASE_DIR)/ && echo "hl-release-views: $$view kept for release 1.7"; \
+	    fi; \
+	done
+
+hl-rule-results:
+	@$(MAKE) --no-print-directory rule-results CHECK_DIR=$(HL_CHECK_DIR) RULE_RESULTS=runs/hand_off_rules_1_7.txt
+
+hl-pictures: hl-finish
+	PICTURE_DEF=$(HL_DIR)/final.def PICTURE_PNG=$(HL_DIR)/final.png PICTURE_WIDTH=640 $(PICTURE_CMD) flow/picture.tcl \
+	    > $(HL_LOG_DIR)/final_picture.log 2>&1 || { tail -20 $(HL_LOG_DIR)/final_picture.log; exit 1; }
+	$(PYTHON) scripts/congestion_map.py $(HL_DIR)/5_1_global_route.def $(HL_DIR)/5_1_global_route.guide \
+	    $(HL_DIR)/congestion.png $(MACRO_LEFS)
+
+# The release's layout with every spare cell outlined
+hl-picture: $(HL_DIR)/spares.png
+
+$(HL_DIR)/spares.png: $(HL_DIR)/final.gds scripts/patch_picture.py
+	$(GDS_PYTHON) scripts/patch_picture.py $(HL_DIR)/final.gds $(HL_DIR)/final.def $(PLATFORM_DIR)/KLayout/asap7.lyp $@ \
+	    --lef $(CELL_LEFS) --prefix spare_g --margin 2 --size 1000 715 --layers 19/0 30/0
+
+# The sign-off chains of releases 2.0 to 1.4 and of the repairs start once
+# release 1.4's layout is built (make signoff).
+signoff-2-x signoff-3-x: $(SP_DIR)/final.odb
+
+# ----------------------------------------------------------------------------
+# Release 1.7 in CI
+# ----------------------------------------------------------------------------
+# The release's lock, design and bench checks on the repaired RTL, with
+# coverage and mutants, and the patched model's tests; its flow through
+# placement with the floorplan check on the fixed die, the spare check on the
+# placed layout with its two bad cases, and the early sign-off of the placed
+# layout.
+.PHONY: hl-test
+
+hl-test: hl-source hl-synth
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/rp_bench
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/rp_mutants
+	cd $(HL_SRC) && $(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory hl-check-floorplan
+	$(MAKE) --no-print-directory hl-check-spares-placed hl-spares-bad
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --early $(HL_DIR)/3_place.def --out $(CI_SIGNOFF_DIR)/rp_early
+
+# The bench's twelve runs with seeds 1 to 3, four at a time, each with its
+# trace compared with the patched model by the trace check, and CONFIG
+# giving a window depth of 64.
+HL_SEEDS_DIR    := $(HL_DIR)/bench_seeds
+HL_SEEDS_MODELS := $(GATE_MODEL) $(MACRO_MODELS)
+
+.PHONY: hl-bench-seeds hl-bench-w32 hl-bench-before
+
+hl-bench-seeds: hl-source
+	$(PYTHON) scripts/bench_seeds.py --design $(HL_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
+	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(HL_SRC)/tests/check_trace.py --work $(HL_SEEDS_DIR) \
+	    --depth 64 --seeds 3 --jobs $(CHECK_THREADS) $(HL_SEEDS_MODELS)
+
+# The same runs on the repaired RTL with a window depth of 32, the top's
+# depth set as release 2.0 sets it (eco/2_0_rtl.patch on a copy), with the
+# 128x64 bank model. The design file names that copy.
+HL_W32_DESIGN   := eco/verdict_engine_1_7_w32.json
+HL_W32_SRC      := $(HL_DIR)/w32/src
+HL_W32_MODELS   := $(GATE_MODEL) $(foreach macro,$(W32_MACROS),rtl/models/$(macro).sv)
+
+$(HL_W32_SRC)/applied: $(HL_SRC)/applied eco/2_0_rtl.patch
+	@rm -rf $(HL_W32_SRC) && mkdir -p $(HL_W32_SRC)
+	@cd $(HL_SRC) && tar cf - --exclude=./applied . | tar xf - -C $(CURDIR)/$(HL_W32_SRC)
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(HL_W32_SRC) < eco/2_0_rtl.patch \
+	    || { echo "hl-bench-w32: eco/2_0_rtl.patch does not apply"; exit 1; }
+	@echo "eco/2_0_rtl.patch" > $@
+
+hl-bench-w32: $(HL_W32_SRC)/applied
+	$(PYTHON) scripts/bench_seeds.py --design $(HL_W32_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
+	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(HL_W32_SRC)/tests/check_trace.py --work $(HL_DIR)/w32/bench_seeds \
+	    --depth 32 --seeds 3 --jobs $(CHECK_THREADS) $(HL_W32_MODELS)
