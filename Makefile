@@ -2330,7 +2330,7 @@ HL_DESIGN        := eco/verdict_engine_1_7.json
 HL_DIR           := build/release_1_7
 HL_LOG_DIR       := $(HL_DIR)/logs
 HL_SRC           := $(HL_DIR)/src
-HL_PATCHES       := eco/1_7_rtl.patch
+HL_PATCHES       := eco/1_7_rtl.patch eco/1_7_model.patch eco/1_7_bench.patch
 HL_RTL           := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(HL_DESIGN)"))["files"]))')
 HL_COMMON        := $(SP_COMMON) tools/release_1_7.mk
 HL_LATE          := $(HL_COMMON) $(LP_LAYOUT_SDC) flow/reports.tcl
@@ -2572,19 +2572,21 @@ signoff-2-x signoff-3-x: $(SP_DIR)/final.odb
 # Release 1.7 in CI
 # ----------------------------------------------------------------------------
 # The release's lock, design and bench checks on the repaired RTL, with
-# coverage and mutants, and the patched model's tests; its flow through
+# coverage and mutants, and the patched model's tests; the bench at a window
+# depth of 32 and the flush run on release 1.6's RTL; its flow through
 # placement with the floorplan check on the fixed die, the spare check on the
 # placed layout with its two bad cases, and the early sign-off of the placed
 # layout.
 .PHONY: hl-test
 
 hl-test: hl-source hl-synth
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/rp_bench
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/rp_mutants
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --only lock,design,bench -j 8 --out $(CI_SIGNOFF_DIR)/hl_bench
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --only coverage,mutants -j 8 --out $(CI_SIGNOFF_DIR)/hl_mutants
 	cd $(HL_SRC) && $(PYTHON) -m pytest -q tests
+	$(MAKE) --no-print-directory hl-bench-w32 hl-bench-before
 	$(MAKE) --no-print-directory hl-check-floorplan
 	$(MAKE) --no-print-directory hl-check-spares-placed hl-spares-bad
-	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --early $(HL_DIR)/3_place.def --out $(CI_SIGNOFF_DIR)/rp_early
+	$(SIGNOFF_CMD) run signoff/verdict_engine_1_7.toml --early $(HL_DIR)/3_place.def --out $(CI_SIGNOFF_DIR)/hl_early
 
 # The bench's twelve runs with seeds 1 to 3, four at a time, each with its
 # trace compared with the patched model by the trace check, and CONFIG
@@ -2617,3 +2619,26 @@ hl-bench-w32: $(HL_W32_SRC)/applied
 	$(PYTHON) scripts/bench_seeds.py --design $(HL_W32_DESIGN) --simulator "$(BENCH_SEEDS_SIM)" \
 	    --binary $(BENCH_SEEDS_BINARY) --trace-check $(HL_W32_SRC)/tests/check_trace.py --work $(HL_DIR)/w32/bench_seeds \
 	    --depth 32 --seeds 3 --jobs $(CHECK_THREADS) $(HL_W32_MODELS)
+
+# The flush run of the repaired bench on release 1.6's RTL must fail at both
+# depths, with a record that leaves under a tag that it was not sent with.
+HL_BEFORE_DIR   := $(HL_DIR)/before
+HL_BEFORE_RUN   := +test=flush,flush_copies,flush_load +seed=1 +period_ns=1
+
+hl-bench-before: $(HL_SRC)/applied $(RP_SRC)/applied
+	@for depth in 64 32; do \
+	    tree=$(HL_BEFORE_DIR)/$$depth; rm -rf $$tree && mkdir -p $$tree/src $$tree/obj; \
+	    (cd $(RP_SRC) && tar cf - rtl) | tar xf - -C $$tree/src; cp -r $(HL_SRC)/tb $$tree/src/; \
+	    if [ $$depth = 32 ]; then \
+	        patch -p1 --quiet --no-backup-if-mismatch -d $$tree/src < eco/2_0_rtl.patch || exit 1; \
+	        models="$(HL_W32_MODELS)"; else models="$(HL_SEEDS_MODELS)"; fi; \
+	    files="$(addprefix $(CURDIR)/,$(subst $(HL_SRC)/,$$tree/src/,$(HL_RTL)))"; \
+	    (cd $$tree && $(BENCH_SEEDS_SIM) $$files $(CURDIR)/$$tree/src/tb/verdict_engine_tb.sv \
+	        $$(for model in $$models; do case $$model in /*) echo $$model;; *) echo $(CURDIR)/$$model;; esac; done) \
+	        > build.log 2>&1) || { tail -20 $$tree/build.log; echo "$@: the bench did not build at depth $$depth"; exit 1; }; \
+	    $$tree/$(BENCH_SEEDS_BINARY) $(HL_BEFORE_RUN) > $$tree/run.log 2>&1; \
+	    grep -q "^TRACE WINDOW $$depth\b\|^BENCH" $$tree/run.log || { echo "$@: no bench output at depth $$depth"; exit 1; }; \
+	    grep -m 1 "^BENCH FAIL output [0-9]*: handle [0-9a-f]* left as queue [0-9]* tag [0-9]*, but was sent as" $$tree/run.log \
+	        || { tail -5 $$tree/run.log; echo "$@: release 1.6's RTL did not fail at depth $$depth"; exit 1; }; \
+	done
+	@echo "$@: the flush run failed on release 1.6's RTL at depths 64 and 32, as it must"

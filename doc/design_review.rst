@@ -987,3 +987,70 @@ layout. Each is covered as stated. The limits are release 1.4's.
      - A change that needs a free-running flop takes one whose spare map
        entry names no gate.
      - Open. The Verdict Engine Release 1.6 gives the count.
+
+1.13 Release 1.7, classification in the cycle of the head load
+----------------------------------------------------------------
+
+Release 1.7 takes the queue's enable and flushing bit in the arbitrate
+cycle, with the valid row and the head, so that the check stage classifies
+each verdict by the state of one cycle (specification sections 5.2, 7 and
+21.2, interface section 4.2). The cases below were worked through against
+the change. Each is covered as stated. The limits are release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Item
+     - Case
+     - How the repair meets it
+     - Covered by
+   * - H-1
+     - A late verdict for an empty slot of the old window is granted in the
+       cycle of the head load, with the queue enabled during the flush.
+     - Its enable term is taken in that cycle, while the queue flushes, so
+       it counts as disabled. It is discarded and its buffer is returned
+       once.
+     - ``flush_load`` at depths 64 and 32, which fails on release 1.6's RTL,
+       and the model's tests.
+   * - H-2
+     - Such a verdict is granted in the cycle after the head load.
+     - It reads the new head and the cleared row. Its tag lies behind the
+       new head, so it is a duplicate and its buffer is not returned.
+     - ``flush_load``, which requires the outcome to change once, from
+       returned to duplicate, across its offsets.
+   * - H-3
+     - Such a verdict is granted in the cycle before the head load.
+     - It counts as disabled, as in every earlier cycle of the flush.
+     - ``flush_load``.
+   * - H-4
+     - Another term of the check stage mixes state of the arbitrate cycle
+       with state of its own cycle.
+     - The remaining terms were read in the check stage. The release
+       correction applies the release granted in the arbitrate cycle, the
+       in-flight term takes the result of the verdict that was in the
+       check stage in that cycle, and the discard count is a counter with
+       its own bypass, which classifies nothing.
+     - Stated analysis of the check stage, with ``window``, ``duplicates``
+       and ``flush_copies``.
+   * - H-5
+     - A ``QUEUE_ENABLE`` write now takes effect at the grant, one cycle
+       earlier than at the check.
+     - Interface section 4.2 gives the rule from the grant. A verdict
+       accepted just before the queue is disabled still sets its bit before
+       the flush probes it, since ``HEAD_WRITE`` is accepted only while the
+       queue is disabled and the flush waits 4 cycles.
+     - ``flush``, ``flush_copies`` and ``registers``.
+   * - H-6
+     - A verdict is granted in the cycle in which ``HEAD_WRITE`` starts the
+       flush.
+     - The queue's bit of ``QUEUE_ENABLE`` is clear in that cycle, since
+       the write is accepted only then, so the verdict counts as disabled.
+     - ``flush`` and ``flush_copies``.
+   * - H-7
+     - The change is laid out anew and the layout differs from release
+       1.6's.
+     - Release 1.6's stages and settings on the repaired netlist. The
+       layout is proved equal to the repaired RTL.
+     - Sign-off's ``equiv``, ``rtl`` and every other check on the release's
+       layout (Verdict Engine Release 1.7).

@@ -946,3 +946,65 @@ release's layout (``runs/spare_map_1_6.txt``), which names the clock gate, if
 any, ahead of each spare flop. More spare flops sit behind a clock gate than
 in release 1.4, and none behind the APB bridge's access or response gate.
 The Verdict Engine Release 1.6 gives the counts.
+
+14 Release 1.7, classification in the cycle of the head load
+============================================================
+
+14.1 Drop-in
+------------
+
+Release 1.7 repairs a fault of release 1.6 that every earlier release
+keeps. A late verdict for an empty slot of the old window that the intake
+granted in the cycle in which a flush loaded the new head, with the queue
+enabled during the flush, was stored and left later under a tag of the new
+window, whose own verdict was then lost (Verdict Engine Specification,
+sections 7 and 21.2, and Verdict Engine Interface, section 4.2). Its
+function, ports and registers are otherwise release 1.6's, and it takes
+release 1.6's place.
+
+The repaired RTL is synthesised and laid out anew by release 1.6's stages,
+with spare groups, on release 1.0's die. Its die, pins, reserved tracks and
+supply pins are release 1.0's, sign-off's ``frozen`` check compares the
+ports, pins, pin order and outline with release 1.4's final layout, and the
+abstract is held equal to release 1.0's ``views/verdict_engine.lef``. The
+port registers are held within 30 ps of release 1.0's mean arrival at SS,
+238.9 ps. The Verdict Engine Release 1.7 gives the sign-off figures.
+
+14.2 What integration takes anew
+--------------------------------
+
+The table gives each view. ``make hl-views`` builds the GDS, the netlist and
+the SPEF under ``build/release_1_7/views/``, and the five timing models and
+two SDC files are kept under ``views/release_1_7/``.
+
+============ ================================================ ================================================
+View         Release 1.7                                      Integration
+============ ================================================ ================================================
+GDS, netlist ``build/release_1_7/views/``                     take anew: a new netlist, placement and routing
+SPEF         ``build/release_1_7/views/verdict_engine.spef``  take anew
+Liberty      ``views/release_1_7/``, five models              take anew: arcs at the release's layout
+SDC          ``views/release_1_7/``, both modes               take anew: the budgets count from the
+                                                              release's own clock reference registers
+Abstract LEF ``views/verdict_engine.lef``                     keep release 1.0's, which is equal
+============ ================================================ ================================================
+
+Every mask layer is new, since the release is placed and routed anew.
+
+14.3 Driver change
+------------------
+
+The repair needs no driver change. Software may enable a queue at any time
+during its flush: the queue counts as disabled until the head load. A late
+verdict for the old window that is in flight around the head load is either
+discarded with its buffer returned or, once the head is loaded, a duplicate
+behind the new head whose buffer is not returned. It is never stored. The
+rules of section 13.4 hold unchanged.
+
+14.4 Spare cells
+----------------
+
+The layout holds spare groups placed by release 1.4's spare stage, and the
+repair takes none of them. ``make hl-spare-map`` writes the spare map of the
+release's layout (``runs/spare_map_1_7.txt``). 43 of the 104 spare flops sit
+behind a clock gate, and none behind the APB bridge's access or response
+gate.

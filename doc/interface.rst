@@ -254,12 +254,10 @@ reads.
 
 The outcome of every case in which two requests meet on one address or
 resource is given below. The rules for an APB access abandoned across a
-``presetn`` pulse and for copies of flushed records are those of release 1.6.
-Releases 1.0 to 1.5 and 2.0 keep two faults there, which the README lists as
-open. After a ``presetn`` pulse at the third or fourth ``pclk`` edge of an
-access that waits for the core, or one that spans no ``pclk`` edge, the next
-access can take the abandoned access's answer. A copy of a flushed record
-that arrives during the flush has its buffer returned a second time.
+``presetn`` pulse and for copies of flushed records hold from release 1.6,
+and the rule for a verdict granted in the cycle of a flush's head load from
+release 1.7. Earlier releases break them in ways that the README lists as
+open faults.
 
 4.1 Verdicts
 ------------
@@ -307,10 +305,10 @@ that arrives during the flush has its buffer returned a second time.
   map whose bit the write leaves unchanged, keeps its outcome.
 * A counter read and an update of the same counter are ordered by release
   slot in the same way.
-* A ``QUEUE_ENABLE`` write takes effect at one check stage while the access
-  is outstanding. Verdicts checked before the access starts use the old
-  value, and verdicts checked after the cycle with ``apb_pready`` high use
-  the new value.
+* A ``QUEUE_ENABLE`` write takes effect from one intake grant on while the
+  access is outstanding. Verdicts granted before the access starts use the
+  old value, and verdicts granted after the cycle with ``apb_pready`` high
+  use the new value.
 * A ``HEAD_WRITE`` flushes the records stored when the flush starts, in tag
   order to buffer free, counted as drop, then loads the head. Until the head
   is loaded, a copy of a stored record, whether or not the flush has
@@ -318,8 +316,15 @@ that arrives during the flush has its buffer returned a second time.
   ``DISCARDS[q]``, its buffer is not returned, and the record leaves once,
   on buffer free. Any other verdict for the disabled queue that is not
   behind its head, the missing head among them, is discarded with its buffer
-  returned once, before, during and after the flush. After the head load a
-  copy behind the new head is a duplicate.
+  returned once, before, during and after the flush. The queue counts as
+  disabled until the head load, even when software enables it during the
+  flush. A verdict that the intake grants in the cycle of the head load or
+  earlier is classified against the old head, and one granted later against
+  the new head, so a verdict of the old window is never stored. After the
+  head load a copy or a late verdict behind the new head is a duplicate,
+  and its buffer is not returned. Seen from software, the head load falls
+  between the ``HEAD_WRITE`` access and the ``STATUS`` read that shows
+  ``FLUSH_BUSY`` low.
 * A flushed tag that lies in the new window, with a new head less than
   ``WINDOW_DEPTH`` past the old one, is taken as a new verdict after the head
   load. It is discarded with its buffer returned while the queue is

@@ -27,9 +27,9 @@ and each queue holds half as many packets in flight.
 The ports, word formats and registers are specified in the Verdict Engine
 Interface. This document gives the function, the pipeline and the
 implementation plan. Its rules are those of release 1.1, with the APB bridge
-and the queue recovery as repaired in release 1.6 (section 21). Section 15
-gives what release 1.0 did differently, and section 20 the map ready bits of
-release 1.5.
+and the queue recovery as repaired in releases 1.6 and 1.7 (section 21).
+Section 15 gives what release 1.0 did differently, and section 20 the map
+ready bits of release 1.5.
 
 1.1 Main figures
 ----------------
@@ -143,8 +143,9 @@ output at edge 10, which leaves 2 cycles of the 12-cycle bound.
 Edge  Stage      Work registered at this edge
 ===== ========== ==========================================================
 0     accept     skid buffer captures the port word
-1     arbitrate  4:1 round-robin grant, queue's valid row and head,
-                 duplicate compare against the check and write stages
+1     arbitrate  4:1 round-robin grant, queue's valid row, head and
+                 enable, duplicate compare against the check and write
+                 stages
 2     check      slot bit, window, duplicate and discard decision
 3     write      bank input register, valid bit and head-ready bit set,
                  discard count, buffer return queued
@@ -206,8 +207,10 @@ of its record.
 5.1 Classification
 ------------------
 
-The check stage classifies each verdict against the head of its queue in that
-cycle.
+The check stage classifies each verdict by the state of its queue in the
+cycle in which the intake granted it (section 5.2): the head, the slot's
+valid bit and whether the queue is enabled. A queue is enabled when its bit
+of ``QUEUE_ENABLE`` is set and it is not being flushed.
 
 ============ ======================================= ========= ============
 Class        Condition                               Record    Buffer
@@ -232,15 +235,18 @@ counter of its queue.
 5.2 Duplicate check
 -------------------
 
-The duplicate check refers to one cycle. In the arbitrate stage the slot's
-valid bit is read from the valid flops of that cycle, with a bit that a
-queue release clears in the same cycle taken as clear, and the verdict is
-compared by queue and tag with the accepted verdicts in the check and write
-stages, whose bits are not set yet. A verdict that was itself discarded does
-not make a later copy a duplicate. The result moves to the check stage with
-the verdict. Comparing a registered row of one cycle with the stages of the
-next would let a duplicate two cycles behind its original pass. A flush step
-clears no bit (section 7).
+The classification refers to one cycle, the arbitrate cycle. In the
+arbitrate stage the slot's valid bit is read from the valid flops of that
+cycle, with a bit that a queue release clears in the same cycle taken as
+clear, and the verdict is compared by queue and tag with the accepted
+verdicts in the check and write stages, whose bits are not set yet. A
+verdict that was itself discarded does not make a later copy a duplicate.
+The queue's bit of ``QUEUE_ENABLE`` and its flushing bit are taken in the
+same cycle. The results move to the check stage with the verdict. Comparing
+a registered row of one cycle with the stages or the enable of the next
+would let a duplicate two cycles behind its original pass, or store a
+verdict of the old window after the flush's head load (section 7). A flush
+step clears no bit.
 
 5.3 Buffer returns
 ------------------
@@ -302,14 +308,17 @@ waits for a slot of higher priority, for a write to its bank or for output
 credit adds one cycle. ``HEAD[q]`` keeps the old head until the flush ends.
 
 The queue counts as disabled until the flush ends, even when software enables
-it during the flush. Its verdicts are classified against the old head until
-the head load (section 5.1). A copy of a stored record, before or during the
+it during the flush. A verdict that the intake grants in the cycle of the
+head load or earlier is classified against the old head as a verdict of a
+disabled queue, and one granted later against the new head and the cleared
+row (section 5.1), so no verdict of the old window is stored. A copy of a stored record, before or during the
 flush, finds its slot's bit set and is a duplicate: it is discarded and
 counted, its buffer is not returned, and the record leaves once, on buffer
 free. Any other verdict in the window, such as the missing head itself, is
 discarded as a verdict of a disabled queue and its buffer is returned once.
-After the head load a copy of a flushed record that lies behind the new head
-is a duplicate. These rules are those of release 1.6 (section 21).
+After the head load a copy of a flushed record, or a late verdict of the old
+window, that lies behind the new head is a duplicate and its buffer is not
+returned. These rules hold from release 1.7 (section 21).
 
 A released tag that falls inside the new window, with a new head less than
 ``WINDOW_DEPTH`` past the old one, is no longer a duplicate once the head is
@@ -621,6 +630,9 @@ Release     Content
             metal alone (section 20).
 1.6         Release 1.5 with the APB bridge and the flush repaired, laid out
             anew with spare groups as a drop-in for release 1.5 (section 21).
+1.7         Release 1.6 with the check stage's enable taken in the arbitrate
+            cycle, laid out anew with spare groups as a drop-in for release
+            1.6 (section 21).
 =========== ===================================================================
 
 Release 1.1 is made as an ECO on the routed database of release 1.0. No state
@@ -1323,32 +1335,27 @@ power stay as in release 1.4 within a few tens of microwatts, since every
 changed path has margin and no clock net is touched. Run 024 gives the
 figures, the changed paths and the map read paths before and after.
 
-21 Repair of the APB bridge and of the flush
+21 Repairs of the APB bridge and of the flush
 =============================================
 
-Release 1.6 repairs two faults of release 1.5. Both are present in every
-earlier release, 1.0 to 1.5 and 2.0, which keep them, and the README lists
-them as open faults of those releases.
+Releases 1.6 and 1.7 change the APB bridge and the flush of release 1.5.
+Release 1.6 ends an access that the master abandons across a ``presetn``
+pulse and keeps the valid bits of flushed records set until the head load.
+Release 1.7 takes the queue's enable with its row and head in the arbitrate
+cycle, so that the check classifies every verdict by the state of that one
+cycle. The rules are given in sections 5.1, 5.2, 7 and 8.3 and in the
+Verdict Engine Interface, sections 1.3, 4.2 and 4.3. Every earlier release
+keeps the faults that these changes repair, and the README lists them.
 
-* After a ``presetn`` pulse the next APB access took the answer of the
-  abandoned one: ``PREADY`` rose at once with the old read data, and a write
-  was acknowledged and never performed. This happened when the pulse came at
-  the third or fourth ``pclk`` edge of an access that waited for the core,
-  or was shorter than a ``pclk`` period and spanned no ``pclk`` edge.
-* A copy (the same handle) of a record that the recovery flush had released,
-  arriving while the flush still ran, was discarded as a verdict of a
-  disabled queue, and its buffer was returned a second time.
-
-The rules that replace them are given in sections 5.1, 7 and 8.3 and in the
-Verdict Engine Interface, sections 1.3, 4.2 and 4.3. The RTL, model and
-testbench changes are patches on release 1.5's sources. The repaired RTL is
-synthesised and laid out anew by release 1.4's stages with spare groups
-(section 19), on release 1.0's die and pins, as a drop-in for release 1.5.
-Sign-off's ``frozen`` check keeps the ports, pins, pin order and outline of
-release 1.4's final layout, which release 1.5 keeps. The constraints are
-release 1.3's, the limits release 1.4's (locked), and the power goal is
-50 mW. Its sign-off level is ``verdict_engine_spares-1_6``. Release 1.5's
-metal-only stage (section 20.3) is no longer part of the build or of CI, and
+Each release's RTL, model and testbench changes are patches on the sources
+of the release before it. Its RTL is synthesised and laid out anew by the
+stages of section 21.3, on release 1.0's die and pins, as a drop-in for the
+release before. Sign-off's ``frozen`` check keeps the ports, pins, pin order
+and outline of release 1.4's final layout, which releases 1.5 to 1.7 share.
+The constraints are release 1.3's, the limits release 1.4's (locked), and
+the power goal is 50 mW. The sign-off levels are
+``verdict_engine_spares-1_6`` and ``verdict_engine_spares-1_7``. Release
+1.5's metal-only stage (section 20.3) is not part of the build or of CI, and
 runs at release 1.5's commit 007c022.
 
 21.1 APB bridge
@@ -1358,7 +1365,7 @@ APB holds ``PSEL`` and ``PENABLE`` high from the start of an access until
 ``PREADY``. A ``pclk`` edge that finds either low while an access waits for
 the core therefore means that the master abandoned the access across a
 ``presetn`` pulse, whether or not the pulse spanned a ``pclk`` edge.
-The APB half holds a new register, ``abandoned``, which its reset clears
+The APB half holds a register, ``abandoned``, which its reset clears
 together with ``waiting`` and the request toggle. The drop term below sets
 it, it holds until the abandoned access's acknowledge arrives, and
 ``PREADY`` and ``PSLVERR`` are gated by both:
@@ -1374,7 +1381,7 @@ it, it holds until the abandoned access's acknowledge arrives, and
 the master's next access is not taken before it, and its own request toggle
 cannot meet the old acknowledge. A pulse that spans a ``pclk`` edge resets
 the APB half, which clears ``waiting`` and ``abandoned`` with the request
-toggle, and the core half is reset after it as before (section 8.3). An
+toggle, and the core half is reset after it (section 8.3). An
 abandoned write that reached the core may have been performed. The access
 bound of the Verdict Engine Interface, section 1.3, covers the extra wait
 states of the access after a pulse.
@@ -1385,39 +1392,41 @@ states of the access after a pulse.
 The clear stage of the valid array takes queue releases only, so a flush
 step leaves the bit of the record that it releases set. The lookup's mask of
 bits still on their way to the flops, which the duplicate check reads
-(section 5.2), likewise counts queue releases only. The check stage no
-longer takes the slot of a flush step as cleared, and the flush grant and
-slot leave the intake's ports.
+(section 5.2), likewise counts queue releases only, and the check stage
+takes no flush slot as cleared. When the flush loads the new head, the head
+load clears the queue's whole valid row on the same edge, with priority over
+any set or clear of that row (release 1.6).
 
-When the flush loads the new head, the head load clears the queue's whole
-valid row on the same edge, with priority over any set or clear of that row.
-No set or clear can meet it. The queue counts as disabled and flushing from
-the flush's start, so none of its verdicts is accepted, and the flush waits
-4 cycles for verdicts already past the check stage to set their bits
+The queue counts as disabled and flushing from the flush's start, so none of
+its verdicts is accepted. The check stage takes the queue's bit of
+``QUEUE_ENABLE`` and its flushing bit in the arbitrate cycle, with the row
+and the head. A verdict that the intake grants in the cycle of the head load
+is therefore classified against the old head and counts as disabled, and one
+granted in the next cycle sees the new head and the cleared row (release
+1.7). No set of the old window can meet or follow the head load. The flush
+waits 4 cycles for verdicts already past the check stage to set their bits
 (section 7). A flushing queue takes no queue release. The row's clock gate
 opens for the head load.
 
 21.3 Layout
 -----------
 
-The layout is made by release 1.4's stages and settings on the repaired
-netlist: the spare groups set after the power grid and before global
-placement, the spare flops held once the chains are stitched, and release
-1.3's constraints. The tree stage is release 1.4's with two differences.
+Each repaired netlist is laid out by release 1.4's stages and settings: the
+spare groups set after the power grid and before global placement, the
+spare flops held once the chains are stitched, and release 1.3's
+constraints. The tree stage differs from release 1.4's in two ways.
 
 * A spare flop that arrives outside a band of -12 to +13 ps around the
   registers' mean arrival at the tree stage moves to a leaf inside the band
-  where one is in reach. The estimate at that stage put the latest
-  registers about 13 ps later than the routed layout did, and a first
-  layout, placed against the registers' whole window, left three spare flops
-  up to 0.2 ps outside the routed window. A flop that finds no leaf inside
-  the band moves to the leaf in reach nearest the mean when that brings it
-  at least 2 ps closer, and the stage still fails on one outside the
-  registers' window.
+  where one is in reach. The band allows for the stage's estimate, which
+  puts the latest registers about 13 ps later than the routed layout does. A
+  flop that finds no leaf inside the band moves to the leaf in reach nearest
+  the mean when that brings it at least 2 ps closer, and the stage fails on
+  a flop outside the registers' window.
 * The leaves behind the bridge's access and response gates take no spare
   flop. The enables of those gates leave out the core reset, so a spare flop
-  there kept an unknown value through reset, which left its next state
-  undecided in the equivalence check.
+  there would keep an unknown value through reset, and the equivalence check
+  could not decide its next state.
 
-The Verdict Engine Release 1.6 gives the figures of the layout and of its
-sign-off.
+The Verdict Engine Release 1.6 and Release 1.7 give the figures of each
+layout and of its sign-off.

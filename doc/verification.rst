@@ -1457,3 +1457,145 @@ The following are weak or not covered, and are left as they are.
 * The trace check still files buffer-free words by the last kind seen for a
   handle, so a handle that was both flushed and returned would be filed
   under the wrong kind.
+
+14 Release 1.7
+==============
+
+Release 1.7 takes the queue's enable and flushing bit in the arbitrate
+cycle, so that a late verdict granted in the cycle of a flush's head load
+counts as disabled (Verdict Engine Specification, sections 5.2, 7 and 21.2,
+and interface specification, section 4.2). Its RTL, testbench and reference
+model are release 1.6's with the repair's three patches applied (``make
+hl-source``), and its layout is new. The Verdict Engine Release 1.7 gives the
+sign-off figures, coverage and mutants included.
+
+14.1 New test
+-------------
+
+The new test runs inside the flush run, so the testbench keeps twelve runs.
+The table gives the test, its run and what it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Test
+     - Run
+     - Checks
+   * - ``flush_load``
+     - ``flush,flush_copies,flush_load``
+     - Queue 5, and queue 16 in a second sweep, stores the tags from one
+       past its head to ``WINDOW_DEPTH`` - 4 past it, so the head and the
+       last three slots are empty. A late verdict for the first empty slot
+       is sent and returned, the queue is flushed to a new head
+       ``WINDOW_DEPTH`` or ``WINDOW_DEPTH`` + 11 past the old one, and
+       ``QUEUE_ENABLE`` is written with every bit set in the next access.
+       Buffer free is held low until that write completes, and a
+       ``STATUS`` read checks that ``FLUSH_BUSY`` is still set. One late
+       verdict with its own handle is then offered 8 to 24 cycles after the
+       flushed tag ``WINDOW_DEPTH`` - 12 past the head leaves on buffer
+       free. The first sweep sends the missing head and the second the
+       three empty slots at the top of the window. Its buffer must leave
+       once on buffer free or, behind the new head, never, and the outcome
+       must change once over the offsets, from returned to not returned,
+       with two offsets or more on each side. After the flush a copy of the
+       late tag with the first verdict's handle must not leave, and the
+       whole new window must leave on host receive, each record with its
+       own handle. ``DISCARDS`` and ``HEAD`` are read after every flush.
+       The scoreboard now fails any record that leaves with a queue or tag
+       other than those its handle was sent with.
+   * - ``flush_copies``
+     - ``flush,flush_copies,flush_load``
+     - Changed to run at both depths. Buffer free is held low across the
+       ``STATUS`` read that follows the copies sent during the flush, so
+       that the flush is still running at a depth of 32. The two
+       measurements of ``FLUSH_BUSY``'s length run with the ``pclk`` period
+       scaled to the depth, 10 ``clk`` periods at 64 and 5 at 32, since at
+       32 an empty window's flush ends before a read at 10 periods can
+       start. The figures are unstretched flushes of 135 and 71 cycles.
+
+14.2 Results on releases 1.6 and 1.7
+------------------------------------
+
+``flush_load`` fails on release 1.6's RTL and passes on release 1.7's at
+window depths of 64 and 32 (``make hl-bench-before`` builds the repaired
+bench on release 1.6's RTL at both depths and requires the failure). On
+release 1.6 the first failure at each depth is the record that leaves under
+the tag of the new window:
+
+.. code-block:: text
+
+   BENCH FAIL output 1: handle 01001a16 left as queue 5 tag 2200, but was sent as queue 5 tag 2136
+   BENCH FAIL output 1: handle 0100140e left as queue 5 tag 1144, but was sent as queue 5 tag 1112
+
+The first line is at depth 64 and the second at 32. Both come at offset 16
+of the sweep, the cycle of the head load, and the genuine verdict of that tag
+never leaves. On release 1.7 every late verdict offered at offsets 8 to 16
+was returned and every one from 17 on was a duplicate, in both sweeps, at
+both depths and with seeds 1 to 3. ``DISCARDS`` alone does not show release
+1.6's fault, because the stored late verdict and the lost genuine verdict
+give the same count.
+
+``make hl-bench-seeds`` runs the twelve runs with seeds 1 to 3 at a depth of
+64, and ``make hl-bench-w32`` at 32 on a copy of the repaired RTL with the
+top's depth set as release 2.0 sets it, each trace compared with the patched
+model. Release 1.6's bench fails ``flush_copies`` at 32, as the table above
+explains.
+
+14.3 Reference model and trace check
+------------------------------------
+
+The trace shows the head load only through a later ``STATUS`` read. From the
+``HEAD_WRITE`` to that read, the patched model classifies each verdict of the
+flushed queue against the old head and notes in grant order where the new
+head would change its buffer return. The trace check keeps the one point at
+which the returns seen change from the old head to the new, and fails a
+trace that no point fits with ``free queue Q: a verdict met the old head
+after an earlier one met the new head``. A record stored against the old
+head and sent under a tag of the new window fits neither outcome and fails
+the ordinary comparison. The model's and the trace check's tests number
+111, where release 1.6's had 93. The bad trace
+``tests/cases/trace_bad_flush_load.log`` stores a late verdict against the
+old head, as release 1.6 did, and ``tests/check_trace.py`` exits 1 on it
+with ``host queue 5: 2 words, model 2, first difference at 0``. With the
+fault removed the trace passes.
+
+14.4 Sign-off and CI
+--------------------
+
+The repaired RTL is held by sign-off's ``bench``, ``gatesim``, ``equiv``,
+``rtl``, ``coverage`` and ``mutants``, as in section 13.4. ``make hl-test``
+is the release's part of CI and runs in full on every landing until the
+release. It applies the patches, synthesises the repaired RTL and runs the
+steps of ``make rp-test`` on release 1.7's files.
+
+14.5 Weaknesses
+---------------
+
+The following are weak or not covered, and are left as they are.
+
+* ``flush_load`` sends one late verdict for each flush, so the trace check's
+  rule that the outcome changes once in grant order is held only by its
+  unit tests and hand-written traces.
+* The offsets count from a buffer-free departure of the flush and assume a
+  quiet block, with no other traffic, bank writes or APB slot users.
+* The ``QUEUE_ENABLE`` write always completes while the flush waits for
+  buffer free, since without the hold it completes after ``FLUSH_BUSY``
+  falls at both depths.
+* A late verdict's own handle never leaves once it is a duplicate, which is
+  correct. Every buffer leaves once only through the first late verdict's
+  handle, which the copy after the flush reuses.
+* A late verdict still in the block 48 cycles after it was taken is counted
+  as a duplicate by the test.
+* Two scenarios at the same offset with different new heads may disagree
+  without failing, since the order check compares different offsets only.
+  There is no case at the 16-bit tag wrap.
+* The trace check's window for the head load is the whole span from the
+  ``HEAD_WRITE`` to the ``STATUS`` read, so a block that loaded the head too
+  early would be caught only by the bench's ``FLUSH_BUSY`` timing. A verdict
+  that the new head would accept, sent in that span, is taken as checked
+  before the load, and a block that accepted it after the load would fail
+  the check although it is right.
+* ``flush_copies`` prints the length of ``FLUSH_BUSY``, 135 and 71 cycles,
+  and nothing fails on it. At a depth of 32 that measurement runs at 5
+  ``clk`` periods a ``pclk`` period.

@@ -60,7 +60,7 @@
       "+test=duplicates",
       "+test=bank_conflict",
       "+test=counters",
-      "+test=flush,flush_copies",
+      "+test=flush,flush_copies,flush_load",
       "+test=registers,ready_register",
       "+test=map_race,ready_race"
     ]

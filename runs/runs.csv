@@ -65,3 +65,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 026_release_1_6_signoff/trial_4_bridge_gates,6aaddb7+,signoff,27.0,,16.3,,0,7110.8
 026_release_1_6_signoff/signoff,53a2822,signoff,43.8,,11.6,,0,7114.2
 027_release_1_6_clean/signoff,1909dfa,signoff,43.8,,11.6,,0,7114.2
+028_release_1_7_signoff/signoff,172ffd7,signoff,32.3,,13.4,,0,7259.3

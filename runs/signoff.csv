@@ -111,6 +111,22 @@ verdict_engine_spares-1_6,setup_slack_ns,0.04376
 verdict_engine_spares-1_6,synth_cells,30133
 verdict_engine_spares-1_6,timed_endpoints,44310
 verdict_engine_spares-1_6,wire_length_um,393461
+verdict_engine_spares-1_7,bench_cycles,32512
+verdict_engine_spares-1_7,bench_latency_cycles,10
+verdict_engine_spares-1_7,bench_verdicts_per_kcycle,988
+verdict_engine_spares-1_7,cell_area_um2,7259.29
+verdict_engine_spares-1_7,core_area_um2,23816.4
+verdict_engine_spares-1_7,die_area_um2,24497.5
+verdict_engine_spares-1_7,excepted_endpoints,340
+verdict_engine_spares-1_7,exceptions,11
+verdict_engine_spares-1_7,hold_slack_ns,0.013352
+verdict_engine_spares-1_7,max_delays_ns,1
+verdict_engine_spares-1_7,period_ns,1
+verdict_engine_spares-1_7,power_mw,47.6958
+verdict_engine_spares-1_7,setup_slack_ns,0.032344
+verdict_engine_spares-1_7,synth_cells,30031
+verdict_engine_spares-1_7,timed_endpoints,44315
+verdict_engine_spares-1_7,wire_length_um,396496
 verdict_engine_w32,bench_cycles,32472
 verdict_engine_w32,bench_latency_cycles,10
 verdict_engine_w32,bench_verdicts_per_kcycle,988
