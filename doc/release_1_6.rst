@@ -177,7 +177,13 @@ The following items are open, and each is written down where it applies:
 * Hold at FF is +11.6 ps, from ``scan_in[2]`` into a chain's first flop.
 * Run 027's ``make signoff`` did not exit 0 on one build: release 1.0's
   sign-off was killed for lack of memory and passed when run again alone,
-  and a second whole run was stopped unfinished.
+  and a second whole run was stopped unfinished. Run 029, the release record
+  of release 1.7, rebuilt release 1.6 with every other level, and its
+  ``make signoff`` exited 0.
+* A late verdict for an empty slot of the old window that the intake grants
+  in the cycle of a flush's head load, with the queue enabled during the
+  flush, is stored and leaves under a tag of the new window. Release 1.7
+  repairs it (README, fault table).
 * Mutants 8 and 90 survive as in release 1.5.
 * The weaknesses of the bench and the trace check listed in the Verdict
   Engine Verification, section 13, stand. The access bound for an access

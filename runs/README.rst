@@ -72,3 +72,11 @@ spare map of its final layout, written by ``make rp-spare-map``, and
 ``layout_1_6.png`` is its routed block with every spare cell outlined, drawn
 by ``make rp-picture``. Run 026 is the release's. In the run table, a commit
 with ``+`` is that commit with the trial's uncommitted tree stage.
+
+``hand_off_rules_1_7.txt`` holds the figure lines of the project's own
+checks on the layout of release 1.7, the repair of the classification in the
+cycle of a flush's head load, written by ``make hl-rule-results``.
+``spare_map_1_7.txt`` is the spare map of its final layout, written by
+``make hl-spare-map``, and ``layout_1_7.png`` is its routed block with every
+spare cell outlined, drawn by ``make hl-picture``. Run 028 is the release's,
+and run 029 built all eight levels from a clean checkout of its commit.
