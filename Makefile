@@ -667,10 +667,10 @@ CI_SCAN        := CHECK_NETLIST=$(FLOW_DIR)/3_2_scan_stitch.v CHECK_CHAINS=$(FLO
 # to run. The shared sources and release 1.0's floorplan, which the grade and
 # release 1.3 start from, come first; then the chosen parts run side by side,
 # release 1.0 and the grade in turn when both run. CI_ALWAYS names a part that
-# runs in full on every run (an unreleased level's: release 1.7's until its release).
+# runs in full on every run (an unreleased level's; none since release 1.7).
 CI_MANIFEST_DIR := tools/ci_manifests
 CI_DIR          := build/ci
-CI_ALWAYS       := hl-test
+CI_ALWAYS       :=
 CI_SELECT       := $(PYTHON) scripts/ci_select.py decide --merge test-1-0-1-2=test-1-0+grade-test
 
 .PHONY: test test-1-0 test-1-0-1-2 ci-select ci-manifests ci-select-bad
@@ -711,6 +711,8 @@ ci-manifests:
 	    -o $(CI_MANIFEST_DIR)/release_1_4.manifest
 	@$(CI_MANIFEST) --level 1.6 --commit eef8b4f --part rp-test --goals "$(FLOW_DIR)/2_1_floorplan.def rp-test" \
 	    -o $(CI_MANIFEST_DIR)/release_1_6.manifest
+	@$(CI_MANIFEST) --level 1.7 --commit 058627f --part hl-test --goals "$(FLOW_DIR)/2_1_floorplan.def hl-test" \
+	    -o $(CI_MANIFEST_DIR)/release_1_7.manifest
 
 # The comparison must stop CI on a manifest that is cut short, altered or
 # unreadable, and must run the grade's part in full when one byte of a file
