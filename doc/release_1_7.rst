@@ -157,7 +157,9 @@ The following items are closed:
 * Each case of the repair has its test, run or stated analysis (Verdict
   Engine Design Review, section 1.13).
 * ``make signoff`` from a clean checkout exited 0 with every level signed
-  off (run 029).
+  off, and the release run (``--release``) passed (run 029).
+* Since the release, CI compares release 1.7's part with 058627f and leaves
+  it out when nothing that it reads has changed.
 
 5 Open items
 ============

@@ -1565,8 +1565,9 @@ fault removed the trace passes.
 
 The repaired RTL is held by sign-off's ``bench``, ``gatesim``, ``equiv``,
 ``rtl``, ``coverage`` and ``mutants``, as in section 13.4. ``make hl-test``
-is the release's part of CI and runs in full on every landing until the
-release. It applies the patches, synthesises the repaired RTL and runs the
+is the release's part of CI. It ran in full on every landing until the
+release and runs since then whenever a file that it reads or its commands
+differ from the release commit 058627f. It applies the patches, synthesises the repaired RTL and runs the
 steps of ``make rp-test`` on release 1.7's files.
 
 14.5 Weaknesses

@@ -9,9 +9,12 @@
 Stage: ``make signoff`` from a fresh clone of commit cf3c615 with an empty
 build folder and an empty ``HOME``, beside the specification's limits, at
 8 threads a tool, with nothing else running on the machine, then ``make
-power-table`` on that build. Commit cf3c615 differs from the release commit
-only in the README, the release document and the run records, none of which
-a build or sign-off reads.
+power-table`` on that build, ``signoff run signoff/verdict_engine_1_7.toml
+--release`` on the working tree's build, and CI from fresh clones of the
+release commit 058627f and of e5b2d42, which leaves release 1.7's part out.
+Commit cf3c615 differs from the release commit 058627f only in the README,
+the release document and the run records (``git diff --stat cf3c615
+058627f``), none of which a build or sign-off reads.
 
 Build
 =====
@@ -61,6 +64,20 @@ Release                         ``final.def``        ``synth.v``
 Release 1.7's own checks came back as in run 028: skew with OCV 74.2 ps,
 port registers +18.0 ps from 238.9 ps, and the spare flops from 224.3 to
 252.8 ps inside the registers' 219.5 to 257.0 ps.
+
+Release run and CI
+==================
+
+``signoff run signoff/verdict_engine_1_7.toml --release`` on the working
+tree's build, whose layout is byte for byte this build's, ended ``SIGNOFF
+PASS verdict_engine_spares-1_7: 31 passed`` in 18 min (antenna, levels and
+faults not applicable), with ``record`` finding its 18 items equal.
+
+CI of the release commit 058627f passed in 923 s from a fresh clone with an
+empty ``HOME``, beside the release run. Release 1.7's part ran in full, with
+the bench at a depth of 32 (36 runs, 33 traces matching the model) and the
+flush run failing on release 1.6's RTL at both depths, as it must. CI of
+e5b2d42, which leaves release 1.7's part out, passed in 433 s.
 
 Not checked
 ===========
