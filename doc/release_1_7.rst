@@ -47,9 +47,9 @@ The release is held in the files below:
 2 Build and sign-off
 ====================
 
-Run 029 built commit cf3c615, which differs from the release commit only in
-the README, this document and the run records, from a clean checkout with an
-empty build folder and ``HOME``, beside the specification's limits. ``make
+Release 1.7 is commit 058627f. Run 029 built commit cf3c615, which differs
+from it only in the README, this document and the run records, from a clean
+checkout with an empty build folder and ``HOME``, beside the specification's limits. ``make
 signoff`` exited 0 after 6,638 s with all eight levels signed off, each
 release's own checks and correlations passing, every committed view rebuilt
 equal, and every final layout byte for byte as in runs 027 and 028.
